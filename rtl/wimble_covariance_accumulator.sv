@@ -1,0 +1,24 @@
+module wimble_covariance_accumulator (
+  input  logic               accumulate_clock,
+  input  logic               hold_clock,
+  input  logic signed [25:0] value,
+  input  logic               first,
+  input  logic               direct,
+  output logic        [31:0] hold
+);
+
+  logic [31:0] total;
+  logic [31:0] sum;
+
+  assign sum = first ? 32'(value) : total + 32'(value);
+
+  always_ff @(posedge accumulate_clock) begin
+    total <= sum;
+  end
+
+  // a closing beat goes straight to the hold bank when it is free
+  always_ff @(posedge hold_clock) begin
+    hold <= direct ? sum : total;
+  end
+
+endmodule
