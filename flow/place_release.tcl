@@ -1,0 +1,9 @@
+# the sram capture flops held through global placement are free again for legalization
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] ne "BLOCK"} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+utl::info FLW 944 "$released held cells released"

@@ -1,0 +1,102 @@
+Runs
+====
+
+Synthesis
+---------
+
+Cells of the synthesized netlist (mode W constraints, slow corner), counted from the synthesis report.
+Standard cells exclude the 11 SRAMs; the last columns leave out buffers and tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PAIRS``
+     - Cells
+     - Standard cells
+     - Area (um2)
+     - Registers
+     - Without buffers and ties
+     - Their area (um2)
+   * - 6 (first RTL)
+     - 76,442
+     - 76,431
+     - 814,001
+     - 15,782
+     - 75,117
+     - 798,082
+   * - 6
+     - 74,334
+     - 74,323
+     - 798,052
+     - 15,782
+     - 73,534
+     - 787,547
+   * - 1
+     - 45,334
+     - 45,323
+     - 522,180
+     - 11,952
+     - 45,085
+     - 518,569
+
+At ``PAIRS`` = 6 the block stays below the planned 86,000 cells, and ``PAIRS`` = 1 is 39% smaller.
+
+Layout
+------
+
+Each row is one run of the flow at full size (``PAIRS`` = 6) from a clean stage.
+Timing is that of mode W (``func_w``) at ss, 1.60 V, 100 C for setup and at ff, 1.95 V, -40 C for hold, with the 5% derates of the constraints.
+Before the clock tree all clocks are ideal, so placed figures show the logic and the wires only.
+Area is the placed area of cells, taps and SRAMs, and utilization is that area over the core (6.768 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `001 <001_first_placement.rst>`_
+     - detailed placement
+     - -0.426 (hclk)
+     - -0.444
+     - 0.147
+     - not routed
+     - not routed
+     - 3,869,361 (57%)
+   * - `002 <002_sram_capture.rst>`_
+     - detailed placement
+     - 0.191 (hclk)
+     - 0
+     - 0.147
+     - not routed
+     - not routed
+     - not kept
+   * - `003 <002_sram_capture.rst>`_
+     - detailed placement
+     - 0.238 (hclk)
+     - 0
+     - 0.147
+     - not routed
+     - not routed
+     - 3,860,958 (57%)
+   * - 004
+     - detailed placement
+     - 0.241 (hclk)
+     - 0
+     - 0.147
+     - not routed
+     - not routed
+     - 3,860,856 (57%)
+   * - `005 <003_sram_address_buffers.rst>`_
+     - detailed placement
+     - 0.275 (hclk)
+     - 0
+     - 0.148
+     - not routed
+     - not routed
+     - 3,863,518 (57%)
