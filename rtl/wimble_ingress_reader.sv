@@ -35,6 +35,7 @@ module wimble_ingress_reader (
   logic       pop;
   logic       load;
   logic       gap_pending;
+  logic       close_hold;
   logic       output_clk;
 
   wimble_sync #(.WIDTH(2)) u_phase_sync (
@@ -71,7 +72,7 @@ module wimble_ingress_reader (
   assign entry_closes = window_open && (entry_token == window_token) && (window_token[0] ^ window_token[1]);
 
   // entries read inside a switch window are dropped without waiting for beat_ready
-  assign pop = run && !empty && ((window_open && !entry_closes) || !beat_valid || beat_ready);
+  assign pop = run && !empty && !close_hold && ((window_open && !entry_closes) || !beat_valid || beat_ready);
   assign load = pop && (!window_open || entry_closes);
   assign discard = pop && window_open && !entry_closes;
   assign close = pop && entry_closes;
@@ -93,13 +94,17 @@ module wimble_ingress_reader (
       beat_valid <= 1'b0;
       beat_gap <= 1'b0;
       gap_pending <= 1'b1;
+      close_hold <= 1'b0;
     end else begin
-      if (load) begin
+      // the closing beat waits one cycle in the register, so that the group sizes
+      // reloaded for the new mode are in force when the array takes it
+      close_hold <= close;
+      if ((load && !close) || close_hold) begin
         beat_valid <= 1'b1;
       end else if (beat_ready) begin
         beat_valid <= 1'b0;
       end
-      beat_gap <= load && (gap_pending || entry_closes || loss_count != 16'd0);
+      beat_gap <= (load && !close && (gap_pending || loss_count != 16'd0)) || close_hold;
       if (start) begin
         gap_pending <= 1'b1;
       end else if (load) begin

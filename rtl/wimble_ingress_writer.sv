@@ -16,6 +16,7 @@ module wimble_ingress_writer (
 
   logic         sync_rst_n;
   logic         reset_q;
+  logic [1:0]   phase;
   logic [1:0]   read_phase_seen;
   logic [4:0]   read_gray_seen;
   logic [1:0]   close_token_seen;
@@ -72,11 +73,21 @@ module wimble_ingress_writer (
     .rst_n(reset_q),
     .other_phase(read_phase_seen),
     .other_empty(read_gray_seen == 5'd0),
-    .phase(write_phase),
+    .phase(phase),
     .clear(clear),
     .run(run),
     .start()
   );
+
+  // the phase the reader follows drops to stop with the reset itself, because the same
+  // reset stops this clock before reset_q can fall
+  always_ff @(posedge clk or negedge sync_rst_n) begin
+    if (!sync_rst_n) begin
+      write_phase <= 2'b01;
+    end else begin
+      write_phase <= phase;
+    end
+  end
 
   // capture
   always_ff @(posedge clk or negedge reset_q) begin
