@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and a second time by reading the plan against the requirements. Each row gives a failing case that
+was worked through the plan, its severity, the fix now in the specification, and the test or run
+that covers it. A cover marked "planned" does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The SSB spans 20 RB, so 2 or 3 of the 23 groups. Learning in every group of an SSB symbol
+       takes an uplink interferer in another group for the serving cell and removes it from every
+       later symbol.
+     - serious
+     - Learning runs only in the groups that the SSB covers (first RB register), with one
+       signature for each SSB index. The serving signature is removed from every group.
+     - bench run ``test=interferer``
+   * - DR-2
+     - The glitch-free mux's own flops are clocked about 2.5 ns before the ingress flops, and SRAM
+       clock pins on tap nets bypass the local trees by about 1.0 ns.
+     - serious
+     - Delay cells bring the raw-root flops to the ingress root's insertion. Every SRAM clock pin
+       is a leaf of a local tree. All roots are balanced in shift.
+     - insertion and skew script at each tree (planned)
+   * - DR-3
+     - A symbol start needs 5 to 8 cycles from the pins to the FIFO read, so "the next symbol at the
+       ingress" is ambiguous in hclk and a transfer can label the symbol already under way.
+     - serious
+     - A transfer applies to the first symbol start read from the FIFO after its acceptance. The
+       interface gives the least and greatest pin-to-read latency.
+     - bench run ``test=ssb_sweep``
+   * - DR-4
+     - With the FIFO's sides on separate resets, one reset alone replays stale entries or lets the
+       writer overwrite unread ones, and a release order fills the FIFO while the reader is held.
+     - serious
+     - The FIFO is one reset island. Either reset empties it, and the writer accepts beats only
+       once it has seen the reader out of reset.
+     - bench runs ``test=reset_alone`` and ``test=reset_min``
+   * - DR-5
+     - A second mode write soon after the first enables both gates of the glitch-free mux and
+       gives a 1.7 ns low pulse.
+     - serious
+     - A new mode is taken only after the previous switch has completed. A write during a switch
+       stays pending and status shows it.
+     - mode-switch simulation
+   * - DR-6
+     - Mux2 and OR cells delay falling edges more than rising ones at ss, so a delay-annotated
+       simulation shows a 7.0 to 7.7 ns low phase on the muxed ``clk_w`` with no switch at all.
+     - minor
+     - The OR and scan muxes are built from matched inverting stages. The 8.1 ns rule is checked
+       without delay annotation, since it concerns the switching. No pulse-width constraint is
+       added (half of ``clk_w`` leaves 38 ps over 8.1 ns). The cells' own pulse-width limits are
+       signed off.
+     - mode-switch simulation, clock phase report (planned)
+   * - DR-7
+     - A master starts a transfer right after the AHB reset while the logic behind a two-stage
+       reset pipeline is still in reset, and the transfer is lost.
+     - serious
+     - ``ahb_hresetn`` resets the slave's own flops directly. The slave holds ``ahb_hreadyout``
+       low in a data phase until the logic behind it is out of reset.
+     - bench run ``test=reset_alone``
+   * - DR-8
+     - The flow repaired only the functional modes. In shift, ``scan_in`` and paths between roots
+       miss hold by up to 3 ns.
+     - serious
+     - The flow times and repairs every mode from the sign-off SDC files, with a shift-mode hold
+       repair after the tree.
+     - sign-off slack in ``scan_shift`` (planned)
+   * - DR-9
+     - With ``scan_clk`` at a channel end its trunk to the centre is 1,914 um and shift insertion
+       reaches 4.13 ns with the derate.
+     - serious
+     - ``scan_clk`` stands on the east edge level with the centre. Its 1,620 um trunk gives about
+       3.9 ns with the derate.
+     - insertion script in shift (planned)
+   * - DR-10
+     - The macros' typical view limits address and mask transitions to 0.04 ns, which no
+       sky130hd cell meets at ss.
+     - serious
+     - A ``buf_12`` beside each such pin, the SDC's own limit that it meets, a run-time copy of the
+       view without the 0.04 ns limit for the flow, and the pins listed with the reason.
+     - sign-off electrical check (planned)
+   * - DR-11
+     - Two map columns and their gap need 1,426.2 um, and the planned start left 1,426.0 um, so
+       the east column stood outside the core.
+     - minor
+     - The map block starts at x 1,650 um.
+     - floorplan check in CI
+   * - DR-12
+     - At one beat per cycle the short last group of a W symbol closes 54 cycles after the one
+       before it, not 72.
+     - minor
+     - The estimator finishes a group within 54 cycles.
+     - bench run ``test=stress``
+   * - DR-13
+     - A 12-beat backlog clears in 31 cycles, not 25, and ingress inputs need 2.2 ns of hold delay.
+     - minor
+     - Figures corrected.
+     - placed and routed hold at ss on the ingress ports (planned)
+   * - DR-14
+     - The ACS recursion has about 0.26 ns of margin at ss, and the metrics macro's read port
+       faced away from the tracker.
+     - minor
+     - The metrics macro is mirrored so that its read port faces the tracker. Its write port takes
+       a pipeline register.
+     - placed timing on the ACS path, first run record
+   * - DR-15
+     - Physically exclusive clock groups in a merged SDC would cut the crossings between the raw
+       roots.
+     - minor
+     - The flow reads the sign-off SDC files of every mode, with no clock groups.
+     - ``signoff run --early`` in CI
+   * - DR-16
+     - The report stream had no policy for a DMA that holds ``rpt_ready`` low.
+     - minor
+     - A record that finds the queue full is dropped and counted, and the next record sent carries
+       the count.
+     - bench run ``test=report_drops``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With a 20 ms SSB period only one half frame in four carries SSBs, but the same symbols were
+       marked in every half frame, so the estimator learned other traffic, or the interferer.
+     - serious
+     - SSB period, half-frame offset and mask registers. A symbol is an SSB symbol only in the half
+       frames that the period and offset select.
+     - bench run ``test=interferer``
+   * - SR-2
+     - No port tells the front end when the block switches, so the window could close on a beat
+       launched by the old clock and sampled by the new one.
+     - serious
+     - The host moves the front end and then writes CONFIRM. The window closes at the first symbol
+       start written on the new clock after the confirm has reached the writer.
+     - mode-switch simulation, bench run ``test=mode_n``
+   * - SR-3
+     - An asynchronous clear of one FIFO side changes pointers and valid in mid-cycle for logic
+       that stays out of reset.
+     - serious
+     - The side that stays out of reset is stopped synchronously in its own clock before any
+       pointer it reads changes. No pointer is cleared asynchronously while the other side can read
+       it.
+     - bench run ``test=reset_min``
+   * - SR-4
+     - After an ingress gap the open group was completed with beats of a later symbol, and the
+       symbol count ran behind with no indication.
+     - serious
+     - After any gap the open group is discarded and intake resumes at a symbol start. Alignment is
+       invalid, and map writes, learning and tracking stop until a new SSB transfer.
+     - bench run ``test=reset_alone``
+   * - SR-5
+     - An SSB transfer held through a long AHB reset was accepted after it and labelled a later
+       symbol.
+     - serious
+     - A transfer whose ``ssb_valid`` was already high when the reset ended is accepted and
+       discarded, and counted.
+     - bench run ``test=reset_alone``
+   * - SR-6
+     - In shift the raw-root flops, behind delay cells sized for the functional root, reach about
+       4.6 ns with the derate, and shift skew is about 1.1 ns.
+     - serious
+     - The delay is split: about 1.1 ns ahead of the raw scan mux's functional input and 1.5 ns
+       after the mux, with the glitch-free gates fed from before the delay.
+     - insertion and skew script in shift (planned, clock tree not built yet)

@@ -1,0 +1,729 @@
+Wimble-CLI specification
+========================
+
+Wimble-CLI is the TDD pattern and cross-link interference analyzer of a 5G NR drive-test scanner
+baseband. For every symbol of the carrier it measures the power and the interference in each group
+of 12 resource blocks, keeps the last frame of these figures in a map that the host reads over
+AHB-Lite, and infers the cell's TDD pattern slot by slot. It is one flat block, ``wimble_cli``, on
+sky130hd with eleven SRAM macros, closed at 100 MHz in three modes (W, N and scan shift) on one
+layout.
+
+The block takes one beat per hclk cycle. A beat carries two FFT bins from each of four antennas.
+A 100 MHz carrier at 30 kHz spacing (mode W) has 273 RB, so a symbol is 1,638 beats and uses
+1,638 of the 3,571 hclk cycles that it lasts. A 40 MHz carrier (mode N) has 106 RB, 636 beats a
+symbol.
+
+Ports, registers and report records are specified in the Wimble-CLI interface description. This
+document gives the function, the clocking, the budgets and the floorplan.
+
+Units
+-----
+
+Beats enter on the ingress clock, cross into hclk through a flop FIFO and flow west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Module
+     - Clock
+     - Function
+   * - ``wimble_ingress``
+     - ingress root, hclk
+     - Captures ``ing_*``, writes the 16-entry FIFO, reads it in hclk. Holds the glitch-free clock
+       mux, the mode switch and the FIFO's reset handshake.
+   * - ``wimble_alignment``
+     - hclk
+     - Frame, slot and symbol counters. Applies SSB link transfers, marks SSB symbols and the SSB's
+       groups, and gives each symbol its map address.
+   * - ``wimble_covariance``
+     - hclk
+     - Antenna powers and ``PAIRS`` cross products for each bin, bin sums, group accumulation in
+       two banks.
+   * - ``wimble_estimator``
+     - hclk
+     - Power and interference bytes, signature learning and removal, symbol level.
+   * - ``wimble_map``
+     - hclk
+     - Eight map banks, estimator writes and AHB reads.
+   * - ``wimble_tracker``
+     - hclk
+     - Symbol classes, the Viterbi step over 128 hypotheses, traceback and slot reports.
+   * - ``wimble_regs``
+     - hclk
+     - AHB-Lite slave with configuration, status, counters, tables and the map window.
+   * - ``wimble_report``
+     - hclk
+     - Queue of 64-bit records to the DMA over valid/ready.
+
+Macros, clock cells and synchronizers sit behind the wrappers ``wimble_sram_512x32``,
+``wimble_sram_256x32``, ``wimble_clock_gate``, ``wimble_clock_mux2``, ``wimble_sync`` and
+``wimble_reset_sync``, each instantiated by hand with a fixed instance name.
+
+Ingress
+-------
+
+The ingress captures ``ing_valid``, ``ing_sym_start`` and ``ing_data`` on every edge of the
+ingress root and writes each valid beat into a 16-entry flop FIFO with 5-bit Gray pointers and one
+clock gate per entry. The reader moves one entry an hclk cycle into the output register, which is
+the first stage of the latency chain, whenever that register is empty or its beat is being taken.
+
+.. list-table:: FIFO entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 191:0
+     - beat data
+   * - 192
+     - symbol start
+   * - 208:193
+     - beats lost to overflow just before this beat, saturating (nonzero marks a loss)
+   * - 210:209
+     - switch-window close token
+
+A beat that finds the FIFO full is dropped. When the next written beat is read, the overflow flag
+is set, the overflow count grows by the number lost, an OVERFLOW record is sent and the beat is
+delivered as the first beat of a new stream. ``beat_gap`` is asserted in the first cycle in which
+the first beat of a new stream is valid: after a reset, a window close or a loss.
+
+A symbol start at the pins reaches the output register 4 to 8 hclk cycles after the ingress edge
+that captured it (4 to 7 in mode W, 5 to 8 in mode N, derived from the capture edge, the write, two
+synchronizer stages and the read). The covariance array can add up to 8 cycles by holding
+``beat_ready`` low.
+
+Mode switch
+~~~~~~~~~~~
+
+A write to MODE that differs from the mode in force opens the switch window at once and sends a
+WINDOW_OPEN record. The glitch-free mux then moves. Each gate enable is synchronized in its own raw
+clock and opens only after that side has seen the other gate closed, and the select changes only
+from a settled mux. Once the mux has settled, the host moves the front end to the new clock and
+writes CONFIRM. A CONFIRM that arrives earlier is held, and one with no switch in progress is
+ignored. The window closes at the first symbol-start beat written after the confirm has reached the
+writer. Then the new mode is in force, GROUPS takes the new mode's defaults, and a WINDOW_CLOSE
+record is sent. The closing beat is held one cycle in the output register and then delivered as
+the first of a new stream, so that the new GROUPS (or a host write of GROUPS in that cycle) is in
+force when the covariance array takes it. No entry is read from the FIFO in that cycle.
+
+Every entry read while the window is open is dropped and counted, including entries written before
+the MODE write. Beats presented while the muxed clock is stopped are not captured and not counted.
+A MODE write during a switch stays pending and is applied after the window closes. Both ingress
+clocks must run while a switch is in progress. In simulation without delays the muxed clock never
+shows a pulse shorter than the half period of ``clk_w``.
+
+Resets
+~~~~~~
+
+``ahb_hresetn`` is the AHB reset, asserted and released synchronously to hclk. It resets the AHB
+slave's own registers directly and the rest of the hclk domain through a two-stage reset
+synchronizer (``core_rst_n``). The slave holds ``ahb_hreadyout`` low in every data phase until
+``core_rst_n`` is released, so a transfer in the first cycle after reset is waited, not lost. An
+hclk reset returns the mode to W, clears alignment, the tracker and the report queue, and empties
+the FIFO.
+
+``fe_rst_n`` is asynchronous. It resets the ingress domain through a reset synchronizer in each
+ingress clock and empties the FIFO. The hclk domain stays out of reset, sees a stream gap and loses
+alignment.
+
+The FIFO is one reset island. Each side steps through the phases RUN, STOP, CLEAR and READY, kept
+in Gray code and read by the other side through a synchronizer. A side stops on its own reset or
+when it sees the other side stopped. It clears its own pointer, synchronously, only after it has
+seen the other side in STOP or CLEAR, so no pointer changes while it is being read. It becomes
+READY when it is out of reset and sees the other side in CLEAR or READY, and it runs when the other
+side is READY or running and the other side's pointer reads zero. So the writer accepts beats only
+after the reader is out of reset. No pointer has an asynchronous reset, and the writer takes its
+reset through one more register, so an asynchronous assertion never reaches a pointer or an entry
+enable within a cycle. Beats that arrive while either side is in reset or restarting are dropped
+and not counted as overflow. Either reset also stops both gates of the glitch-free mux, which then
+restarts on the mode in force.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum
+     - Reason and clocks
+   * - ``fe_rst_n``
+     - 21.7 ns
+     - One ``clk_n`` period puts an edge of every raw clock inside the pulse, so the reset
+       synchronizers of both raw roots and of the ingress root see it. No clock needs to run
+       during the reset. After release, hclk and the clock in force must run for the mux restart
+       and the handshake.
+   * - ``ahb_hresetn``
+     - 3 hclk cycles
+     - ``core_rst_n`` is taken by hclk registers, and 30 ns exceed one ``clk_n`` period for the
+       raw-side synchronizers of the mux restart. hclk must run during the reset, ``clk_w`` after
+       release, and ``clk_n`` before a switch.
+
+STATUS bit ``ingress up`` shows that the writer runs and the reader has seen it. It falls within
+three hclk cycles of ``fe_rst_n`` going low, with no ingress clock needed, because the phase that
+the reader follows is cleared directly by the writer's reset synchronizer. From then on the reader
+discards what is left in the FIFO. The bit rises again only when the ingress accepts beats: 359 ns
+after the release of ``fe_rst_n`` alone in mode W, in the testbench. ``test_mode`` bypasses every reset synchronizer.
+
+Data path
+---------
+
+Beat
+~~~~
+
+Field ``k = 4 * bin + antenna`` of ``ing_data`` (bin 0 or 1, antenna 0 to 3) is
+``ing_data[24k+23:24k]``. Its low 12 bits are I and its high 12 bits are Q, in two's complement.
+``ing_sym_start`` marks the first beat of a symbol.
+
+Products and sums
+~~~~~~~~~~~~~~~~~
+
+For each bin and antenna a, with x = I + jQ, the antenna power is p = I² + Q². The correlated
+pairs are taken in the order (0,1), (0,2), (0,3), (1,2), (1,3), (2,3), and the first ``PAIRS`` of
+them are formed. The cross product of pair (a, b) is x_a conj(x_b), with real part
+I_a I_b + Q_a Q_b and imaginary part Q_a I_b - I_a Q_b. Each bin needs 8 + 4 ``PAIRS`` real
+products of 12 by 12 bits, so a beat needs 64 at ``PAIRS`` = 6. The two bins of a beat are added.
+
+Groups
+~~~~~~
+
+Beats are counted from 0 at a symbol start. With G groups a symbol (register, 1 to 23) and L beats
+in the last group (register, 1 to 72), group g < G - 1 holds beats 72g to 72g + 71 and group G - 1
+holds L beats. A symbol is 72(G - 1) + L beats long: G = 23 and L = 54 in mode W, G = 9 and L = 60
+in mode N.
+
+A group's 16 values are the sums over its beats of the four antenna powers (unsigned, 32 bits,
+which cannot overflow at 72 beats) and of the real and imaginary parts of each pair (signed, 32
+bits). Value v is P_v for v < 4, the real part of pair k for v = 4 + 2k and the imaginary part for
+v = 5 + 2k. Values of pairs that ``PAIRS`` leaves out are zero.
+
+G is taken as 1 when written 0 and as 23 above 23. L is taken as 72 when 0 or above 72. Beats after
+the end of a symbol and before the next symbol start are ignored and counted. A symbol
+start that comes before the symbol is complete discards the open group and counts a short symbol.
+Groups already closed stand, and no symbol-done record is sent for a short symbol. After reset and
+after a stream gap, beats are ignored until the next symbol start. Both counters saturate at
+0xFFFF.
+
+Each product is formed in two registered stages: two half products against the low and high six
+bits of one operand, then their sum. The next stage adds the two bins and the terms of each value
+(25 bits for a power, 26 bits signed for a cross value). The accumulator adds each beat value to a
+32-bit bank, and the first beat of a group loads it. The closing beat writes its sum straight into
+the hold bank with the group index, the last-group flag and the symbol context, and ``grp_valid``
+rises three edges after that beat is accepted. The context is captured in the cycle after the
+symbol's start beat is accepted. If the hold bank is still full when a group closes, the group
+waits in the accumulating bank and ``beat_ready`` is held low until the estimator releases the
+hold bank. With groups of 54 beats or more this never happens.
+
+Log scale
+~~~~~~~~~
+
+Powers are mapped to bytes by log8. For an unsigned x, log8(x) is 0 when x = 0. Otherwise, with e
+the position of the leading one and m the three bits below it (zeros shifted in when e < 3),
+log8(x) = 8e + m. One step is 3.01 / 8 = 0.376 dB, and the byte covers 32-bit values.
+
+The group power is T = P_0 + P_1 + P_2 + P_3 and its byte is log8(T / 4), with T / 4 saturated to
+32 bits.
+
+Serving-cell signature
+~~~~~~~~~~~~~~~~~~~~~~
+
+A signature is learned for each SSB index i (0 to 7), only on SSB symbols (see Alignment) and only
+in the groups that the SSB covers. With first RB r, these are groups r / 12 to (r + 19) / 12, the
+last limited to G - 1.
+
+* At sub-symbol 0 of an SSB occurrence, in its first group, the sums S_i are cleared.
+* Every learning group adds each of its values, arithmetically shifted right by 4, to S_i.
+* After sub-symbol 3, in the last group, the trace t = S_i[0] + S_i[1] + S_i[2] + S_i[3] is
+  formed. If t = 0 the signature of i is marked invalid. Otherwise
+  s_i[v] = sign(S_i[v]) min(floor(|S_i[v]| 2^14 / t), 32767) for every value v, a 16-bit signed
+  number with 14 fraction bits, and i is marked valid. The limit binds only for a near-zero trace.
+
+An occurrence is opened by a learning group at sub-symbol 0 in the first SSB group. A later learning
+group continues it only if it has the same index and is the next (sub-symbol, group) in order. Any
+other learning group in its place, or any group that is not aligned, abandons it. A signature is
+formed only at the last group of an unbroken occurrence, and it replaces the old one of its index
+from the next group that the estimator processes on. Sums of an abandoned occurrence are never
+used, and the old signature stays.
+
+The signature memory holds, for index i, the sums S_i in words 32i to 32i + 15 and the signature in
+words 32i + 16 on, two values a word (value 2w in bits 15:0 and value 2w + 1 in bits 31:16). The
+validity flags are registers.
+
+Interference
+~~~~~~~~~~~~
+
+The serving index j is a register. If s_j is valid, the serving power in a group is
+
+  alpha = ( sum over a of P_a s_j[a] + 2 sum over pairs k of (CR_k s_j[4+2k] + CI_k s_j[5+2k]) ) >> 14
+
+with the sum formed exactly and the shift rounding down. The interference is I = T - alpha,
+limited below at 0. If s_j is not valid, I = T. The interference byte is log8(I / 4), with I / 4
+saturated to 32 bits.
+
+For a serving cell of rank one, h hᴴ, plus noise of power n on each antenna, alpha is the serving
+power plus n and I is 3n, the power in the three spatial directions that the serving cell does not
+use. An interferer with another spatial signature stays in I.
+
+Map words
+~~~~~~~~~
+
+A symbol at position q in the frame (q = 14 slot + symbol, 0 to 279) starts at map word
+B = q W, with W = (G + 1) / 2 words a symbol (12 in mode W, 5 in mode N). Group g is in word
+B + g / 2. Byte 2(g mod 2) holds its power and byte 2(g mod 2) + 1 its interference. A frame in
+mode W takes 3,360 of the 4,096 words.
+
+The power byte is written first, within the latency budget, and the interference byte follows in a
+second byte-masked write. Writes are made only for aligned symbols. The symbol level is the largest
+power byte of its groups.
+
+The estimator latches T and the group context one edge after ``grp_valid`` rises, forms the power
+byte one edge later and offers the power write at the third edge. A sequencer then reads the serving
+signature (2 + ``PAIRS`` words) from port 1 of the signature memory. Two two-stage 33 by 16
+multipliers take two values a cycle into a 54-bit accumulator, and the interference write follows
+about 18 edges after ``grp_valid``. In an SSB group the sums are then read, added and written back
+through port 0, and the hold bank is released about 29 cycles after ``grp_valid``. At the last group
+of an occurrence, one serial divider for each value forms the quotients in 16 cycles after the
+release, and the signature is written. Division never delays the next group's power write, and it
+delays that group's interference by about 25 cycles at most, well inside the 54-cycle budget.
+
+After the interference of a symbol's last group, the estimator sends the SYMBOL record and hands the
+level to the tracker. Every complete symbol gives a record, aligned or not. The groups field of the
+record is the number of groups, G as taken.
+
+Alignment
+---------
+
+The position is frame (0 to 1023), slot (0 to 19) and symbol (0 to 13), with half frame
+h = slot / 10. The counters reset to zero, and each symbol start read from the FIFO advances them
+by one symbol, so the first symbol after reset is at frame 0, slot 0, symbol 1. In the cycle after a
+symbol start is accepted the unit presents that symbol's context (position, aligned, map base and
+SSB marks), which stays stable until the next symbol start.
+
+An SSB link transfer gives the position of the first symbol start read from the FIFO after the
+cycle in which the transfer is accepted. A symbol start taken in that same cycle does not count.
+Alignment is then valid from that symbol on, and an ALIGN record is sent. One transfer is held at
+a time: ``ssb_ready`` comes from a register and is low in reset, while a transfer waits for its
+symbol start, and while its ALIGN record waits for the report stream. A transfer whose slot or symbol is out of range is
+accepted, discarded and counted. A transfer whose ``ssb_valid`` was already high in the first cycle
+after the hclk reset ended is accepted, discarded and counted, because it was prepared for a symbol
+that has passed.
+
+Alignment is lost at reset and at every stream gap (a reset of either FIFO side, the close of a mode
+switch window, a beat lost to overflow). A gap also cancels a transfer that waits for its symbol
+start, and counts it as discarded. A transfer accepted in the gap's own cycle still waits, and a
+symbol start in the gap's cycle is not aligned. Counters go on counting, but no map write, learning or
+tracking is done until a new transfer is applied.
+
+A symbol is SSB symbol u (0 to 3) of index i when it is aligned, the half frame is selected by the
+period and offset ((2 frame + h) mod P = offset mod P, with P = 2^c half frames for period code c,
+which the register limits to 0 to 5),
+bit i of the SSB mask is set, and its symbol number in the half frame is the position of SSB i plus
+u. The lowest such i is taken.
+
+Pattern tracker
+---------------
+
+Each aligned symbol is classed from its level: downlink (2) at or above THR_D, uplink (1) at or
+above THR_U, quiet (0) below. The tracker collects the 14 classes of a slot. A symbol that did not
+arrive has no class and costs nothing.
+
+A hypothesis h (0 to 127) names a pattern (0 to 7) and a timing offset (0 to 19 slots). A pattern
+gives a format code (0 to 15) for each of 20 slots, and a format gives the expected class of each of
+the 14 symbols, where code 3 accepts any class. For slot n the expected format of h is
+FMT[PAT[pattern][(n + offset) mod 20]], and its branch metric is the number of symbols whose class
+differs from a class other than 3.
+
+Symbols that are not aligned are ignored. A slot closes at its symbol 13, or when an aligned
+symbol of another slot arrives, and its step runs then. Closed slots wait in a queue of two, and a
+slot that closes while both places are taken is lost. PEN and DEPTH are taken when a step starts.
+For every h, with d = old(h) - min(old):
+
+* if d <= PEN the path stays (survivor bit 0), else it comes from the best old hypothesis
+  (survivor bit 1);
+* new(h) = min(d, PEN) + bm(h), saturated to 16 bits.
+
+The new minimum and the lowest hypothesis that reaches it are kept. Metrics are 16 bits and reset
+to zero. The survivor bits of each step and its best old hypothesis are stored for 32 steps. Steps
+are counted from 1 after reset, and the traceback goes back Dd = min(DEPTH, steps - 1) steps from
+the best new hypothesis. The SLOT record reports the slot Dd slots before the step's slot (counted
+as 20 frame + slot - Dd, modulo 20,480), the hypothesis reached and that slot's format for it. After
+a jump in position this names the slot by arithmetic, not the slot that was stepped Dd steps back.
+
+The 128 hypotheses are taken one a cycle through a five-stage pipeline that reads the three tables
+and counts mismatches. Old metrics are read from port 1 of the metrics memory in the bank of the
+step's parity and registered. The add, compare, select and running minimum take one cycle, using a
+carry-save compare and one 18-bit carry chain, and the new metric goes to port 0 of the other bank
+through a pipeline register. The traceback takes three cycles a step, so a step lasts
+145 + 3 Dd cycles. After reset the tracker clears metric bank 0 in 128 cycles, and STATUS shows it
+busy meanwhile. The tables reset to zero.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 20 44
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Source
+     - Reaches
+   * - ``hclk``
+     - 10.000 ns
+     - 0.30 ns
+     - fabric PLL, south pin
+     - every hclk register and all eleven SRAMs
+   * - ``clk_w``
+     - 16.276 ns
+     - 0.50 ns
+     - front end, west pin
+     - ingress root in mode W
+   * - ``clk_n``
+     - 21.701 ns
+     - 0.65 ns
+     - front end, west pin
+     - ingress root in mode N
+   * - ``scan_clk``
+     - 40.000 ns
+     - 1.00 ns
+     - test pin, east
+     - every root in shift
+
+Hold uncertainty is 0.05 ns on every clock. The three functional clocks are asynchronous to one
+another, and ``clk_n`` runs at 3:4 of ``clk_w``, so no clock enable can derive it.
+
+Clock roots
+~~~~~~~~~~~
+
+``clk_w`` and ``clk_n`` each pass a scan mux, giving the raw roots, which clock only the
+glitch-free mux's own registers. The glitch-free mux is two ``dlclkp`` gates whose enables are
+synchronized in their own raw clock and interlocked through the other side's enable, followed by an
+OR built from two clock inverters and a NAND2. Its output passes a second scan mux and becomes the
+ingress root. The hclk scan mux stands at the die centre. Every scan mux is a matched NAND2
+structure, held to its functional input by ``test_mode`` = 0.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func_w``
+     - ``test_mode`` = 0, ``scan_en`` = 0, the N input of the OR held at its non-controlling value
+     - ``hclk``, ``clk_w``, ``clk_n``
+   * - ``func_n``
+     - ``test_mode`` = 0, ``scan_en`` = 0, the W input of the OR held
+     - ``hclk``, ``clk_w``, ``clk_n``
+   * - ``scan_shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk``
+
+Crossings between ``hclk``, ``clk_w`` and ``clk_n`` are bounded by maximum delays with hold cut.
+No clock groups are used.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode has its own constraint file, read alike by synthesis, the layout flow and sign-off, from
+the project root: ``func_w`` and ``func_n`` set their ingress clock, the ingress budget and the OR
+input that holds the other branch, then read a file that both functional modes share. Port groups,
+drivers, loads, derates and the transition limit are common to all three modes. Every input is
+driven by ``sky130_fd_sc_hd__buf_4`` and every port carries 10 fF. Cell and net delays are derated
+by 5% early and late, and the SRAMs, which have only a typical view, by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Mode
+     - Case analysis
+     - Port budgets
+   * - ``func_w``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``u_ingress.u_or_nand/B`` = 1
+     - ingress valid 7.3 ns after the ``clk_w`` edge at the pin, held 1.0 ns
+   * - ``func_n``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``u_ingress.u_or_nand/A`` = 1
+     - ingress valid 9.8 ns after the ``clk_n`` edge at the pin, held 1.0 ns
+   * - ``scan_shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1, both resets released
+     - scan ports 16.0 ns each way against the ``scan_clk`` edge at the pin, held 0 ns
+
+In the functional modes the AHB-Lite (5.5 ns in, 5.0 ns out), SSB link (4.0 ns) and report stream
+(4.5 ns) budgets count from the mean hclk arrival at the registers, and ``ahb_hresetn`` is timed as
+an AHB input.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Mode
+     - Exception
+     - Reason
+   * - functional
+     - ``fe_rst_n`` bounded to 5.0 ns, hold cut
+     - asynchronous pin that reaches only the reset synchronizers
+   * - functional
+     - between ``hclk`` and either ingress clock, both ways, bounded to 10.0 ns, hold cut
+     - Gray pointers, phase and token handshakes and mux enables pass synchronizers, and FIFO words
+       are read only once the synchronized pointer shows them
+   * - functional
+     - between ``clk_w`` and ``clk_n``, bounded to 16.276 ns, hold cut
+     - the interlock of the glitch-free mux's gate enables, each behind a synchronizer
+   * - functional
+     - ``scan_in`` and ``scan_out`` bounded to 10.0 ns, hold cut
+     - scan data is neither shifted nor observed
+   * - ``scan_shift``
+     - functional inputs and outputs bounded to 40.0 ns, hold cut
+     - no register captures them and no output is observed while shifting
+
+No clock groups, full false paths or generated clocks are used. The SRAM address and mask pins are
+held to the design-wide transition limit of 1.0 ns in place of their own 0.04 ns, which no
+sky130hd cell meets at the slow corner, and a ``buf_12`` beside each such pin drives it. The flow
+reads each mode's file again after the clock tree is built, so that the hclk port budgets take the
+tree's mean arrival.
+
+Budgets
+-------
+
+Ingress FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+The depth follows the method of the case study "Asynchronous FIFO Overflow With Bounded Read
+Stalls" (its first question): the stall's backlog plus the synchronization latency in each
+direction, because the writer cannot be throttled.
+
+* The writer stores at most one beat per ``clk_w`` cycle (16.276 ns), the faster ingress clock.
+* The reader pops one beat per hclk cycle and may stall for at most 8 cycles at a symbol start.
+  80 ns of stall admit 5 beats.
+* The write pointer reaches the reader after one ``clk_w`` launch and two hclk stages, about 36 ns
+  or 3 beats.
+* The read pointer reaches the writer after one hclk launch and two ``clk_w`` stages, about 43 ns
+  or 4 beats with sampling.
+
+The worst occupancy is 12 beats, so the FIFO has 16 entries and 5-bit Gray pointers. The reader
+drains 1 - 10 / 16.276 = 0.39 beats a cycle faster than the writer fills, so a 12-beat backlog
+clears in 31 cycles.
+
+Group latency
+~~~~~~~~~~~~~
+
+A group's power is written to the map at most 10 hclk cycles after its last beat leaves the FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 1
+     - FIFO read into the ingress output register
+   * - 2, 3
+     - products, two stages
+   * - 4
+     - bin and antenna sums
+   * - 5
+     - group accumulation, hold bank loaded
+   * - 6, 7
+     - total power and log8
+   * - 8
+     - transport to the map
+   * - 9
+     - map write request register
+   * - 10
+     - SRAM write edge, at the latest
+
+An assertion in the RTL checks the bound in every simulation.
+
+Estimator rate
+~~~~~~~~~~~~~~
+
+At one beat per cycle, the short last group of a W symbol closes 54 cycles after the group before
+it. The estimator finishes a group's interference within 54 cycles with time-shared multipliers.
+
+Throughput
+~~~~~~~~~~
+
+The workload runs mode W at the real clock rates and reports ``symbol_cycles``, the largest count
+of hclk cycles from a symbol's first beat at the ingress port to its symbol-done record. It must not
+exceed the 3,571 cycles that a symbol lasts.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 4.0 ns at the slow corner with the sign-off derates, from each clock pin
+to every register and SRAM clock pin, in every mode. Skew is at most 0.6 ns in each domain, and in
+shift every register is in one ``scan_clk`` domain.
+
+* hclk: trunk from the south pin to the centre (1,110 um) 0.6 ns, scan mux 0.3 ns, distribution
+  from the centre 2.4 to 2.6 ns, for 3.5 to 3.7 ns with the derate.
+* ``scan_clk``: the pin stands on the east edge level with the centre. Its 1,620 um trunk on met4
+  with a ``clkbuf_16`` about every 800 um takes 0.8 ns, so shift reaches the hclk registers at 3.7
+  to 3.9 ns with the derate. This is the tightest budget of the block.
+* Ingress: scan mux, gate, OR and scan mux 1.4 ns, local tree 1.5 ns, about 2.9 ns.
+* Raw roots: in shift, ``scan_clk`` reaches the west raw scan muxes about 1.5 ns after its pin. The
+  raw-root registers are therefore delayed by about 1.1 ns ahead of the raw mux's functional input
+  and 1.5 ns after the mux, and the glitch-free gates are fed from before that delay, so that they
+  match the ingress root in both modes.
+
+The project's clock script measures both figures over registers and SRAM clock pins at every tree.
+
+Port hold
+~~~~~~~~~
+
+Ingress data is held 1.0 ns after the pin edge while the capture registers' clock arrives about
+2.9 ns after it at the slow corner, so each ingress input needs about 2.2 ns of delay there. Scan
+inputs are held 0 ns against an arrival of about 3.8 ns and need about 3.5 ns. Hold repair inserts
+both, and the setup budgets leave room for them.
+
+Size
+~~~~
+
+The block was planned at about 86,000 cells, with ``PAIRS`` to be set within 1 to 6 at the first
+synthesis to come nearest that figure. The first synthesis of the whole block (slow corner, mode W
+constraints, registers kept) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``PAIRS``
+     - Cells
+     - Registers
+     - Cell area (um²)
+     - Without buffers and ties
+   * - 6
+     - 76,442
+     - 15,782
+     - 814,001
+     - 75,117
+   * - 1
+     - 45,334
+     - 11,952
+     - 522,180
+     - 45,085
+
+``PAIRS`` = 6 stays below the planned size, so ``PAIRS`` is 6 and the planned size is corrected to
+about 76,000 cells. The estimator is larger than its first estimate (about 15,000 cells against
+9,000) because of its 4 + 2 ``PAIRS`` serial dividers and two 33 by 16 multipliers, and the tracker
+(about 9,800 against 7,000) because its tables take 2,112 registers. The covariance array takes
+about 35,000 cells. The later RTL synthesizes to about 74,200 cells (runs, synthesis table).
+
+Floorplan
+---------
+
+The macros' LEF sizes are 683.1 by 416.54 um for the 512x32 banks and 479.78 by 397.5 um for the
+256x32 macros, 2.85 mm² together. With 0.95 mm² of cells at 56% starting utilization the core is
+(2.85 + 0.95) / 0.56 = 6.78 mm², 3,080 by 2,200 um at 1.4 to 1. With a 10 um margin the die is
+3,100 by 2,220 um, 6.88 mm², within 7 mm².
+
+The west part (x 0 to 1,594 um) holds the logic. The ingress pins sit at the middle of the west
+edge, with the capture registers, their hold padding and the FIFO in a strip next to them. The
+covariance array is directly east of the FIFO, and the estimator east of the array, next to the
+map. The tracker sits in the north-west under its two SRAMs. Alignment, registers, report stream
+and the map's read path run along the south edge beside their pins.
+
+The three 256x32 macros stand in a row along the north edge of the west part, 60 um apart, with a
+40 um channel above them: path metrics (mirrored, so that its read port faces the tracker),
+survivors, signature.
+
+The map fills the east part from x 1,650 um in two columns of four banks, 60 um apart
+(2 x 683.1 + 60 = 1,426.2 um). From north to south the rows are: row 1 (R0, pins south), channel A
+(150 um), row 2 (MX, pins north), a 60 um gap, row 3 (R0), channel B (150 um), row 4 (MX), and a
+170 um strip along the south edge, 2,196.2 um in all. Every bank's port-0 pins face a channel, and
+the bank logic is placed in the channels.
+
+As built, the core rows run from (10.12, 10.88) um to (3,089.82, 2,208.64) um, 808 rows of 6,695
+sites, 6.768 mm² at 1.40 to 1. With 0.798 mm² of synthesized cells the starting utilization is
+(0.798 + 2.848) / 6.768 = 53.9%, and 57% after the scan flop swap, taps and port buffers. Every SRAM
+has a 10 um keep-out with no rows in it. Each SRAM's top edge stands 0.8 um above a multiple of the
+6.9 um routing-cell pitch nearest its planned place, so the map channels are 149.10 and 149.26 um,
+the gap between rows 2 and 3 is 59.56 um and the south strip 173.68 um. The path-metrics macro is
+flush with the core's west edge, since rows narrower than 14 um beside it would get no taps. Soft
+placement blockages cover the gaps in the tracker row, the gap between the map columns and the gap
+between map rows 2 and 3. Every SRAM read-data register and every address and mask buffer is held
+in the row nearest its pin.
+
+Pins
+~~~~
+
+The ingress pins are on met3 at the middle of the west edge at a 2.72 um pitch, with ``clk_w``,
+``clk_n`` and ``fe_rst_n`` in the centre of the group. The SSB, report and AHB pins are on met2
+along the south edge at a 4.6 um pitch, ending at ``hclk`` at x 1,550 um, below the die centre. The
+scan pins are on met3 on the east edge: bits 8 to 15 of ``scan_in`` and ``scan_out`` at the end of
+channel A, bits 0 to 7 at the end of channel B, and ``scan_clk`` at y 1,182.2 um in the gap between
+map rows 2 and 3, followed by ``test_mode`` and ``scan_en``. The ``scan_clk`` trunk to the centre is
+1,550 + 72 = 1,622 um. The layout flow writes the pin order for the hand-off from the placed ports.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells get met1 rails on every row. Vertical met4 straps 1.6 um wide repeat every 27.14 um,
+VDD and VSS alternating, and horizontal met5 straps 1.6 um wide every 27.2 um across the whole die,
+SRAMs included. The met5 straps are the block's supply pins. Each SRAM's ``vccd1`` and ``vssd1``
+ring on met4 is joined by vias to the met5 straps that cross it. Signals route on met1 to met4.
+
+Clock tree and scan
+-------------------
+
+The hclk tree starts at the centre mux as a balanced trunk to about 16 taps, each feeding a local
+tree. Every SRAM clock pin is a leaf of the local tree of its nearest tap. Clock gates are
+``sdlclkp`` with the test enable on ``scan_en``, one for each unit enable and one for each FIFO
+entry. Sixteen scan chains stay each within one clock root, with lengths within 10% of each other,
+stitched by location. The few registers of the two raw roots stay out of the chains. No chain ends
+on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
+
+Verification
+------------
+
+The reference model (``model/wimble_model.py``) computes, in integers only, the products, group
+sums, log8 bytes, signature learning and removal, map words, alignment, SSB marking, records and
+the Viterbi tracker, as this specification defines them. It takes a configuration, a list of beats
+and the SSB transfers, each tied to the symbol it applies to, and returns the map with the byte
+lanes written, the SYMBOL, SLOT and ALIGN records and the counters. The test cases in
+``tests/cases`` are generated by ``model/gen_cases.py`` from fixed seeds and rebuild byte for byte.
+The model's own checks hold hand-computed examples and every committed case.
+
+The top-level testbench drives the block from the cases and checks every SYMBOL, SLOT and ALIGN
+record, the map words that each case writes, and the counters. Every run has a watchdog and stops
+with BENCH FAIL and a reason at the first mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - mode W at the real clock rates, a symbol every 3,571 hclk cycles, 16 symbols of 1,638 beats;
+       prints ``symbol_cycles``; gives the activity for power
+   * - ``mode_n``
+     - switch W to N with a pending MODE write and CONFIRM, N traffic, switch back to W
+   * - ``reset_alone``
+     - each reset alone in mid-traffic, an AHB write and read in the first cycle after each reset,
+       the SSB transfer held through the reset, re-alignment
+   * - ``reset_min``
+     - both resets at their minimum lengths, alone and together, in both release orders, started
+       at offsets across an ingress clock period; no false overflow, no stale beat (two seeds)
+   * - ``ssb_sweep``
+     - SSB transfers accepted on both sides of the pin-to-read latency, an out-of-range transfer
+   * - ``interferer``
+     - an interferer outside the SSB's groups and in half frames without an SSB; map reads that
+       meet map writes on one word
+   * - ``report_drops``
+     - ``rpt_ready`` held low past the queue's depth
+   * - ``stress``
+     - one beat per hclk cycle, no loss
+   * - ``tracker``
+     - several slots of a TDD pattern at an offset, SLOT records
+   * - ``registers``
+     - register reset values, ERROR responses, W1C bits, a forced overflow
+
+The group-power latency is checked by an assertion in the RTL in every run. The mode-switch
+simulation runs W to N, N to W to N with the second MODE write four cycles after the first, and N to
+W with a late CONFIRM, in four-state simulation. It measures every phase of the muxed ingress clock
+against 8.1 ns and follows each beat by a serial number in its data. The four-state simulation
+checks that no control output is unknown once reset has acted.
