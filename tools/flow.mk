@@ -31,3 +31,6 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	NUM_CORES=$(THREADS)
+
+# four-state simulator for the project's own simulations
+SIM := poppy sim
