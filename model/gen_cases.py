@@ -297,7 +297,8 @@ case).
 
 def interferer(pairs):
     config = tables(wm.Config(groups=4, last_beats=72, thr_d=0x90, thr_u=0x78, ssb_first_rb=14,
-                              ssb_period=3, ssb_offset=5, ssb_mask=0x01))
+                              ssb_period=3, ssb_offset=5, ssb_mask=0x20,
+                              ssb_pos=[2, 8, 16, 22, 30, 2, 44, 50], serving=5))
     rng = Random(0x57430003)
     strong = Source(2 * SERVING, CROSS, gaussian=True)
     everywhere = set(range(12, 16)) | set(range(20, 24))
@@ -318,10 +319,11 @@ has one rank-one spatial signature in every group of every symbol. A strong inte
 below the serving cell and with an orthogonal spatial signature, is present in group 3 on every
 symbol, the SSB symbols included. The SSB covers groups 1 and 2 (first RB 14), at symbols 2 to 5 of
 the half frame, with period code 3 (eight half frames) and half-frame offset 5, so that of the
-frames used here only the second half of frame 2 carries it.
+frames used here only the second half of frame 2 carries it. The SSB is index 5 (mask 0x20, its
+position 2), and SERVING is 5, so the removal depends on the signature of an upper index.
 
 Symbol 1 is placed at frame 2, slot 10, symbol 1, so case symbols 2 to 5 are the SSB and learn the
-signature of index 0 in groups 1 and 2. Up to group 2 of case symbol 5, where the signature is
+signature of index 5 in groups 1 and 2. Up to group 2 of case symbol 5, where the signature is
 formed, no signature is in force and the interference equals the power. From group 3 of case
 symbol 5 on, the serving signature is removed. Case
 symbol 11 jumps to frame 3, slot 0, symbol 1, case symbol 19 to frame 4, slot 10, symbol 1, and
@@ -386,14 +388,17 @@ checks the SLOT and SYMBOL records, the map and SHORT_SYMBOLS.
 
 def ssb_sweep(pairs):
     config = tables(wm.Config(groups=1, last_beats=54, thr_d=0x9E, thr_u=0x78, ssb_period=0,
-                              ssb_mask=0x0F))
+                              ssb_mask=0xFF))
     rng = Random(0x57430005)
-    beams = [steering(4), steering(2, 1), steering(6, 2), steering(3, 5)]
+    beams = [steering(4), steering(2, 1), steering(6, 2), steering(3, 5), steering(5, 3),
+             steering(7, 4), steering(1, 6), steering(4, 7)]
     transfers = [(1, 1023, 19, 9), (12, 300, 9, 12), (17, 0, 21, 0), (20, 44, 0, 7),
-                 (25, 44, 0, 12), (27, 512, 1, 3)]
+                 (25, 44, 0, 12), (27, 512, 1, 3), (32, 600, 0, 9), (35, 700, 0, 14),
+                 (36, 700, 5, 15), (37, 601, 3, 2), (41, 602, 2, 3), (44, 602, 13, 11),
+                 (46, 603, 2, 10), (48, 603, 11, 9), (50, 604, 10, 4)]
     model = wm.WimbleModel(config, pairs)
     beats = []
-    for number in range(32):
+    for number in range(53):
         for t in transfers:
             if t[0] == number:
                 model.transfer(*t[1:])
@@ -403,13 +408,20 @@ def ssb_sweep(pairs):
         beats += make_symbol(rng, config, lambda group, beam=beam: [Source(SERVING, beam)])
     description = """
 SSB transfers applied to named symbols (DR-3). One group of 54 beats a symbol, every half frame
-carries SSB indices 0 to 3 at symbols 2, 8, 16 and 22 (mask 0x0F, period code 0), and each SSB
+carries all eight SSB indices at their reset positions (mask 0xFF, period code 0), and each SSB
 index uses its own beam. Each transfer gives the position of the named case symbol and is presented
 in the middle of the symbol before it. The first one places symbol 1 at frame 1023, slot 19,
 symbol 9, so the counters wrap to frame 0. The second jumps to frame 300, slot 9, symbol 12. The
 third has slot 21, is discarded and counted in SSB_DISCARDS, and changes nothing. The fourth jumps
 into frame 44 just before SSB index 1, the fifth repeats the position that the counters already
 hold, and the sixth enters SSB index 2 at its sub-symbol 1, so that occurrence learns nothing.
+
+The later transfers land on SSB symbols, so the symbol that takes each one is marked from the
+transferred position: index 1 at sub-symbol 1 (case symbol 32), index 6 at sub-symbol 0 (case
+symbol 37, whose occurrence runs to case symbol 40 and forms the signature of index 6), index 4 at
+sub-symbol 1, index 7 at sub-symbol 3, index 5 at sub-symbol 2, index 3 at sub-symbol 1 and index 0
+at sub-symbol 2. Between them, transfers for case symbols 35 and 36 carry a slot in range with
+symbol 14 and symbol 15, and both are discarded and counted.
 
 Every applied transfer gives one ALIGN record. Jumps also end the open slot, so SLOT records come
 at jumps as well as at symbol 13. The records and map in this folder are for the nominal

@@ -1544,8 +1544,9 @@ module wimble_cli_tb;
     drops_allowed = 1;
     record_check_on = 0;
     pin_monitor_on = 0;
-    rounds[0] = 20;
-    rounds[1] = 300;
+    // odd totals, the second past 2,048, exercise the carry into every drop counter bit up to bit 11
+    rounds[0] = 21;
+    rounds[1] = 2100;
     sent = 0;
     total_drops = 0;
     for (int round = 0; round < 2; round++) begin
