@@ -28,7 +28,9 @@ include tools/flow.mk
 # settings of one stage of flow/config.mk: the shared head, or the lines from the stage's label to the next
 config_head = sed -n '1,/^\# floorplan$$/p' flow/config.mk
 config_floorplan = sed -n '/^\# floorplan$$/,/^\# placement$$/p' flow/config.mk
-config_placement = sed -n '/^\# placement$$/,$$p' flow/config.mk
+config_placement = sed -n '/^\# placement$$/,/^\# clock tree$$/p' flow/config.mk
+config_cts = sed -n '/^\# clock tree$$/,/^\# routing$$/p' flow/config.mk
+config_route = sed -n '/^\# routing$$/,$$p' flow/config.mk
 
 # a stage runs only when the hash of its inputs, the stage before it included, differs from its stamp
 # $(1) stage, $(2) stage before, $(3) files, $(4) command that prints its settings, $(5) commands
@@ -44,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: all views synth floorplan place image check-floorplan clean
+.PHONY: all views synth floorplan place cts clock-insertion route final image check-floorplan clean
 
 all: place
 
@@ -63,10 +65,28 @@ floorplan: synth
 		$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call stage,place,floorplan,flow/place_setup.tcl flow/place_release.tcl flow/tie_padding.tcl flow/place_report.tcl \
+	$(call stage,place,floorplan,flow/place_setup.tcl flow/clock_cells.tcl flow/place_release.tcl flow/scan_stitch.tcl \
+		flow/tie_padding.tcl flow/place_report.tcl \
 		flow/clock_report.tcl flow/mode_timing.tcl,$(config_head); $(config_placement), \
 		$(ORFS) do-place && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl MODE=func_n \
 		RUN_LOG_NAME_STEM=3_place_func_n)
+
+cts: place
+	$(call stage,cts,place,flow/clock_tree.tcl flow/clock_finish.tcl flow/modes.tcl flow/clock_report.tcl \
+		$(CONSTRAINTS),$(config_head); $(config_cts), \
+		$(ORFS) do-cts)
+
+clock-insertion: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl STAGE_DB=4_cts.odb \
+		RUN_LOG_NAME_STEM=4_clock_insertion
+
+route: cts
+	$(call stage,route,cts,flow/route_setup.tcl flow/route_repair.tcl,$(config_head); $(config_route), \
+		$(ORFS) do-route)
+
+final: route
+	$(call stage,final,route,scripts/gds_pins.py,$(config_head); $(config_route), \
+		$(ORFS) do-finish && $(ORFS) do-gds && $(PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds)
 
 image: place
 	LAYOUT_DEF=$(RESULTS)/3_place.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
@@ -79,3 +99,28 @@ check-floorplan: place
 
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
+
+# project checks and continuous integration
+.PHONY: model-test function mode-switch xcheck early ci-equiv ci
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+mode-switch:
+	SIM="$(SIM)" OUT=build/mode_switch sh tests/mode_switch/run_mode_switch.sh
+
+xcheck:
+	SIM="$(SIM)" OUT=build/xcheck sh tests/xcheck/run_xcheck.sh
+
+early: place
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/early
+
+ci-equiv: place
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=place
+
+ci: model-test function mode-switch xcheck place check-floorplan early ci-equiv
+
+include tools/equiv.mk

@@ -42,3 +42,33 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place_release.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_report.tcl
+
+# clock tree
+# the hook builds the trunks, taps and raw-root delays, and the tree builder the trees below them;
+# timing is repaired afterwards in all three modes, so the flow's own repair after the tree is skipped
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_MAX_SKEW = 0.2
+export CTS_BUF_DISTANCE = 700
+export CTS_CLUSTER_SIZE = 30
+export CTS_BALANCE_STEP = 0.2
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+export RAW_ROOT_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_2
+export RAW_ROOT_AHEAD_CELLS = 2
+export RAW_ROOT_BEHIND_CELLS = 0
+export SCAN_WEST_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
+export SCAN_WEST_DELAY_CELLS = 1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+# the flow's own repair after global routing times mode W alone, so the hook repairs all three modes
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+
+# final
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds

@@ -7,3 +7,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 944 "$released held cells released"
+
+# scan chains by location, now that every flop has its place
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -122,3 +122,5 @@ utl::info FLW 941 "$moved sram capture flops and $buffered address and mask buff
 if {$missed} {
     utl::warn FLW 943 "$missed sram outputs in use drive no flop directly"
 }
+
+source [file join [file dirname [info script]] clock_cells.tcl]

@@ -1,0 +1,455 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set ::clock_cells {}
+
+proc clock_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 971 "no instance $name"
+    }
+    return $inst
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc xy {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a clock cell of the designed structure, placed in um and kept out of repair
+proc add_clock_cell {master name x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend ::clock_cells $inst
+    return $inst
+}
+
+# moves a pin to another net; kept cells are released for the move only
+proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
+# a chain of cells from a driving net to the given load pins
+proc chain {from_net loads master prefix points} {
+    set block [ord::get_db_block]
+    set net $from_net
+    set index 0
+    foreach {x y} $points {
+        set cell [add_clock_cell $master "${prefix}_$index" $x $y]
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block "${prefix}_$index"]
+        $net setSigType CLOCK
+        [$cell findITerm X] connect $net
+        incr index
+    }
+    foreach load $loads {
+        reconnect $load $net
+    }
+    return $net
+}
+
+# loads behind the buffers and inverters that placement put on a clock port net; those cells are removed
+proc clear_port_net {net} {
+    set loads {}
+    set removed {}
+    set pending [list [list $net 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] current inverted
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?(buf|inv)_} $master] && ![$inst isDoNotTouch]} {
+                lappend pending [list [output_net $inst] [expr {$inverted ^ [string match *inv_* $master]}]]
+                lappend removed $inst
+            } elseif {$inverted} {
+                utl::error FLW 972 "[[$iterm getInst] getName] sees [$net getName] inverted"
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach load $loads {
+        reconnect $load $net
+    }
+    foreach inst $removed {
+        set inner [output_net $inst]
+        odb::dbInst_destroy $inst
+        if {$inner ne "NULL" && [llength [$inner getITerms]] == 0 && [llength [$inner getBTerms]] == 0} {
+            odb::dbNet_destroy $inner
+        }
+    }
+    return $loads
+}
+
+proc port_net {name} {
+    return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+proc port_xy {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set um [expr {1.0 / $dbu}]
+
+# each clock gate moves to the middle of the registers that it clocks, since placement leaves it at the
+# edge of their spread, and the gated tree would then reach across the whole of it
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [xy [$iterm getInst]] x y
+        incr x_sum $x
+        incr y_sum $y
+        incr count
+    }
+    if {$count} {
+        $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    }
+}
+
+# hclk trunk: from the south pin straight up to the centre mux, one clkbuf_16 at the pin
+set hclk_x [lindex [port_xy hclk] 0]
+set hclk_loads [clear_port_net [port_net hclk]]
+set hclk_x [expr {$hclk_x * $um}]
+chain [port_net hclk] $hclk_loads sky130_fd_sc_hd__clkbuf_16 hclk_pin [list $hclk_x 14]
+
+# scan_clk trunk on met4: from the east pin along the gap between map rows 2 and 3 to the centre mux,
+# with a clkbuf_16 at the pin and one halfway (about 800 um apart); it goes on west to the ingress scan muxes
+lassign [port_xy scan_clk] scan_x scan_y
+set scan_x [expr {$scan_x * $um}]
+set scan_y [expr {$scan_y * $um}]
+set scan_loads [clear_port_net [port_net scan_clk]]
+set centre_loads {}
+set west_loads {}
+foreach load $scan_loads {
+    if {[string match u_hclk_mux.* [[$load getInst] getName]]} {
+        lappend centre_loads $load
+    } else {
+        lappend west_loads $load
+    }
+}
+set centre_um [expr {$centre_x * $um}]
+set step [expr {($scan_x - $centre_um) / 2}]
+set east_net [chain [port_net scan_clk] $centre_loads sky130_fd_sc_hd__clkbuf_16 scan_clk_trunk \
+    [list [expr {$scan_x - 20}] $scan_y [expr {$scan_x - $step}] $scan_y]]
+set west_x [expr {[lindex [xy [clock_inst u_ingress.u_root_mux.u_nand_1]] 0] * $um}]
+set west_y [expr {[lindex [xy [clock_inst u_ingress.u_root_mux.u_nand_1]] 1] * $um}]
+set west_net [chain $east_net $west_loads sky130_fd_sc_hd__clkbuf_16 scan_clk_west \
+    [list [expr {($centre_um + $west_x) / 2}] $scan_y [expr {$west_x + 10}] $west_y]]
+set trunk_nets [list [port_net scan_clk] $east_net $west_net]
+
+# in shift the ingress registers would lead the hclk registers, whose scan_clk passes the centre mux and
+# the whole hclk tree, so the west branch is held back by delay cells
+set points {}
+for {set index 0} {$index < $::env(SCAN_WEST_DELAY_CELLS)} {incr index} {
+    lappend points [expr {$west_x + 10 + 5 * $index}] [expr {$west_y + 3}]
+}
+if {[llength $points]} {
+    chain $west_net $west_loads $::env(SCAN_WEST_DELAY_CELL) scan_clk_west_delay $points
+}
+foreach index {0 1} {
+    lappend trunk_nets [$block findNet scan_clk_trunk_$index]
+}
+foreach index {0} {
+    lappend trunk_nets [$block findNet scan_clk_west_$index]
+}
+foreach net [lsort -unique $trunk_nets] {
+    set_net_routing -layers met4 [get_nets [$net getName]]
+}
+
+# raw roots: the raw flops take their clock from a copy of their raw scan mux whose functional input comes
+# through delay cells, while the glitch-free gate stays on the original mux. The functional delay brings the
+# raw flops level with the ingress root, which the gate, the OR and the ingress scan mux put later; the
+# copy's scan_clk input has no such delay, because scan_clk reaches the west edge late already.
+set ahead $::env(RAW_ROOT_AHEAD_CELLS)
+set behind $::env(RAW_ROOT_BEHIND_CELLS)
+foreach side {w n} {
+    set mux u_ingress.u_raw_${side}_mux
+    set raw_net [output_net [clock_inst $mux.u_nand_out]]
+    set flops {}
+    foreach iterm [$raw_net getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+                && ![string match *lclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops $iterm
+        }
+    }
+    lassign [xy [clock_inst $mux.u_nand_out]] x y
+    set x [expr {$x * $um}]
+    set y [expr {$y * $um + ($side eq "w" ? -6 : 6)}]
+
+    # functional input through the delay cells
+    set points {}
+    for {set index 0} {$index < $ahead} {incr index} {
+        lappend points [expr {$x - 12 + 5 * $index}] [expr {$y + ($side eq "w" ? -3 : 3)}]
+    }
+    set pin_net [[clock_inst $mux.u_nand_0] findITerm A]
+    set pin_net [$pin_net getNet]
+    set copy_0 [add_clock_cell sky130_fd_sc_hd__nand2_4 raw_${side}_copy_nand_0 [expr {$x + 4}] $y]
+    set copy_1 [add_clock_cell sky130_fd_sc_hd__nand2_4 raw_${side}_copy_nand_1 [expr {$x + 8}] $y]
+    set copy_out [add_clock_cell sky130_fd_sc_hd__nand2_4 raw_${side}_copy_nand_out [expr {$x + 12}] $y]
+    if {$ahead} {
+        chain $pin_net {} $::env(RAW_ROOT_DELAY_CELL) raw_${side}_ahead $points
+        [$copy_0 findITerm A] connect [$block findNet raw_${side}_ahead_[expr {$ahead - 1}]]
+    } else {
+        [$copy_0 findITerm A] connect $pin_net
+    }
+    [$copy_0 findITerm B] connect [[[clock_inst $mux.u_nand_0] findITerm B] getNet]
+    [$copy_1 findITerm A] connect [[[clock_inst $mux.u_nand_1] findITerm A] getNet]
+    [$copy_1 findITerm B] connect [[[clock_inst $mux.u_nand_1] findITerm B] getNet]
+    foreach {cell name} [list $copy_0 0 $copy_1 1] {
+        set net [odb::dbNet_create $block raw_${side}_copy_$name]
+        $net setSigType CLOCK
+        [$cell findITerm Y] connect $net
+        [$copy_out findITerm [expr {$name ? "B" : "A"}]] connect $net
+    }
+    set copy_net [odb::dbNet_create $block raw_${side}_copy]
+    $copy_net setSigType CLOCK
+    [$copy_out findITerm Y] connect $copy_net
+
+    # flops behind the copy, through the delay cells after it
+    set points {}
+    for {set index 0} {$index < $behind} {incr index} {
+        lappend points [expr {$x + 16 + 5 * $index}] $y
+    }
+    if {$behind} {
+        chain $copy_net $flops $::env(RAW_ROOT_DELAY_CELL) raw_${side}_behind $points
+    } else {
+        foreach flop $flops {
+            reconnect $flop $copy_net
+        }
+    }
+}
+
+# ingress root: a clkbuf_16 beside the ingress scan mux drives the sixteen fifo entry gates and one tap for the
+# ungated registers, so that the gates, whose trees span the fifo, are reached one stage before the others
+set ingress_net [output_net [clock_inst u_ingress.u_root_mux.u_nand_out]]
+lassign [xy [clock_inst u_ingress.u_root_mux.u_nand_out]] x y
+set ingress_root [add_clock_cell sky130_fd_sc_hd__clkbuf_16 ingress_root [expr {$x * $um + 6}] [expr {$y * $um}]]
+set ingress_trunk [odb::dbNet_create $block ingress_root]
+$ingress_trunk setSigType CLOCK
+set ungated {}
+set x_sum 0
+set y_sum 0
+foreach iterm [$ingress_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match *lclkp* [[[$iterm getInst] getMaster] getName]]} {
+        reconnect $iterm $ingress_trunk
+    } else {
+        lappend ungated $iterm
+        lassign [xy [$iterm getInst]] sink_x sink_y
+        incr x_sum $sink_x
+        incr y_sum $sink_y
+    }
+}
+[$ingress_root findITerm A] connect $ingress_net
+[$ingress_root findITerm X] connect $ingress_trunk
+set ingress_tap_net [chain $ingress_trunk $ungated sky130_fd_sc_hd__clkbuf_16 ingress_tap \
+    [list [expr {$x_sum / [llength $ungated] * $um}] [expr {$y_sum / [llength $ungated] * $um}]]]
+
+# hclk sinks: the register clock pins on the root net go to the region taps; the clock gates stay on the
+# root net as taps of their own, so that the trunk reaches them as early as the region taps; the sram clock
+# pins leave the net now and join the local tree of their region once it is built
+set root_net [output_net [clock_inst u_hclk_mux.u_nand_out]]
+set sinks {}
+set gates 0
+set ::sram_clock_pins {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend ::sram_clock_pins [list $iterm $x $y]
+        $iterm disconnect
+    } elseif {[string match *lclkp* [[$inst getMaster] getName]]} {
+        incr gates
+    } else {
+        lappend sinks [list $iterm $x $y]
+    }
+}
+
+# regions: k-means over the sink places, seeded on a 4 x 4 grid of the core
+set core [$block getCoreArea]
+set centres {}
+foreach row {0 1 2 3} {
+    foreach column {0 1 2 3} {
+        lappend centres [list [expr {[$core xMin] + (2 * $column + 1) * [$core dx] / 8}] \
+            [expr {[$core yMin] + (2 * $row + 1) * [$core dy] / 8}]]
+    }
+}
+proc nearest {centres x y} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach centre $centres {
+        set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+for {set round 0} {$round < 20} {incr round} {
+    set members [dict create]
+    foreach sink $sinks {
+        dict lappend members [nearest $centres [lindex $sink 1] [lindex $sink 2]] $sink
+    }
+    set moved {}
+    dict for {index group} $members {
+        set x_sum 0
+        set y_sum 0
+        foreach sink $group {
+            incr x_sum [lindex $sink 1]
+            incr y_sum [lindex $sink 2]
+        }
+        lappend moved [list [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]]
+    }
+    set centres $moved
+}
+
+# a tap buffer per region, at the sink nearest its centre so that it never falls on a macro
+set ::tap_nets {}
+set region 0
+dict for {index group} $members {
+    lassign [lindex $centres $region] x y
+    set best [lindex $group 0]
+    foreach sink $group {
+        if {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y) < abs([lindex $best 1] - $x) + abs([lindex $best 2] - $y)} {
+            set best $sink
+        }
+    }
+    set tap [add_clock_cell sky130_fd_sc_hd__clkbuf_16 hclk_tap_$region \
+        [expr {[lindex $best 1] * $um}] [expr {[lindex $best 2] * $um}]]
+    [$tap findITerm A] connect $root_net
+    set tap_net [odb::dbNet_create $block hclk_tap_$region]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    foreach sink $group {
+        reconnect [lindex $sink 0] $tap_net
+    }
+    lappend ::tap_nets [list $tap_net [lindex $best 1] [lindex $best 2] [llength $group]]
+    incr region
+}
+utl::info FLW 973 "hclk: $region region taps over [llength $sinks] registers and $gates clock gates on the trunk,\
+    [llength $::sram_clock_pins] sram clock pins held apart"
+
+# hclk trunk: a clkbuf_16 root beside the centre mux, and from it one chain of clkbuf_16 to each region
+# tap and each clock gate: a head at the centre and, towards a tap, repeaters halfway and three quarters
+# along the way out (x first, then y). A gate is reached two stages earlier than a tap, because the gate
+# and its own tree, which spans a whole unit, take about two stages more than a tap's local tree.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# a point inside a macro and its keep-out moves to the nearer of the macro's lower and upper edges
+proc clear_of_macros {x y} {
+    set keep_out [expr {15 * [[ord::get_db_block] getDefUnits]}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $keep_out && $x < $x1 + $keep_out && $y > $y0 - $keep_out && $y < $y1 + $keep_out} {
+            set y [expr {$y - $y0 < $y1 - $y ? $y0 - $keep_out : $y1 + $keep_out}]
+        }
+    }
+    return [list $x $y]
+}
+
+set endpoints {}
+foreach tap $::tap_nets {
+    set tap_inst [[lindex [[lindex $tap 0] getITerms] 0] getInst]
+    foreach iterm [[lindex $tap 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tap_inst [$iterm getInst]
+        }
+    }
+    lappend endpoints [list [$tap_inst findITerm A] {*}[xy $tap_inst] tap]
+}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal] && [string match *lclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend endpoints [list $iterm {*}[xy [$iterm getInst]] gate]
+    }
+}
+
+lassign [xy [clock_inst u_hclk_mux.u_nand_out]] mux_x mux_y
+set root [add_clock_cell sky130_fd_sc_hd__clkbuf_16 hclk_root [expr {$mux_x * $um + 8}] [expr {$mux_y * $um}]]
+[$root findITerm A] connect $root_net
+set trunk_net [odb::dbNet_create $block hclk_root]
+$trunk_net setSigType CLOCK
+[$root findITerm X] connect $trunk_net
+
+set ::trunk_ends {}
+set index 0
+foreach endpoint $endpoints {
+    lassign $endpoint pin x y kind
+    set dx [expr {$x - $mux_x}]
+    set dy [expr {$y - $mux_y}]
+    set half [expr {(abs($dx) + abs($dy)) / 2}]
+    if {abs($dx) >= $half} {
+        set middle [clear_of_macros [expr {$mux_x + ($dx < 0 ? -$half : $half)}] $mux_y]
+    } else {
+        set middle [clear_of_macros $x [expr {$mux_y + ($dy < 0 ? -1 : 1) * ($half - abs($dx))}]]
+    }
+    set head_x [expr {$mux_x * $um + 16 + 6 * ($index % 4)}]
+    set head_y [expr {$mux_y * $um + 2.72 * ($index / 4 - 3)}]
+    set points [list $head_x $head_y]
+    if {$kind eq "tap"} {
+        lassign $middle middle_x middle_y
+        lassign [clear_of_macros [expr {($middle_x + $x) / 2}] [expr {($middle_y + $y) / 2}]] last_x last_y
+        lappend points [expr {$middle_x * $um}] [expr {$middle_y * $um}] [expr {$last_x * $um}] [expr {$last_y * $um}]
+    }
+    chain $trunk_net [list $pin] sky130_fd_sc_hd__clkbuf_16 hclk_branch_$index $points
+    lappend ::trunk_ends [list $pin $index]
+    incr index
+}
+utl::info FLW 975 "hclk trunk: $index chains to the taps and clock gates"
+
+foreach inst $::clock_cells {
+    $inst setDoNotTouch 1
+}
+
+# trees are built below each tap, on the ingress root and behind every clock gate
+set clock_nets {}
+foreach tap $::tap_nets {
+    lappend clock_nets [[lindex $tap 0] getName]
+}
+lappend clock_nets [$ingress_tap_net getName]
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set ::env(CTS_ARGS) [list -clk_nets $clock_nets -max_skew $::env(CTS_MAX_SKEW) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUF_LIST)]
+utl::info FLW 974 "trees on [llength $clock_nets] clock nets"
