@@ -35,14 +35,18 @@ Figures come from the runs named in the last column, at the commit given there.
 
 Closed:
 - RTL of every unit at full size (`PAIRS` = 6), the reference model and its generated cases.
-- The testbench: all eleven runs pass in `signoff run --only lock,design,bench`.
+- The testbench: all eleven runs pass, and `signoff run --only lock,design,bench,mutants` passes
+  (28 of 30 mutants caught over all modules, 18 of 20 in control logic; commit e3f955a).
+- Coverage: `signoff run --only coverage` passes the 90% line and branch bars (commit 1870182).
+- Equivalence: the synthesized netlist and the stitched netlist after the trial clock tree are
+  proved equal to the RTL with scan enable and test mode at 0 (`make equiv`).
 - Constraints for `func_w`, `func_n` and `scan_shift`; `signoff --early` passes sdc, constrained and
   exceptions on the placed design.
 - Floorplan, pins, power grid, scan flop swap and placement at full size.
 
 Open (listed in `signoff/pending` where sign-off judges them):
 - Scan chain stitching, clock tree, routing, GDS and a whole sign-off run.
-- Mutants and coverage results, gate-level simulation, equivalence.
+- Gate-level simulation and the equivalence of the routed netlist.
 - The insertion-delay and skew script, the scan shift simulation, the mode-switch simulation on
   the netlist.
 - The locked limits give `cells = 172000` where the specification plans about 86,000; the lock
