@@ -727,3 +727,39 @@ simulation runs W to N, N to W to N with the second MODE write four cycles after
 W with a late CONFIRM, in four-state simulation. It measures every phase of the muxed ingress clock
 against 8.1 ns and follows each beat by a serial number in its data. The four-state simulation
 checks that no control output is unknown once reset has acted.
+
+Trial clock tree
+~~~~~~~~~~~~~~~~
+
+A first tree was built by the stock tree builder on the placed design, before the designed trunk,
+and measured by the project's insertion and skew script at the slow corner with the sign-off
+derates (``make clock-insertion``, commit 20644b9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Clock
+     - Largest insertion (ns)
+     - Skew (ns)
+   * - ``func_w``
+     - ``hclk``
+     - 7.25
+     - 3.25
+   * - ``func_w``
+     - ``clk_w``
+     - 5.21
+     - 3.01
+   * - ``func_n``
+     - ``clk_n``
+     - 5.22
+     - 3.02
+   * - ``scan_shift``
+     - ``scan_clk``
+     - 8.04
+     - 4.30
+
+Every figure misses the 4.0 ns and 0.6 ns limits. The latest sinks sit behind the covariance
+array's clock gates, which each drive thousands of registers, so the designed trunk with its taps
+and a local tree behind each gate are needed before the outline is frozen.

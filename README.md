@@ -9,8 +9,9 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 
 ![placed layout](doc/layout.png)
 
-The design is **not signed off**. The layout reaches detailed placement; the clock tree, routing and
-a whole sign-off run are the next work (see Status).
+The design is **not signed off**. The layout reaches detailed placement with stitched scan chains
+and a trial clock tree that misses its insertion and skew targets; the designed clock trunk,
+routing and a whole sign-off run are the next work (see Status).
 
 ## Targets and results
 
@@ -27,7 +28,7 @@ Figures come from the runs named in the last column, at the commit given there.
 | Synthesized cells, `PAIRS` = 6 | about 86,000 planned | 74,334 (76,442 at the first synthesis) | runs/ synthesis table |
 | Die | 1.4:1, within 7 mm² | 3,100 x 2,220 um, 6.88 mm² | floorplan, commit 0531b0a |
 | Starting utilization | 56% | 53.9% synthesized, 57% placed with scan flops and taps | run 005 |
-| Insertion delay / skew | 4.0 ns / 0.6 ns | not measured yet (no clock tree) | |
+| Insertion delay / skew | 4.0 ns / 0.6 ns | trial tree: hclk 7.25 / 3.25 ns, scan_clk 8.04 / 4.30 ns (missed) | `make clock-insertion`, commit 20644b9 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold in every mode with extracted parasitics | no negative slack | not measured yet (not routed) | |
 
@@ -45,10 +46,10 @@ Closed:
 - Floorplan, pins, power grid, scan flop swap and placement at full size.
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- Scan chain stitching, clock tree, routing, GDS and a whole sign-off run.
+- The designed clock tree (the trial tree misses 4.0 ns and 0.6 ns), routing, GDS and a whole
+  sign-off run.
 - Gate-level simulation and the equivalence of the routed netlist.
-- The insertion-delay and skew script, the scan shift simulation, the mode-switch simulation on
-  the netlist.
+- The scan shift simulation and the mode-switch simulation on the netlist.
 - The locked limits give `cells = 172000` where the specification plans about 86,000; the lock
   stands as written and the difference is listed.
 
