@@ -32,7 +32,7 @@ First review
      - serious
      - Delay cells bring the raw-root flops to the ingress root's insertion. Every SRAM clock pin
        is a leaf of a local tree. All roots are balanced in shift.
-     - insertion and skew script at each tree (planned)
+     - insertion and skew script (``make clock-insertion``); the trial tree misses, listed open
    * - DR-3
      - A symbol start needs 5 to 8 cycles from the pins to the FIFO read, so "the next symbol at the
        ingress" is ambiguous in hclk and a transfer can label the symbol already under way.
@@ -83,7 +83,7 @@ First review
      - serious
      - ``scan_clk`` stands on the east edge level with the centre. Its 1,620 um trunk gives about
        3.9 ns with the derate.
-     - insertion script in shift (planned)
+     - insertion script in shift; the trial tree reaches 8.04 ns, listed open
    * - DR-10
      - The macros' typical view limits address and mask transitions to 0.04 ns, which no
        sky130hd cell meets at ss.
@@ -120,7 +120,7 @@ First review
        roots.
      - minor
      - The flow reads the sign-off SDC files of every mode, with no clock groups.
-     - ``signoff run --early`` in CI
+     - ``signoff run --early`` in CI (passes on the placed design)
    * - DR-16
      - The report stream had no policy for a DMA that holds ``rpt_ready`` low.
      - minor
