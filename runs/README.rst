@@ -100,3 +100,54 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - not routed
      - not routed
      - 3,863,518 (57%)
+   * - `006 <006_scan_chains.rst>`_
+     - detailed placement, chains stitched
+     - -0.063 (hclk)
+     - -0.063
+     - 0.147
+     - not routed
+     - not routed
+     - 3,863,883 (57%)
+   * - `007 <007_first_clock_tree.rst>`_
+     - clock tree
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - not kept
+   * - `008 <008_designed_trunk.rst>`_
+     - clock tree, all modes repaired
+     - 0.318 (hclk)
+     - 0
+     - 0.099
+     - not routed
+     - not routed
+     - not kept
+   * - `009 <009_first_route.rst>`_
+     - GDS
+     - 0.194 (hclk, global routes)
+     - 0
+     - 0.101 (global routes)
+     - 622 tracks, 539 edges
+     - 0
+     - 3,941,304 (58%)
+   * - `010 <009_first_route.rst>`_
+     - GDS
+     - 0.686 (hclk, extracted)
+     - 0
+     - -0.241 (scan_clk, extracted)
+     - 73 tracks, 61 edges
+     - 0
+     - 3,932,977 (58%)
+   * - `011 <009_first_route.rst>`_
+     - GDS
+     - 0.620 (hclk, extracted)
+     - 0
+     - -0.241 (scan_clk, extracted); 0.006 in func_w and func_n
+     - 74 tracks, 67 edges
+     - 0
+     - 4,022,600 (59%)
+
+From run 008 on, timing is the worst over the three modes (``func_w``, ``func_n``, ``scan_shift``), each read from its own constraints.
+Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks.
