@@ -76,9 +76,13 @@ cts: place
 		$(CONSTRAINTS),$(config_head); $(config_cts), \
 		$(ORFS) do-cts)
 
-clock-insertion: cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl STAGE_DB=4_cts.odb \
-		RUN_LOG_NAME_STEM=4_clock_insertion
+# insertion delay and skew after the tree, or with CLOCK_STAGE=final on the routed layout with extracted wires
+CLOCK_STAGE ?= cts
+clock_stage_args = $(if $(filter final,$(CLOCK_STAGE)),STAGE_DB=6_final.odb PARASITICS=extract,STAGE_DB=4_cts.odb)
+
+clock-insertion: $(CLOCK_STAGE)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl $(clock_stage_args) \
+		RUN_LOG_NAME_STEM=clock_insertion_$(CLOCK_STAGE)
 
 route: cts
 	$(call stage,route,cts,flow/route_setup.tcl flow/route_repair.tcl,$(config_head); $(config_route), \
@@ -87,9 +91,13 @@ route: cts
 final: route
 	$(call stage,final,route,scripts/gds_pins.py,$(config_head); $(config_route), \
 		$(ORFS) do-finish && $(ORFS) do-gds && $(PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds)
+	for mode in func_w func_n scan_shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl STAGE_DB=6_final.odb PARASITICS=extract \
+			MODE=$$mode RUN_LOG_NAME_STEM=6_final_$$mode || exit 1; \
+	done
 
-image: place
-	LAYOUT_DEF=$(RESULTS)/3_place.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+image: final
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl
 	convert doc/layout.png -resize 800x -colors 64 doc/layout.png
 

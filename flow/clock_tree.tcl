@@ -178,8 +178,9 @@ foreach index {0 1} {
 foreach index {0} {
     lappend trunk_nets [$block findNet scan_clk_west_$index]
 }
+source $::env(LAYOUT_HOOKS)
 foreach net [lsort -unique $trunk_nets] {
-    set_net_routing -layers met4 [get_nets [$net getName]]
+    route_on_layer met4 [get_nets [$net getName]]
 }
 
 # raw roots: the raw flops take their clock from a copy of their raw scan mux whose functional input comes
@@ -362,9 +363,9 @@ utl::info FLW 973 "hclk: $region region taps over [llength $sinks] registers and
     [llength $::sram_clock_pins] sram clock pins held apart"
 
 # hclk trunk: a clkbuf_16 root beside the centre mux, and from it one chain of clkbuf_16 to each region
-# tap and each clock gate: a head at the centre and, towards a tap, repeaters halfway and three quarters
-# along the way out (x first, then y). A gate is reached two stages earlier than a tap, because the gate
-# and its own tree, which spans a whole unit, take about two stages more than a tap's local tree.
+# tap and each clock gate: a head at the centre and, towards a tap, a repeater halfway along the way out
+# (x first, then y). A gate is reached one stage earlier than a tap, because the gate and its own tree,
+# which spans a whole unit, take more than a tap's local tree; the rest is balanced after the trees are built.
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -424,9 +425,7 @@ foreach endpoint $endpoints {
     set head_y [expr {$mux_y * $um + 2.72 * ($index / 4 - 3)}]
     set points [list $head_x $head_y]
     if {$kind eq "tap"} {
-        lassign $middle middle_x middle_y
-        lassign [clear_of_macros [expr {($middle_x + $x) / 2}] [expr {($middle_y + $y) / 2}]] last_x last_y
-        lappend points [expr {$middle_x * $um}] [expr {$middle_y * $um}] [expr {$last_x * $um}] [expr {$last_y * $um}]
+        lappend points [expr {[lindex $middle 0] * $um}] [expr {[lindex $middle 1] * $um}]
     }
     chain $trunk_net [list $pin] sky130_fd_sc_hd__clkbuf_16 hclk_branch_$index $points
     lappend ::trunk_ends [list $pin $index]

@@ -47,6 +47,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_report.tcl
 # the hook builds the trunks, taps and raw-root delays, and the tree builder the trees below them;
 # timing is repaired afterwards in all three modes, so the flow's own repair after the tree is skipped
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_tree.tcl
+export LAYOUT_HOOKS = $(FLOW_ROOT)/tools/layout_hooks.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 0.2
@@ -60,7 +61,7 @@ export RAW_ROOT_BEHIND_CELLS = 0
 export SCAN_WEST_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 export SCAN_WEST_DELAY_CELLS = 1
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.3
 
 # routing
 # the flow's own repair after global routing times mode W alone, so the hook repairs all three modes

@@ -74,7 +74,7 @@ dict for {mode scenes} $::mode_scenes {
         set earliest [lindex [lsort -real -index 1 $entries] 0 1]
         set macros 0
         foreach entry $entries {
-            if {[get_property [[lindex $entry 0] instance] is_macro]} {
+            if {[string match *u_macro/clk* [get_full_name [lindex $entry 0]]]} {
                 incr macros
             }
         }
