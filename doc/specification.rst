@@ -676,6 +676,100 @@ entry. Sixteen scan chains stay each within one clock root, with lengths within 
 stitched by location. The few registers of the two raw roots stay out of the chains. No chain ends
 on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
 
+Trial clock tree
+~~~~~~~~~~~~~~~~
+
+A first tree was built by the stock tree builder on the placed design, before the designed trunk,
+and measured by the project's insertion and skew script at the slow corner with the sign-off
+derates (``make clock-insertion``, commit 20644b9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Clock
+     - Largest insertion (ns)
+     - Skew (ns)
+   * - ``func_w``
+     - ``hclk``
+     - 7.25
+     - 3.25
+   * - ``func_w``
+     - ``clk_w``
+     - 5.21
+     - 3.01
+   * - ``func_n``
+     - ``clk_n``
+     - 5.22
+     - 3.02
+   * - ``scan_shift``
+     - ``scan_clk``
+     - 8.04
+     - 4.30
+
+Every figure misses the 4.0 ns and 0.6 ns limits. The latest sinks sit behind the covariance
+array's clock gates, which each drive thousands of registers, so the designed trunk with its taps
+and a local tree behind each gate are needed before the outline is frozen.
+
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+A first tree from the stock tree builder reached 7.25 ns on hclk and 8.04 ns in shift, because the
+latest registers sit behind the covariance array's clock gates, each driving thousands of
+registers. The tree is therefore designed as follows.
+
+The hclk pin drives the centre scan mux through one ``clkbuf_16``. A ``clkbuf_16`` beside the mux
+drives 25 chains of ``clkbuf_16``: one to each of fourteen region taps and one to each of the
+eleven hclk clock gates. The regions are found by clustering the 3,363 ungated hclk registers. A
+tap chain has a head at the centre and a repeater halfway out, and a gate chain only the head. Each
+gate is placed at the middle of the registers it clocks, and the tree builder makes the local trees
+below the taps and gates. A tap or gate whose registers are reached at least 0.2 ns before the
+latest group gets another ``clkbuf_8`` ahead of it. Every SRAM clock pin is a leaf of the ungated
+tree whose leaf driver is nearest, and a pin more than 150 um from every leaf driver has its own
+``clkbuf_8``, fed one level up.
+
+The ingress root drives a ``clkbuf_16`` that feeds the sixteen FIFO entry gates and one tap for the
+ungated ingress registers. The glitch-free gates sit behind the raw scan muxes, so a delay ahead of
+a raw mux would delay the gates too. The fourteen raw-root registers are therefore clocked by a copy
+of their raw scan mux whose functional input passes two ``clkdlybuf4s50_2``, while the gate stays on
+the original mux. ``scan_clk`` runs from the east pin to the centre on met4, with a ``clkbuf_16`` at
+the pin and another about 800 um along, and continues west through two ``clkbuf_16`` and one
+``clkdlybuf4s25_2`` to the ingress scan muxes.
+
+.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner (run 011)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Clock
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``hclk`` (``func_w``, ``func_n``)
+     - 2.21 to 3.25
+     - 1.05
+   * - ingress root with the raw-root registers
+     - 2.16 to 2.50
+     - 0.34
+   * - ``scan_clk`` (``scan_shift``)
+     - 1.98 to 3.51
+     - 1.52
+
+Insertion is within 4.0 ns in every mode. Skew misses 0.6 ns on hclk and in shift, because the
+trunk was balanced on placement estimates, and the SRAM pins with leaf buffers of their own and the
+raw-root registers in shift now arrive early. The muxed ingress clock's worst phases are 7.87 ns
+high and 7.98 ns low on ``clk_w`` at ss (8.05 and 8.07 ns at ff), and 10.65 and 10.62 ns on
+``clk_n`` at ss, with delays; the 8.1 ns rule is judged without them.
+
+Scan chains
+~~~~~~~~~~~
+
+Sixteen scan chains are stitched by location after global placement, each within one clock root:
+four in the ingress root with 906 registers and twelve in the hclk root with 1,012 or 1,013. Each
+chain is a band of registers taken in a loop that starts and ends on the east side. The fourteen
+raw-root registers are in no chain, no chain ends on a synchronizer stage, and ``scan_en`` is
+distributed by a buffer tree of 1,276 cells. With every chain in one root the lengths are 10.6%
+apart, against the 10% target, which is listed as open.
+
 Verification
 ------------
 
@@ -727,39 +821,3 @@ simulation runs W to N, N to W to N with the second MODE write four cycles after
 W with a late CONFIRM, in four-state simulation. It measures every phase of the muxed ingress clock
 against 8.1 ns and follows each beat by a serial number in its data. The four-state simulation
 checks that no control output is unknown once reset has acted.
-
-Trial clock tree
-~~~~~~~~~~~~~~~~
-
-A first tree was built by the stock tree builder on the placed design, before the designed trunk,
-and measured by the project's insertion and skew script at the slow corner with the sign-off
-derates (``make clock-insertion``, commit 20644b9):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 30 30
-
-   * - Mode
-     - Clock
-     - Largest insertion (ns)
-     - Skew (ns)
-   * - ``func_w``
-     - ``hclk``
-     - 7.25
-     - 3.25
-   * - ``func_w``
-     - ``clk_w``
-     - 5.21
-     - 3.01
-   * - ``func_n``
-     - ``clk_n``
-     - 5.22
-     - 3.02
-   * - ``scan_shift``
-     - ``scan_clk``
-     - 8.04
-     - 4.30
-
-Every figure misses the 4.0 ns and 0.6 ns limits. The latest sinks sit behind the covariance
-array's clock gates, which each drive thousands of registers, so the designed trunk with its taps
-and a local tree behind each gate are needed before the outline is frozen.

@@ -9,9 +9,9 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 
 ![placed layout](doc/layout.png)
 
-The design is **not signed off**. The layout reaches detailed placement with stitched scan chains
-and a trial clock tree that misses its insertion and skew targets; the designed clock trunk,
-routing and a whole sign-off run are the next work (see Status).
+The design is **not signed off**. The layout is routed with no router DRC violation and meets
+functional timing on extracted wires, but clock skew, shift hold and the scan chain balance miss
+their targets, and no whole sign-off run has been made yet (see Status).
 
 ## Targets and results
 
@@ -28,9 +28,12 @@ Figures come from the runs named in the last column, at the commit given there.
 | Synthesized cells, `PAIRS` = 6 | about 86,000 planned | 74,334 (76,442 at the first synthesis) | runs/ synthesis table |
 | Die | 1.4:1, within 7 mm² | 3,100 x 2,220 um, 6.88 mm² | floorplan, commit 0531b0a |
 | Starting utilization | 56% | 53.9% synthesized, 57% placed with scan flops and taps | run 005 |
-| Insertion delay / skew | 4.0 ns / 0.6 ns | trial tree: hclk 7.25 / 3.25 ns, scan_clk 8.04 / 4.30 ns (missed) | `make clock-insertion`, commit 20644b9 |
+| Insertion delay (routed, extracted) | 4.0 ns | hclk 3.25 ns, ingress 2.50 ns, scan_clk 3.51 ns | runs/ layout run 011 |
+| Skew per domain (routed, extracted) | 0.6 ns | hclk 1.05 ns, ingress 0.34 ns, scan_clk 1.52 ns (missed) | run 011 |
+| Setup / hold, func_w and func_n, routed, extracted wires | >= 0 | +0.620 / +0.006 ns | run 011 |
+| Hold, scan_shift, routed | >= 0 | -0.241 ns at 4 endpoints (missed) | run 011 |
+| Router DRC / antennas | 0 | 0 / 0 | run 011 |
 | Static IR drop | 3% per rail | not measured yet | |
-| Setup and hold in every mode with extracted parasitics | no negative slack | not measured yet (not routed) | |
 
 ## Status
 
@@ -43,11 +46,13 @@ Closed:
   proved equal to the RTL with scan enable and test mode at 0 (`make equiv`).
 - Constraints for `func_w`, `func_n` and `scan_shift`; `signoff --early` passes sdc, constrained and
   exceptions on the placed design.
-- Floorplan, pins, power grid, scan flop swap and placement at full size.
+- Floorplan, pins, power grid, scan flop swap, placement with sixteen stitched scan chains, the
+  designed clock trunk, routing and GDS at full size (`make place cts route final`).
 
 Open (listed in `signoff/pending` where sign-off judges them):
-- The designed clock tree (the trial tree misses 4.0 ns and 0.6 ns), routing, GDS and a whole
-  sign-off run.
+- Clock skew (1.05 ns on hclk, 1.52 ns in shift), four shift hold endpoints, scan chains 10.6%
+  apart, and 74 tracks of global-route overflow against the reduced capacity.
+- Metal fill, KLayout DRC and LVS, and a whole sign-off run on the routed layout.
 - Gate-level simulation and the equivalence of the routed netlist.
 - The scan shift simulation and the mode-switch simulation on the netlist.
 - The locked limits give `cells = 172000` where the specification plans about 86,000; the lock
