@@ -16,6 +16,7 @@ module wimble_ingress_writer (
 
   logic         sync_rst_n;
   logic         reset_q;
+  logic         writer_rst_n;
   logic [1:0]   phase;
   logic [1:0]   read_phase_seen;
   logic [4:0]   read_gray_seen;
@@ -47,30 +48,33 @@ module wimble_ingress_writer (
     reset_q <= sync_rst_n;
   end
 
+  // reset_q sits in a scan chain, so scan takes the writer's reset from the pin instead
+  assign writer_rst_n = test_mode ? sync_rst_n : reset_q;
+
   wimble_sync #(.WIDTH(2)) u_phase_sync (
     .clk(clk),
-    .rst_n(reset_q),
+    .rst_n(writer_rst_n),
     .d(read_phase),
     .q(read_phase_seen)
   );
 
   wimble_sync #(.WIDTH(5)) u_pointer_sync (
     .clk(clk),
-    .rst_n(reset_q),
+    .rst_n(writer_rst_n),
     .d(read_gray),
     .q(read_gray_seen)
   );
 
   wimble_sync #(.WIDTH(2)) u_token_sync (
     .clk(clk),
-    .rst_n(reset_q),
+    .rst_n(writer_rst_n),
     .d(close_token),
     .q(close_token_seen)
   );
 
   wimble_ingress_phase u_phase (
     .clk(clk),
-    .rst_n(reset_q),
+    .rst_n(writer_rst_n),
     .other_phase(read_phase_seen),
     .other_empty(read_gray_seen == 5'd0),
     .phase(phase),
@@ -90,8 +94,8 @@ module wimble_ingress_writer (
   end
 
   // capture
-  always_ff @(posedge clk or negedge reset_q) begin
-    if (!reset_q) begin
+  always_ff @(posedge clk or negedge writer_rst_n) begin
+    if (!writer_rst_n) begin
       valid_q <= 1'b0;
       sym_start_q <= 1'b0;
       data_q <= '0;
@@ -115,8 +119,8 @@ module wimble_ingress_writer (
     write_gray <= gray_next;
   end
 
-  always_ff @(posedge clk or negedge reset_q) begin
-    if (!reset_q) begin
+  always_ff @(posedge clk or negedge writer_rst_n) begin
+    if (!writer_rst_n) begin
       full_q <= 1'b0;
     end else begin
       full_q <= gray_next == {~read_gray_seen[4:3], read_gray_seen[2:0]};
@@ -124,8 +128,8 @@ module wimble_ingress_writer (
   end
 
   // beats lost to a full fifo, carried by the next written beat
-  always_ff @(posedge clk or negedge reset_q) begin
-    if (!reset_q) begin
+  always_ff @(posedge clk or negedge writer_rst_n) begin
+    if (!writer_rst_n) begin
       lost_count <= 16'd0;
     end else if (!run || write) begin
       lost_count <= 16'd0;
