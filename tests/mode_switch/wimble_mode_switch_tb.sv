@@ -62,6 +62,46 @@ module wimble_mode_switch_tb;
     .scan_out      (scan_out)
   );
 
+  // probes
+  wire         stream_valid;
+  wire         stream_ready;
+  wire         stream_sym_start;
+  wire [191:0] stream_data;
+  wire         stream_gap;
+
+`ifdef NETLIST
+  `define INGRESS_CLOCK dut.\u_ingress.u_root_mux.u_nand_out .Y
+
+  // the netlist keeps the names of registers and named cells, not of the nets between them, so the
+  // muxed clock is read at the root mux's output nand and the stream at the output register's
+  // flip-flops, which carry the same values in the same cycle as the RTL signals
+  wire       array_running;
+  wire       array_bank_full;
+  wire       array_group_valid;
+  wire [4:2] array_stage_valid;
+  wire [4:2] array_stage_close;
+  wire [1:0] closes_in_flight;
+
+`include "wimble_mode_switch_probes.svh"
+
+  // the array's ready is a gate output with a new name, so it is formed again from the array's
+  // registers as the RTL forms it. a formed ready that is high in error shows as a beat taken twice,
+  // and one that is low in error fails the hold check below
+  assign closes_in_flight = 2'(array_stage_valid[2] & array_stage_close[2])
+                          + 2'(array_stage_valid[3] & array_stage_close[3])
+                          + 2'(array_stage_valid[4] & array_stage_close[4]);
+  assign stream_ready = array_running & !array_bank_full & !(closes_in_flight != 2'd0 && array_group_valid)
+                      & !(closes_in_flight > 2'd1);
+`else
+  `define INGRESS_CLOCK dut.u_ingress.ingress_clk
+
+  assign stream_valid = dut.u_ingress.beat_valid;
+  assign stream_ready = dut.u_ingress.beat_ready;
+  assign stream_sym_start = dut.u_ingress.beat_sym_start;
+  assign stream_data = dut.u_ingress.beat_data;
+  assign stream_gap = dut.u_ingress.beat_gap;
+`endif
+
   real pulse_bound = 8.1;
   int  glitch_at = -1;
   int  hide_beat = -1;
@@ -96,12 +136,12 @@ module wimble_mode_switch_tb;
   int  clock_edges = 0;
   real shortest = 1.0e9;
 
-  always @(dut.u_ingress.ingress_clk) begin
-    if ($isunknown(dut.u_ingress.ingress_clk) && fe_rst_n) fail("ingress clock unknown");
+  always @(`INGRESS_CLOCK) begin
+    if ($isunknown(`INGRESS_CLOCK) && fe_rst_n) fail("ingress clock unknown");
     if (last_edge >= 0.0) begin
       if ($realtime - last_edge < shortest) shortest = $realtime - last_edge;
       if ($realtime - last_edge < pulse_bound)
-        fail($sformatf("%s phase of %0.3f ns on the ingress clock", dut.u_ingress.ingress_clk ? "low" : "high",
+        fail($sformatf("%s phase of %0.3f ns on the ingress clock", `INGRESS_CLOCK ? "low" : "high",
                        $realtime - last_edge));
     end
     last_edge = $realtime;
@@ -112,11 +152,11 @@ module wimble_mode_switch_tb;
   initial begin
     if ($value$plusargs("glitch_at=%d", glitch_at)) begin
       #(glitch_at * 1.0);
-      @(posedge dut.u_ingress.ingress_clk);
+      @(posedge `INGRESS_CLOCK);
       #3.0;
-      force dut.u_ingress.ingress_clk = 1'b0;
+      force `INGRESS_CLOCK = 1'b0;
       #2.0;
-      release dut.u_ingress.ingress_clk;
+      release `INGRESS_CLOCK;
     end
   end
 
@@ -170,20 +210,34 @@ module wimble_mode_switch_tb;
   int  new_stream_beat [$];
 
   always @(negedge hclk)
-    if (ahb_hresetn && dut.u_ingress.beat_valid === 1'b1 && dut.u_ingress.beat_ready === 1'b1) begin
-      automatic int serial = int'(dut.u_ingress.beat_data[31:0]);
-      if (dut.u_ingress.beat_data[63:32] !== ~dut.u_ingress.beat_data[31:0] || serial < 0 || serial >= sent) begin
-        fail($sformatf("beat with unknown serial %h", dut.u_ingress.beat_data[63:0]));
+    if (ahb_hresetn && stream_valid === 1'b1 && stream_ready === 1'b1) begin
+      automatic int serial = int'(stream_data[31:0]);
+      if (stream_data[63:32] !== ~stream_data[31:0] || serial < 0 || serial >= sent) begin
+        fail($sformatf("beat with unknown serial %h", stream_data[63:0]));
       end else begin
         if (serial <= last_delivered)
           fail($sformatf("beat %0d delivered after beat %0d (duplicate or out of order)", serial, last_delivered));
-        if ({dut.u_ingress.beat_sym_start, dut.u_ingress.beat_data} !== sent_beat[serial])
+        if ({stream_sym_start, stream_data} !== sent_beat[serial])
           fail($sformatf("beat %0d delivered with other data or symbol start", serial));
-        if (dut.u_ingress.beat_gap === 1'b1) new_stream_beat.push_back(serial);
+        if (stream_gap === 1'b1) new_stream_beat.push_back(serial);
         delivered[serial] = 1'b1;
         last_delivered = serial;
       end
     end
+
+`ifdef NETLIST
+  // a beat refused by the formed ready stays in the output register
+  bit           refused = 1'b0;
+  logic [192:0] refused_beat;
+
+  always @(negedge hclk)
+    if (ahb_hresetn) begin
+      if (refused && (stream_valid !== 1'b1 || {stream_sym_start, stream_data} !== refused_beat))
+        fail("beat left the output register while ready was low");
+      refused = stream_valid === 1'b1 && stream_ready === 1'b0;
+      refused_beat = {stream_sym_start, stream_data};
+    end
+`endif
 
   // windows seen on the report stream
   real window_open_time [$];
