@@ -33,4 +33,4 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS)
 
 # four-state simulator for the project's own simulations
-SIM := poppy sim
+SIM := poppy sim --threads 4
