@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: all views synth floorplan place cts clock-insertion route final image check-floorplan clean
+.PHONY: all views synth floorplan place cts clock-insertion route eco final image check-floorplan clean
 
 all: place
 
@@ -65,14 +65,14 @@ floorplan: synth
 		$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call stage,place,floorplan,flow/place_setup.tcl flow/clock_cells.tcl flow/place_release.tcl flow/scan_stitch.tcl \
+	$(call stage,place,floorplan,flow/place_setup.tcl flow/resize_setup.tcl flow/resize_finish.tcl flow/clock_cells.tcl flow/place_release.tcl flow/scan_stitch.tcl \
 		flow/tie_padding.tcl flow/place_report.tcl \
 		flow/clock_report.tcl flow/mode_timing.tcl,$(config_head); $(config_placement), \
 		$(ORFS) do-place && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl MODE=func_n \
 		RUN_LOG_NAME_STEM=3_place_func_n)
 
 cts: place
-	$(call stage,cts,place,flow/clock_tree.tcl flow/clock_finish.tcl flow/modes.tcl flow/clock_report.tcl \
+	$(call stage,cts,place,flow/clock_tree.tcl flow/clock_finish.tcl flow/clock_balance.tcl flow/modes.tcl flow/clock_report.tcl \
 		$(CONSTRAINTS),$(config_head); $(config_cts), \
 		$(ORFS) do-cts)
 
@@ -84,12 +84,37 @@ clock-insertion: $(CLOCK_STAGE)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl $(clock_stage_args) \
 		RUN_LOG_NAME_STEM=clock_insertion_$(CLOCK_STAGE)
 
-route: cts
-	$(call stage,route,cts,flow/route_setup.tcl flow/route_repair.tcl,$(config_head); $(config_route), \
-		$(ORFS) do-route)
+REPORTS := $(FLOW_DIR)/reports/sky130hd/$(TOP)/$(VARIANT)
 
-final: route
-	$(call stage,final,route,scripts/gds_pins.py,$(config_head); $(config_route), \
+# the clock limits on the routed layout: a report that is missing or leaves a sink unmeasured fails, and missed
+# limits pass only while signoff/pending lists them
+clock-check: final
+	rm -f $(REPORTS)/6_final_clock_insertion.rpt
+	-$(MAKE) --no-print-directory clock-insertion CLOCK_STAGE=final
+	@report=$(REPORTS)/6_final_clock_insertion.rpt; \
+	if ! test -s $$report || ! grep -q '^not measured: 0$$' $$report; then \
+		echo "clock check: the insertion script did not measure every sink"; exit 1; \
+	fi; \
+	if ! grep -q '^failures: 0$$' $$report; then \
+		grep -q '^clock_insertion ' signoff/pending || { echo "clock check: limits missed and not listed"; exit 1; }; \
+		echo "clock check: limits missed, listed in signoff/pending as clock_insertion"; \
+	fi
+
+route: cts
+	$(call stage,route,cts,flow/route_setup.tcl flow/route_repair.tcl flow/modes.tcl,$(config_head); $(config_route), \
+		$(ORFS) do-5_1_grt do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb)
+
+# the eco replaces the routed database, which the flow then fills; the run target hides the tool's exit
+# status, so the database must be there afterwards
+eco: route
+	$(call stage,eco,route,flow/route_eco.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/modes.tcl \
+		$(CONSTRAINTS),$(config_head); $(config_route), \
+		rm -f $(RESULTS)/5_2_route.odb && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_eco >/dev/null && \
+		test -s $(RESULTS)/5_2_route.odb && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: eco
+	$(call stage,final,eco,scripts/gds_pins.py,$(config_head); $(config_route), \
 		$(ORFS) do-finish && $(ORFS) do-gds && $(PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds)
 	for mode in func_w func_n scan_shift; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl STAGE_DB=6_final.odb PARASITICS=extract \
@@ -109,13 +134,14 @@ clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # project checks and continuous integration
-.PHONY: model-test function mode-switch xcheck early ci-equiv ci
+.PHONY: model-test function mode-switch xcheck early ci-equiv ci scan-shift mode-switch-netlist signoff-layout \
+	ci-layout signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 mode-switch:
 	SIM="$(SIM)" OUT=build/mode_switch sh tests/mode_switch/run_mode_switch.sh
@@ -129,6 +155,38 @@ early: place
 ci-equiv: place
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=place
 
-ci: model-test function mode-switch xcheck place check-floorplan early ci-equiv
+# the project's own simulations of the routed netlist
+scan-shift: final
+	SIM="$(SIM)" NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/handoff/$(TOP).scan_chains OUT=build/scan_shift \
+		sh tests/scan_shift/run_scan_shift.sh
+
+mode-switch-netlist: final
+	SIM="$(SIM)" NETLIST=$(RESULTS)/6_final.v OUT=build/mode_switch_netlist sh tests/mode_switch/run_mode_switch.sh
+
+# sign-off's layout and timing checks on the routed layout; an item fails unless signoff/pending lists it
+signoff-layout: final
+	signoff run signoff/$(TOP).toml --only placement,macros,grid,routing,antenna,parasitics,slack,sdc,constrained,exceptions \
+		-j $(THREADS) --out build/signoff/layout
+
+# the routed layout in CI: router violations, sign-off's layout and timing checks, the clock limits, the shift
+# and netlist simulations, and the proof of the last netlist against the RTL
+ci-layout: final
+	@test -f $(REPORTS)/5_route_drc.rpt && test ! -s $(REPORTS)/5_route_drc.rpt && test ! -s $(REPORTS)/5_eco_balance_drc.rpt && test ! -s $(REPORTS)/5_eco_repair_drc.rpt \
+		|| { echo "router violations remain"; exit 1; }
+	$(MAKE) --no-print-directory signoff-layout clock-check scan-shift mode-switch-netlist
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
+
+ci: model-test function mode-switch xcheck place check-floorplan early ci-equiv ci-layout
+
+# a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
+# target fails at the end if any of them failed
+signoff: final
+	@failed=""; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
+	for check in model-test mode-switch xcheck check-floorplan clock-check scan-shift mode-switch-netlist; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every check passed"
 
 include tools/equiv.mk

@@ -71,7 +71,7 @@ foreach pin $::sram_clock_pins {
         set buffer_name [string map {. _ / _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_leaf
         set buffer [add_clock_cell sky130_fd_sc_hd__clkbuf_8 $buffer_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         [$buffer findITerm A] connect $parent
-        set net [odb::dbNet_create $block $buffer_name]
+        set net [odb::dbNet_create $block ${buffer_name}_net]
         $net setSigType CLOCK
         [$buffer findITerm X] connect $net
         $iterm connect $net
@@ -88,69 +88,27 @@ source [file join [file dirname [info script]] modes.tcl]
 load_modes
 estimate_parasitics -placement
 
-# trunk balance: each region tap and clock gate whose registers the clock reaches at least one clkbuf_8
-# stage earlier than the latest group gets one more clkbuf_8 ahead of it, round by round, so that no group
-# overtakes the latest; the trees below the taps and gates differ in depth by up to three stages
-proc registers_below {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending] && [llength $found] < 40} {
-        set current [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[regexp {__clk(buf|inv)_|lclkp} $master]} {
-                lappend pending [output_net [$iterm getInst]]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend found "[[$iterm getInst] getName]/CLK"
-            }
-        }
-    }
-    return $found
+# trunk balance in mode W: the trees below the taps and gates differ in depth by up to three stages, so each
+# trunk chain gets delay cells at its head until the windows of its registers line up with the latest
+source [file join [file dirname [info script]] clock_balance.tcl]
+set groups {}
+foreach end $::trunk_ends {
+    lassign $end pin index
+    set head [[clock_inst hclk_branch_${index}_0] findITerm A]
+    lappend groups [list $index $head [sinks_below $pin]]
 }
+balance_groups hclk $groups slow $::env(CTS_BALANCE_TOLERANCE)
 
-proc group_latency {pin} {
-    set total 0.0
-    set count 0
-    foreach name [registers_below [output_net [$pin getInst]]] {
-        with_output_to_variable text {report_arrival -scene slow -digits 4 [get_pins $name]}
-        if {[regexp {\(hclk \^\) r [-0-9.]+:(-?[0-9][0-9.]*)} $text -> late]} {
-            set total [expr {$total + $late}]
-            incr count
-        }
-    }
-    return [expr {$count ? $total / $count : 0.0}]
+# shift balance: the hclk tree, the ingress root and the raw-root copies each take scan_clk from their own
+# scan mux input, which only shift uses, so delay there moves a whole root in shift alone
+set_mode scan_shift
+set groups {}
+foreach {name mux} {hclk u_hclk_mux ingress u_ingress.u_root_mux raw_w raw_w_copy raw_n raw_n_copy} {
+    set pin [scan_input $mux]
+    lappend groups [list $name $pin [sinks_below $pin]]
 }
-
-for {set round 0} {$round < 6} {incr round} {
-    set latencies {}
-    foreach end $::trunk_ends {
-        lappend latencies [group_latency [lindex $end 0]]
-    }
-    set latest [tcl::mathfunc::max {*}$latencies]
-    set added 0
-    foreach end $::trunk_ends latency $latencies {
-        lassign $end pin index
-        if {$latest - $latency < $::env(CTS_BALANCE_STEP)} continue
-        lassign [xy [$pin getInst]] x y
-        set net [$pin getNet]
-        set cell [add_clock_cell sky130_fd_sc_hd__clkbuf_8 hclk_balance_${index}_$round \
-            [expr {$x / double($dbu) - 6}] [expr {$y / double($dbu)}]]
-        [$cell findITerm A] connect $net
-        set balanced [odb::dbNet_create $block hclk_balance_${index}_$round]
-        $balanced setSigType CLOCK
-        [$cell findITerm X] connect $balanced
-        reconnect $pin $balanced
-        $cell setDoNotTouch 1
-        incr added
-    }
-    utl::info FLW 983 [format "trunk balance round %d: latest group %.3f ns, earliest %.3f ns, %d stages added" \
-        $round $latest [tcl::mathfunc::min {*}$latencies] $added]
-    if {!$added} break
-    detailed_placement
-    estimate_parasitics -placement
-}
+balance_groups shift $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE)
+set_mode func_w
 
 # setup and hold in every mode from the sign-off constraints
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

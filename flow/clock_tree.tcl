@@ -56,7 +56,7 @@ proc chain {from_net loads master prefix points} {
     foreach {x y} $points {
         set cell [add_clock_cell $master "${prefix}_$index" $x $y]
         [$cell findITerm A] connect $net
-        set net [odb::dbNet_create $block "${prefix}_$index"]
+        set net [odb::dbNet_create $block "${prefix}_${index}_net"]
         $net setSigType CLOCK
         [$cell findITerm X] connect $net
         incr index
@@ -163,8 +163,7 @@ set west_net [chain $east_net $west_loads sky130_fd_sc_hd__clkbuf_16 scan_clk_we
     [list [expr {($centre_um + $west_x) / 2}] $scan_y [expr {$west_x + 10}] $west_y]]
 set trunk_nets [list [port_net scan_clk] $east_net $west_net]
 
-# in shift the ingress registers would lead the hclk registers, whose scan_clk passes the centre mux and
-# the whole hclk tree, so the west branch is held back by delay cells
+# delay cells on the west branch, if any; the shift balance after the trees adds what the built trees need
 set points {}
 for {set index 0} {$index < $::env(SCAN_WEST_DELAY_CELLS)} {incr index} {
     lappend points [expr {$west_x + 10 + 5 * $index}] [expr {$west_y + 3}]
@@ -173,10 +172,10 @@ if {[llength $points]} {
     chain $west_net $west_loads $::env(SCAN_WEST_DELAY_CELL) scan_clk_west_delay $points
 }
 foreach index {0 1} {
-    lappend trunk_nets [$block findNet scan_clk_trunk_$index]
+    lappend trunk_nets [$block findNet scan_clk_trunk_${index}_net]
 }
 foreach index {0} {
-    lappend trunk_nets [$block findNet scan_clk_west_$index]
+    lappend trunk_nets [$block findNet scan_clk_west_${index}_net]
 }
 source $::env(LAYOUT_HOOKS)
 foreach net [lsort -unique $trunk_nets] {
@@ -215,7 +214,7 @@ foreach side {w n} {
     set copy_out [add_clock_cell sky130_fd_sc_hd__nand2_4 raw_${side}_copy_nand_out [expr {$x + 12}] $y]
     if {$ahead} {
         chain $pin_net {} $::env(RAW_ROOT_DELAY_CELL) raw_${side}_ahead $points
-        [$copy_0 findITerm A] connect [$block findNet raw_${side}_ahead_[expr {$ahead - 1}]]
+        [$copy_0 findITerm A] connect [$block findNet raw_${side}_ahead_[expr {$ahead - 1}]_net]
     } else {
         [$copy_0 findITerm A] connect $pin_net
     }
@@ -232,13 +231,21 @@ foreach side {w n} {
     $copy_net setSigType CLOCK
     [$copy_out findITerm Y] connect $copy_net
 
-    # flops behind the copy, through the delay cells after it
+    # flops behind the copy, through buffers at their centre, which keep the clock edge sharp over the
+    # distance that placement leaves between the flops and the mux
+    set x_sum 0
+    set y_sum 0
+    foreach flop $flops {
+        lassign [xy [$flop getInst]] flop_x flop_y
+        incr x_sum $flop_x
+        incr y_sum $flop_y
+    }
     set points {}
     for {set index 0} {$index < $behind} {incr index} {
-        lappend points [expr {$x + 16 + 5 * $index}] $y
+        lappend points [expr {$x_sum / [llength $flops] * $um + 5 * $index}] [expr {$y_sum / [llength $flops] * $um}]
     }
     if {$behind} {
-        chain $copy_net $flops $::env(RAW_ROOT_DELAY_CELL) raw_${side}_behind $points
+        chain $copy_net $flops $::env(RAW_ROOT_BEHIND_CELL) raw_${side}_behind $points
     } else {
         foreach flop $flops {
             reconnect $flop $copy_net
@@ -251,7 +258,7 @@ foreach side {w n} {
 set ingress_net [output_net [clock_inst u_ingress.u_root_mux.u_nand_out]]
 lassign [xy [clock_inst u_ingress.u_root_mux.u_nand_out]] x y
 set ingress_root [add_clock_cell sky130_fd_sc_hd__clkbuf_16 ingress_root [expr {$x * $um + 6}] [expr {$y * $um}]]
-set ingress_trunk [odb::dbNet_create $block ingress_root]
+set ingress_trunk [odb::dbNet_create $block ingress_root_net]
 $ingress_trunk setSigType CLOCK
 set ungated {}
 set x_sum 0
@@ -350,7 +357,7 @@ dict for {index group} $members {
     set tap [add_clock_cell sky130_fd_sc_hd__clkbuf_16 hclk_tap_$region \
         [expr {[lindex $best 1] * $um}] [expr {[lindex $best 2] * $um}]]
     [$tap findITerm A] connect $root_net
-    set tap_net [odb::dbNet_create $block hclk_tap_$region]
+    set tap_net [odb::dbNet_create $block hclk_tap_${region}_net]
     $tap_net setSigType CLOCK
     [$tap findITerm X] connect $tap_net
     foreach sink $group {
@@ -405,7 +412,7 @@ foreach iterm [$root_net getITerms] {
 lassign [xy [clock_inst u_hclk_mux.u_nand_out]] mux_x mux_y
 set root [add_clock_cell sky130_fd_sc_hd__clkbuf_16 hclk_root [expr {$mux_x * $um + 8}] [expr {$mux_y * $um}]]
 [$root findITerm A] connect $root_net
-set trunk_net [odb::dbNet_create $block hclk_root]
+set trunk_net [odb::dbNet_create $block hclk_root_net]
 $trunk_net setSigType CLOCK
 [$root findITerm X] connect $trunk_net
 

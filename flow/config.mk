@@ -40,6 +40,11 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place_release.tcl
+# repair keeps a margin under the slew and capacitance limits for the extracted wires, and reaches the test ports
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/flow/resize_setup.tcl
+export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/resize_finish.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_report.tcl
 
@@ -53,13 +58,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 0.2
 export CTS_BUF_DISTANCE = 700
 export CTS_CLUSTER_SIZE = 30
-export CTS_BALANCE_STEP = 0.2
+export CTS_BALANCE_TOLERANCE = 0.04
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export RAW_ROOT_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_2
 export RAW_ROOT_AHEAD_CELLS = 2
-export RAW_ROOT_BEHIND_CELLS = 0
+export RAW_ROOT_BEHIND_CELL = sky130_fd_sc_hd__clkbuf_4
+export RAW_ROOT_BEHIND_CELLS = 1
 export SCAN_WEST_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
-export SCAN_WEST_DELAY_CELLS = 1
+export SCAN_WEST_DELAY_CELLS = 0
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.3
 
@@ -69,6 +75,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+
+# eco on the routed database: the clock balance and the repairs again, timed on extracted wires, whose
+# figures lie close to sign-off's, so hold keeps a smaller margin than before routing
+export ECO_HOLD_MARGIN = 0.1
 
 # final
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \

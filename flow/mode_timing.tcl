@@ -9,7 +9,8 @@ if {$stage ne "3_place.odb"} {
 read_sdc constraints/$::env(MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[env_var_equals PARASITICS extract]} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    source $::env(LAYOUT_HOOKS)
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

@@ -17,3 +17,27 @@ set ::mode_scenes {
     func_n     {func_n_slow func_n_fast}
     scan_shift {scan_shift_slow scan_shift_fast}
 }
+
+# test_mode and scan_en hold one value in each mode, so repair would see no edge on them and leave their wide
+# nets unbuffered; they are freed while the design is repaired and held again for timing
+set ::test_port_values {
+    func_w     0
+    func_n     0
+    scan_shift 1
+}
+
+proc free_test_ports {modes} {
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports {test_mode scan_en}]
+    }
+    set_mode [lindex $modes 0]
+}
+
+proc hold_test_ports {modes} {
+    foreach mode $modes {
+        set_mode $mode
+        set_case_analysis [dict get $::test_port_values $mode] [get_ports {test_mode scan_en}]
+    }
+    set_mode [lindex $modes 0]
+}

@@ -133,7 +133,7 @@ foreach bterm [$block getBTerms] {
         dict lappend edges N [list $x [$bterm getName]]
     }
 }
-set order_file [file join $::env(WORK_HOME) handoff $::env(DESIGN_NAME).pin_order]
+set order_file [file join $::env(RESULTS_DIR) handoff $::env(DESIGN_NAME).pin_order]
 file mkdir [file dirname $order_file]
 set out [open $order_file w]
 dict for {edge entries} $edges {

@@ -107,7 +107,7 @@ foreach sram [$block getInsts] {
         if {$tied} continue
         set name "[$sram getName]_[string map {[ _ ] {}} $pin_name]_driver"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set driven [odb::dbNet_create $block $name]
+        set driven [odb::dbNet_create $block ${name}_net]
         $pin disconnect
         $pin connect $driven
         [$buffer findITerm A] connect $net

@@ -2,6 +2,9 @@
 source [file join [file dirname [info script]] modes.tcl]
 load_modes
 estimate_parasitics -global_routing
+free_test_ports [dict keys $::mode_scenes]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+hold_test_ports [dict keys $::mode_scenes]
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement

@@ -182,7 +182,7 @@ foreach chain $chains {
 global_connect
 
 # chain list for the hand-off and the shift simulation
-set handoff [file join $::env(WORK_HOME) handoff]
+set handoff [file join $::env(RESULTS_DIR) handoff]
 file mkdir $handoff
 set out [open [file join $handoff $::env(DESIGN_NAME).scan_chains] w]
 puts $out [format "%-6s %-7s %-8s %-60s %s" chain length root first last]

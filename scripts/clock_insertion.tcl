@@ -6,7 +6,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. flow modes.tcl]
 load_modes
 if {[env_var_equals PARASITICS extract]} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    source $::env(LAYOUT_HOOKS)
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } elseif {[env_var_equals PARASITICS global_route]} {
     estimate_parasitics -global_routing
 } else {

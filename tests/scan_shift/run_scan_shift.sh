@@ -20,7 +20,7 @@ if [ "${1:-}" = "--fault" ]; then
   shift 2
 fi
 netlist=${NETLIST:-build/flow/results/sky130hd/wimble_cli/base/6_final.v}
-chains=${CHAINS:-build/flow/handoff/wimble_cli.scan_chains}
+chains=${CHAINS:-build/flow/results/sky130hd/wimble_cli/base/handoff/wimble_cli.scan_chains}
 if [ $# -gt 0 ] && [ "$1" != "--" ]; then
   netlist=$1
   shift

@@ -1,0 +1,167 @@
+# clock sinks below a pin: register and sram clock pins, through clock buffers, inverters, mux gates and clock gates
+proc sinks_below {iterm} {
+    set found {}
+    set pending [list [output_net [$iterm getInst]]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            set pin [[$load getMTerm] getName]
+            if {[$master getType] eq "BLOCK"} {
+                if {[string match clk* $pin]} {
+                    lappend found "[$inst getName]/$pin"
+                }
+            } elseif {[regexp {__(clk(buf|inv|dlybuf)|nand2|s?dlclkp)} [$master getName]]} {
+                lappend pending [output_net $inst]
+            } elseif {$pin eq "CLK"} {
+                lappend found "[$inst getName]/$pin"
+            }
+        }
+    }
+    return $found
+}
+
+proc late_arrival {name scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $name]}
+    if {[regexp {\(\S+ \^\) r [-0-9.]+:(-?[0-9][0-9.]*)} $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+# earliest and latest arrival over a group's sinks: every sram pin and up to 80 registers spread over the list
+proc group_window {sinks scene} {
+    set step [expr {max(1, [llength $sinks] / 80)}]
+    set times {}
+    set index 0
+    foreach name $sinks {
+        if {$index % $step == 0 || [string match *u_macro/clk* $name]} {
+            set time [late_arrival $name $scene]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        incr index
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# each group is a name, the pin where delay goes in, and its sinks. Round by round, a group whose window centre
+# lies more than the tolerance ahead of the latest centre gets up to three delay cells that together do not
+# overshoot the gap, so that the centres meet from below; a cell's delay is taken from the cells already placed,
+# or else from the first guess with a margin, since an overshoot raises the target of every other group. The
+# guesses are the delays measured at the slow corner on placement estimates, one load each
+set ::delay_guess {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.89
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s18_1 0.42
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.39
+    sky130_fd_sc_hd__clkbuf_1 0.26
+    sky130_fd_sc_hd__clkbuf_2 0.22
+}
+
+proc balance_groups {label groups scene tolerance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    for {set round 0} {$round < 10} {incr round} {
+        set windows {}
+        foreach group $groups {
+            lassign $group name pin sinks
+            lappend windows [group_window $sinks $scene]
+        }
+        set centres [lmap window $windows {expr {([lindex $window 0] + [lindex $window 1]) / 2.0}}]
+        set target [tcl::mathfunc::max {*}$centres]
+        set added 0
+        foreach group $groups centre $centres {
+            lassign $group name pin sinks
+            set deficit [expr {$target - $centre}]
+            set count 0
+            while {$deficit >= $tolerance && $count < 3} {
+                set master ""
+                foreach {cell delay} $::delay_guess {
+                    if {![dict exists $::delay_measured $cell]} {
+                        set delay [expr {1.05 * $delay}]
+                    }
+                    if {$delay <= $deficit + $tolerance / 2} {
+                        set master $cell
+                        break
+                    }
+                }
+                if {$master eq ""} break
+                set deficit [expr {$deficit - [dict get $::delay_guess $master]}]
+                lassign [xy [$pin getInst]] x y
+                set cell_name ${label}_delay_${name}_${round}_$count
+                set cell [add_clock_cell $master $cell_name [expr {$x / double($dbu) - 8 - 6 * $count}] \
+                    [expr {$y / double($dbu)}]]
+                [$cell findITerm A] connect [$pin getNet]
+                set net [odb::dbNet_create $block ${cell_name}_net]
+                $net setSigType CLOCK
+                [$cell findITerm X] connect $net
+                reconnect $pin $net
+                $cell setDoNotTouch 1
+                lappend ::delay_cells $cell_name
+                incr count
+                incr added
+            }
+        }
+        utl::info FLW 984 [format "%s balance round %d: latest centre %.3f ns, earliest %.3f ns, %d delay cells added" \
+            $label $round $target [tcl::mathfunc::min {*}$centres] $added]
+        if {!$added} break
+        eval $::balance_refresh
+        update_delay_guess $scene
+    }
+}
+
+# measured delay of each kind of delay cell placed so far
+proc update_delay_guess {scene} {
+    set sums {}
+    foreach name $::delay_cells {
+        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        set in [late_arrival $name/A $scene]
+        set out [late_arrival $name/X $scene]
+        if {$in eq "" || $out eq ""} continue
+        dict lappend sums $master [expr {$out - $in}]
+    }
+    set guess {}
+    foreach {master delay} $::delay_guess {
+        if {[dict exists $sums $master]} {
+            set values [dict get $sums $master]
+            set delay [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            dict set ::delay_measured $master 1
+        }
+        lappend guess $master $delay
+    }
+    set ::delay_guess $guess
+    utl::info FLW 989 "delay cells as measured: $guess"
+}
+set ::delay_cells {}
+set ::delay_measured {}
+set ::balance_refresh {detailed_placement; estimate_parasitics -placement}
+
+# the input of a scan mux's scan side that scan_clk drives, on the mux itself or on a raw-root copy
+proc scan_input {mux} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $mux.u_nand_1]
+    if {$inst eq "NULL"} {
+        set inst [clock_inst ${mux}_nand_1]
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getName] eq "scan_clk"} {
+            return $iterm
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^(scan_clk|shift)_} [[$driver getInst] getName]]} {
+                return $iterm
+            }
+        }
+    }
+    utl::error FLW 985 "no scan_clk input on [$inst getName]"
+}

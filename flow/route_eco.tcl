@@ -1,0 +1,198 @@
+# clock balance, design and hold repair on the routed database, timed on its extracted wires
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_detail.odb 5_1_grt.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] route_setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+load_modes
+set block [ord::get_db_block]
+
+# the procs of the tree hooks that the balance uses
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc xy {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 971 "no instance $name"
+    }
+    return $inst
+}
+
+proc add_clock_cell {master name x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
+# only the cells that the round adds may move, so the routes of the rest stay valid
+proc place_new_cells {} {
+    set block [ord::get_db_block]
+    set movable {}
+    foreach name [concat $::eco_cells $::delay_cells] {
+        dict set movable $name 1
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# wires of every net that an added cell touches are rebuilt by the incremental routes
+proc release_wires {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $::eco_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [dict size $nets]
+}
+
+proc eco_route {label} {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${label}_drc.rpt -verbose 1
+}
+
+source $::env(LAYOUT_HOOKS)
+proc extract {} {
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::eco_cells {}
+proc track_cells {} {
+    set ::eco_cells [concat $::eco_cells $::delay_cells]
+}
+
+# round 1: clock balance on the extracted trees, hclk trunk chains in mode W and the roots in shift
+extract
+global_route -start_incremental
+set groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^hclk_branch_(\d+)_0$} [$inst getName] -> index]} {
+        set head [$inst findITerm A]
+        lappend groups [list $index $head [sinks_below $head]]
+    }
+}
+set ::balance_refresh {place_new_cells}
+balance_groups hclk_eco $groups slow $::env(CTS_BALANCE_TOLERANCE)
+set_mode scan_shift
+set groups {}
+foreach {name mux} {hclk u_hclk_mux ingress u_ingress.u_root_mux raw_w raw_w_copy raw_n raw_n_copy} {
+    set pin [scan_input $mux]
+    lappend groups [list $name $pin [sinks_below $pin]]
+}
+balance_groups shift_eco $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE)
+set_mode func_w
+track_cells
+utl::info FLW 986 "clock eco: [llength $::eco_cells] delay cells, [release_wires] nets to route again"
+eco_route balance
+
+# round 2: slew, capacitance, setup and hold in every mode on the new wires. Pins are not swapped and gates
+# not cloned, so a net changes only where a cell is added or resized, and those nets are routed again
+extract
+global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set loads {}
+foreach net [$block getNets] {
+    dict set loads [$net getName] [llength [$net getITerms]]
+}
+free_test_ports [dict keys $::mode_scenes]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+hold_test_ports [dict keys $::mode_scenes]
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -skip_pin_swap -skip_gate_cloning -verbose
+set ::eco_cells {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend ::eco_cells $name
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend ::eco_cells $name
+        incr resized
+    }
+}
+place_new_cells
+set changed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $loads $name] || [dict get $loads $name] != [llength [$net getITerms]]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+utl::info FLW 987 "repair eco: $added cells added, $resized resized, [release_wires] nets of theirs and $changed changed nets to route again"
+eco_route repair
+
+# antennas of the new wires
+if {[repair_antennas -iterations 5 -ratio_margin 30]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_antenna_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 988 "the eco left nets unrouted"
+}
+check_placement -verbose
+
+# timing by mode on the final wires
+extract
+source [file join [file dirname [info script]] clock_report.tcl]
+dict for {mode scenes} $::mode_scenes {
+    set_mode $mode
+    report_by_clock [file join $::env(REPORTS_DIR) 5_eco_$mode.rpt] {*}$scenes
+}
+set_mode func_w
+write_db $::env(RESULTS_DIR)/5_2_route.odb
