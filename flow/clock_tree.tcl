@@ -231,25 +231,50 @@ foreach side {w n} {
     $copy_net setSigType CLOCK
     [$copy_out findITerm Y] connect $copy_net
 
-    # flops behind the copy, through buffers at their centre, which keep the clock edge sharp over the
-    # distance that placement leaves between the flops and the mux
-    set x_sum 0
-    set y_sum 0
+    # flops behind the copy, through buffers at the centre of each group of them, which keep the clock edge
+    # sharp over the distance that placement leaves between the flops and the mux; placement keeps the reset
+    # synchronizer by the mux and the rest by the hclk logic, so flops more than 100 um apart form groups
+    set groups {}
     foreach flop $flops {
         lassign [xy [$flop getInst]] flop_x flop_y
-        incr x_sum $flop_x
-        incr y_sum $flop_y
-    }
-    set points {}
-    for {set index 0} {$index < $behind} {incr index} {
-        lappend points [expr {$x_sum / [llength $flops] * $um + 5 * $index}] [expr {$y_sum / [llength $flops] * $um}]
-    }
-    if {$behind} {
-        chain $copy_net $flops $::env(RAW_ROOT_BEHIND_CELL) raw_${side}_behind $points
-    } else {
-        foreach flop $flops {
-            reconnect $flop $copy_net
+        set joined 0
+        set index 0
+        foreach group $groups {
+            lassign [lindex $group 0] first_x first_y
+            if {abs($flop_x - $first_x) + abs($flop_y - $first_y) < 100 / $um} {
+                lset groups $index end+1 [list $flop_x $flop_y $flop]
+                set joined 1
+                break
+            }
+            incr index
         }
+        if {!$joined} {
+            lappend groups [list [list $flop_x $flop_y $flop]]
+        }
+    }
+    set group_index 0
+    foreach group $groups {
+        set x_sum 0
+        set y_sum 0
+        set members {}
+        foreach member $group {
+            lassign $member flop_x flop_y flop
+            incr x_sum $flop_x
+            incr y_sum $flop_y
+            lappend members $flop
+        }
+        set points {}
+        for {set index 0} {$index < $behind} {incr index} {
+            lappend points [expr {$x_sum / [llength $group] * $um + 5 * $index}] [expr {$y_sum / [llength $group] * $um}]
+        }
+        if {$behind} {
+            chain $copy_net $members $::env(RAW_ROOT_BEHIND_CELL) raw_${side}_behind_$group_index $points
+        } else {
+            foreach flop $members {
+                reconnect $flop $copy_net
+            }
+        }
+        incr group_index
     }
 }
 
