@@ -113,13 +113,14 @@ eco: route
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_eco >/dev/null && \
 		test -s $(RESULTS)/5_2_route.odb && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: eco
-	$(call stage,final,eco,scripts/gds_pins.py,$(config_head); $(config_route), \
-		$(ORFS) do-finish && $(ORFS) do-gds && $(PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds)
-	for mode in func_w func_n scan_shift; do \
+final_timing = for mode in func_w func_n scan_shift; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl STAGE_DB=6_final.odb PARASITICS=extract \
-			MODE=$$mode RUN_LOG_NAME_STEM=6_final_$$mode || exit 1; \
+			MODE=$$mode RUN_LOG_NAME_STEM=6_final_$$mode >/dev/null || exit 1; \
 	done
+
+final: eco
+	$(call stage,final,eco,scripts/gds_pins.py flow/mode_timing.tcl flow/clock_report.tcl,$(config_head); $(config_route), \
+		$(ORFS) do-finish && $(ORFS) do-gds && $(PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds && $(final_timing))
 
 image: final
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
@@ -171,8 +172,11 @@ signoff-layout: final
 # the routed layout in CI: router violations, sign-off's layout and timing checks, the clock limits, the shift
 # and netlist simulations, and the proof of the last netlist against the RTL
 ci-layout: final
-	@test -f $(REPORTS)/5_route_drc.rpt && test ! -s $(REPORTS)/5_route_drc.rpt && test ! -s $(REPORTS)/5_eco_balance_drc.rpt && test ! -s $(REPORTS)/5_eco_repair_drc.rpt \
-		|| { echo "router violations remain"; exit 1; }
+	@for report in $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_eco_balance_drc.rpt $(REPORTS)/5_eco_repair_drc.rpt; do \
+		test -f $$report || { echo "no router report $$report"; exit 1; }; \
+		test ! -s $$report || { echo "router violations in $$report"; exit 1; }; \
+	done
+	@test ! -s $(REPORTS)/5_eco_antenna_drc.rpt || { echo "router violations after antenna repair"; exit 1; }
 	$(MAKE) --no-print-directory signoff-layout clock-check scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
