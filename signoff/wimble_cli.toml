@@ -1,11 +1,14 @@
 include = "signoff/wimble_cli.limits.toml"
 design = "design.json"
 
-# the layout flow's results folder
+# the layout flow's results folder; -D layout=NAME judges another variant of the flow
+[vars]
+layout = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/wimble_cli/base/1_2_yosys.v"
-def = "build/flow/results/sky130hd/wimble_cli/base/6_final.def"
-gds = "build/flow/results/sky130hd/wimble_cli/base/6_final.gds"
+synth = "build/flow/results/sky130hd/wimble_cli/$layout/1_2_yosys.v"
+def = "build/flow/results/sky130hd/wimble_cli/$layout/6_final.def"
+gds = "build/flow/results/sky130hd/wimble_cli/$layout/6_final.gds"
 
 [[mode]]
 name = "func_w"
@@ -32,6 +35,7 @@ lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = [
   "u_map.u_bank_*.u_macro/addr0",
   "u_map.u_bank_*.u_macro/wmask0",
+  "u_map.u_bank_*.u_macro/addr1",
   "u_estimator.u_signature.u_macro/addr0",
   "u_estimator.u_signature.u_macro/wmask0",
   "u_estimator.u_signature.u_macro/addr1",
@@ -71,7 +75,7 @@ reason = "fifo pointers in Gray code, each synchronized in the other side's cloc
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.u_writer.u_phase.phase", "u_ingress.u_reader.u_phase.phase"]
+from = ["u_ingress.u_writer.write_phase", "u_ingress.u_reader.u_phase.phase"]
 reason = "reset handshake of the fifo, a state in Gray order that each side synchronizes from the other"
 
 [[crossing]]
