@@ -32,7 +32,8 @@ First review
      - serious
      - Delay cells bring the raw-root flops to the ingress root's insertion. Every SRAM clock pin
        is a leaf of a local tree. All roots are balanced in shift.
-     - insertion and skew script (``make clock-insertion``); the trial tree misses, listed open
+     - insertion and skew script (``make clock-check``): skew within 0.6 ns in every mode on the
+       routed layout of run 016
    * - DR-3
      - A symbol start needs 5 to 8 cycles from the pins to the FIFO read, so "the next symbol at the
        ingress" is ambiguous in hclk and a transfer can label the symbol already under way.
@@ -76,14 +77,15 @@ First review
      - serious
      - The flow times and repairs every mode from the sign-off SDC files, with a shift-mode hold
        repair after the tree.
-     - sign-off slack in ``scan_shift`` (planned)
+     - sign-off slack in ``scan_shift``, with the eco stage's repair on extracted wires (run 016)
    * - DR-9
      - With ``scan_clk`` at a channel end its trunk to the centre is 1,914 um and shift insertion
        reaches 4.13 ns with the derate.
      - serious
      - ``scan_clk`` stands on the east edge level with the centre. Its 1,620 um trunk gives about
        3.9 ns with the derate.
-     - insertion script in shift; the trial tree reaches 8.04 ns, listed open
+     - insertion script in shift: 4.67 ns on run 016, because the ingress root lies across the
+       die from the pin; listed open (``clock_insertion``)
    * - DR-10
      - The macros' typical view limits address and mask transitions to 0.04 ns, which no
        sky130hd cell meets at ss.
@@ -180,6 +182,7 @@ Second review
      - In shift the raw-root flops, behind delay cells sized for the functional root, reach about
        4.6 ns with the derate, and shift skew is about 1.1 ns.
      - serious
-     - The delay is split: about 1.1 ns ahead of the raw scan mux's functional input and 1.5 ns
-       after the mux, with the glitch-free gates fed from before the delay.
-     - insertion and skew script in shift (planned, clock tree not built yet)
+     - The raw-root registers are clocked by a copy of the raw scan mux, with the delay ahead of
+       its functional input, so the glitch-free gates stay on the original mux; in shift the raw
+       roots are balanced at the copy's scan input.
+     - insertion and skew script in shift: shift skew 0.56 ns on run 016

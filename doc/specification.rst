@@ -647,6 +647,21 @@ placement blockages cover the gaps in the tracker row, the gap between the map c
 between map rows 2 and 3. Every SRAM read-data register and every address and mask buffer is held
 in the row nearest its pin.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit dbc3290; a later RTL change needs a reason from a report, a review or a
+failing test. At the floorplan of runs 014 to 017, with the scan flops swapped in, the standard cells take
+903,420 um² (75,820 cells, taps not counted) and the SRAMs 2,848,445 um². At 56% starting
+utilization the core is (903,420 + 2,848,445) / 0.56 = 6,699,759 um², and at 1.4 to 1 it is
+3,062.6 by 2,187.6 um. The core's height is a whole number of 2.72 um rows, and its top edge must
+lie within 0.3 um of a 6.9 um routing-cell line plus 0.8 um, so that the north map row is flush with
+it. The two heights near 2,187.6 um that meet both are 2,184.16 um, which leaves the map's south
+strip at 159.9 um and the map columns 51.5 um apart against 170 and 60 um, and 2,197.76 um. The core
+is therefore 3,079.70 by 2,197.76 um (1.40 to 1), 6,768,441 um², at 55.4% starting utilization, and
+the die 3,100 by 2,220 um, 6,882,000 um², within 7 mm². The routed design of run 017 is at 59% with
+taps, repair and clock buffers.
+
 Pins
 ~~~~
 
@@ -721,23 +736,31 @@ registers. The tree is therefore designed as follows.
 
 The hclk pin drives the centre scan mux through one ``clkbuf_16``. A ``clkbuf_16`` beside the mux
 drives 25 chains of ``clkbuf_16``: one to each of fourteen region taps and one to each of the
-eleven hclk clock gates. The regions are found by clustering the 3,363 ungated hclk registers. A
-tap chain has a head at the centre and a repeater halfway out, and a gate chain only the head. Each
+eleven hclk clock gates. The regions are found by clustering the ungated hclk registers. A tap
+chain has a head at the centre and a repeater halfway out, and a gate chain only the head. Each
 gate is placed at the middle of the registers it clocks, and the tree builder makes the local trees
-below the taps and gates. A tap or gate whose registers are reached at least 0.2 ns before the
-latest group gets another ``clkbuf_8`` ahead of it. Every SRAM clock pin is a leaf of the ungated
-tree whose leaf driver is nearest, and a pin more than 150 um from every leaf driver has its own
-``clkbuf_8``, fed one level up.
+below the taps and gates. Every SRAM clock pin is a leaf of the ungated tree whose leaf driver is
+nearest, and a pin more than 150 um from every leaf driver has its own ``clkbuf_8``, fed one level
+up.
 
 The ingress root drives a ``clkbuf_16`` that feeds the sixteen FIFO entry gates and one tap for the
 ungated ingress registers. The glitch-free gates sit behind the raw scan muxes, so a delay ahead of
 a raw mux would delay the gates too. The fourteen raw-root registers are therefore clocked by a copy
 of their raw scan mux whose functional input passes two ``clkdlybuf4s50_2``, while the gate stays on
-the original mux. ``scan_clk`` runs from the east pin to the centre on met4, with a ``clkbuf_16`` at
-the pin and another about 800 um along, and continues west through two ``clkbuf_16`` and one
-``clkdlybuf4s25_2`` to the ingress scan muxes.
+the original mux. Placement keeps each reset synchronizer by its mux and the other raw-root
+registers about 680 um away by the hclk logic, so each group of them has a ``clkbuf_4`` of its own. ``scan_clk`` runs from
+the east pin to the centre on met4, with a ``clkbuf_16`` at the pin and another about 800 um along,
+and continues west through two ``clkbuf_16`` to the ingress scan muxes.
 
-.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner (run 011)
+The trees are balanced twice. After the tree builder, each trunk chain gets delay cells
+(``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, ``clkbuf_1`` and ``clkbuf_2``) at its head until the
+centre of the window of its sinks' arrivals meets the latest centre, and in shift the hclk, ingress
+and raw roots are balanced alike at their scan mux inputs, which only shift uses. A cell is chosen
+only where it does not overshoot, from delays measured at the slow corner. The placement estimates
+put the long west ``scan_clk`` branch about 0.4 ns early, so the same balance is repeated on the
+routed database with extracted wires, before the last design and timing repair.
+
+.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 017)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -745,20 +768,25 @@ the pin and another about 800 um along, and continues west through two ``clkbuf_
      - Insertion (ns)
      - Skew (ns)
    * - ``hclk`` (``func_w``, ``func_n``)
-     - 2.21 to 3.25
-     - 1.05
-   * - ingress root with the raw-root registers
-     - 2.16 to 2.50
-     - 0.34
+     - 3.43 to 3.79
+     - 0.36
+   * - ingress root with the raw-root registers, ``clk_w``
+     - 2.78 to 3.25
+     - 0.47
+   * - ingress root with the raw-root registers, ``clk_n``
+     - 2.80 to 3.27
+     - 0.47
    * - ``scan_clk`` (``scan_shift``)
-     - 1.98 to 3.51
-     - 1.52
+     - 4.12 to 4.71
+     - 0.59
 
-Insertion is within 4.0 ns in every mode. Skew misses 0.6 ns on hclk and in shift, because the
-trunk was balanced on placement estimates, and the SRAM pins with leaf buffers of their own and the
-raw-root registers in shift now arrive early. The muxed ingress clock's worst phases are 7.87 ns
-high and 7.98 ns low on ``clk_w`` at ss (8.05 and 8.07 ns at ff), and 10.65 and 10.62 ns on
-``clk_n`` at ss, with delays; the 8.1 ns rule is judged without them.
+Skew is within 0.6 ns in every mode and insertion within 4.0 ns in both functional modes. Shift
+insertion misses 4.0 ns by 0.71 ns: ``scan_clk`` crosses the die from the east pin to the ingress
+scan mux on the west edge (about 3.0 ns) before the ingress root, gate and local tree add 1.6 ns,
+and the balance can only bring the other roots up to it. Meeting the limit needs a ``scan_clk`` pin
+nearer the ingress root or a scan clock of its own for that root; this is listed as open. The muxed
+ingress clock's worst phases are 7.78 ns high and 7.96 ns low on ``clk_w`` at ss (8.01 and 8.06 ns at
+ff), and 10.56 and 10.60 ns on ``clk_n`` at ss, with delays; the 8.1 ns rule is judged without them.
 
 Scan chains
 ~~~~~~~~~~~
@@ -769,6 +797,12 @@ chain is a band of registers taken in a loop that starts and ends on the east si
 raw-root registers are in no chain, no chain ends on a synchronizer stage, and ``scan_en`` is
 distributed by a buffer tree of 1,276 cells. With every chain in one root the lengths are 10.6%
 apart, against the 10% target, which is listed as open.
+
+The scan shift simulation (``make scan-shift``) shifts a marker and a 1,024-bit pattern through
+every chain of the routed netlist and passes on run 017. On the first routed netlists it failed the
+four ingress-root chains: the register after the writer's reset synchronizer was in chain 2 and
+drove the asynchronous reset of 233 writer registers. ``test_mode`` now takes that reset from the
+pin, as every reset synchronizer's bypass does.
 
 Verification
 ------------
@@ -819,5 +853,22 @@ with BENCH FAIL and a reason at the first mismatch.
 The group-power latency is checked by an assertion in the RTL in every run. The mode-switch
 simulation runs W to N, N to W to N with the second MODE write four cycles after the first, and N to
 W with a late CONFIRM, in four-state simulation. It measures every phase of the muxed ingress clock
-against 8.1 ns and follows each beat by a serial number in its data. The four-state simulation
-checks that no control output is unknown once reset has acted.
+against 8.1 ns and follows each beat by a serial number in its data. The same bench runs on the
+routed netlist without delays (``make mode-switch-netlist``), with the PDK's functional cell models
+and ``test_mode``, ``scan_en`` and ``scan_in`` held at 0. There the muxed clock is observed at the
+output NAND of the ingress root mux, the stream at the reader's output registers, and the array's
+ready is formed again from the array's registers, so the netlist run checks neither the real ready
+net nor any delay. The four-state simulation checks that no control output is unknown once reset
+has acted.
+
+The scan shift simulation runs the routed netlist with the PDK's functional cell models, without
+delays, and the SRAM models. It holds ``test_mode`` and ``scan_en`` at 1, both resets released, the
+functional clocks stopped and the functional inputs low, and runs ``scan_clk`` at 40 ns. The chain
+lengths are read from the chain list that the layout flow writes, and the run fails if that list is
+missing, does not give exactly 16 chains or has a line that cannot be read. From an unknown start
+every chain is flushed with zeros, a single one is shifted in as a marker to measure each chain's
+length, and a 1,024-bit pattern (runs of ones and zeros, single toggles and a pseudo-random sequence
+seeded by the chain number) is then compared bit by bit at ``scan_out`` after exactly the listed
+length. Capture, shift timing and the raw-root registers, which are in no chain, are not covered.
+Three planted faults (a chain listed one register too long, one scan input tied low, two scan
+inputs exchanged between chains) each make it fail.

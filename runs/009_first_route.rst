@@ -1,6 +1,10 @@
 009 to 011: routing and GDS
 ===========================
 
+The routed figures below were taken without wire delay: the scripts extracted the layout but did not hand the
+result to the timer, which run 012 found and mended (see the record of runs 012 to 016). With the wires in, run 011
+has 0.90 ns of hclk skew and no shift hold miss.
+
 Global routing takes the layer adjustments of ``flow/route_setup.tcl``.
 ``flow/route_repair.tcl`` then repairs setup and hold in all three modes on the global routes, reroutes the moved nets and repairs antennas (``repair_antennas -ratio_margin 30``).
 Detailed routing, filler cells, the KLayout merge with the SRAM GDS and the copy of pin shapes from datatype 16 to 20 (``scripts/gds_pins.py``) follow.

@@ -149,5 +149,58 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 0
      - 4,022,600 (59%)
 
+   * - `012 <012_routed_wires_and_clock_balance.rst>`_
+     - GDS, nets renamed
+     - 0.620 (hclk, wires left out)
+     - 0
+     - 0.006 (wires left out)
+     - 74 tracks, 67 edges
+     - 0
+     - 4,022,600 (59%)
+   * - `013 <012_routed_wires_and_clock_balance.rst>`_
+     - GDS, balance at the tree
+     - 0.126 (hclk, extracted)
+     - 0
+     - 0.237 (extracted)
+     - 47 tracks, 41 edges
+     - 0
+     - 4,028,402 (60%)
+   * - `014 <012_routed_wires_and_clock_balance.rst>`_
+     - GDS, eco stage
+     - 0.051 (hclk, extracted)
+     - 0
+     - 0.238 (extracted)
+     - not kept
+     - 0
+     - not kept
+   * - `015 <012_routed_wires_and_clock_balance.rst>`_
+     - GDS, eco stage
+     - 0.103 (hclk, extracted)
+     - 0
+     - 0.252 (extracted)
+     - not kept
+     - 0
+     - not kept
+   * - `016 <012_routed_wires_and_clock_balance.rst>`_
+     - GDS, eco stage
+     - 0.068 (hclk, extracted)
+     - 0
+     - 0.251 (extracted)
+     - 38 tracks, 34 edges
+     - 0
+     - 4,015,462 (59%)
+   * - `017 <012_routed_wires_and_clock_balance.rst>`_
+     - GDS, eco stage, raw-root buffers by group
+     - 0.051 (hclk, extracted)
+     - 0
+     - 0.258 (extracted)
+     - 42 tracks, 39 edges
+     - 0
+     - 4,024,186 (59%)
+
+Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
+routed figures carry the extracted wires.
 From run 008 on, timing is the worst over the three modes (``func_w``, ``func_n``, ``scan_shift``), each read from its own constraints.
 Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks.
+
+``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote it on run 016, and sign-off's record check compares each later whole run's main figures with it.
