@@ -138,8 +138,10 @@ set hclk_loads [clear_port_net [port_net hclk]]
 set hclk_x [expr {$hclk_x * $um}]
 chain [port_net hclk] $hclk_loads sky130_fd_sc_hd__clkbuf_16 hclk_pin [list $hclk_x 14]
 
-# scan_clk trunk on met4: from the east pin along the gap between map rows 2 and 3 to the centre mux,
-# with a clkbuf_16 at the pin and one halfway (about 800 um apart); it goes on west to the ingress scan muxes
+# scan_clk trunks on met4, both from clkbuf_16 cells beside the east pin. The centre trunk runs along the gap
+# between map rows 2 and 3 to the centre mux in one stage of 1,550 um, since a repeater halfway adds a whole
+# buffer delay and the wire itself adds little; the west trunk goes on to the ingress scan muxes on the west
+# edge in three stages of about 1,000 um, so that no stage drives the centre branch and the west branch at once
 lassign [port_xy scan_clk] scan_x scan_y
 set scan_x [expr {$scan_x * $um}]
 set scan_y [expr {$scan_y * $um}]
@@ -153,15 +155,19 @@ foreach load $scan_loads {
         lappend west_loads $load
     }
 }
-set centre_um [expr {$centre_x * $um}]
-set step [expr {($scan_x - $centre_um) / 2}]
 set east_net [chain [port_net scan_clk] $centre_loads sky130_fd_sc_hd__clkbuf_16 scan_clk_trunk \
-    [list [expr {$scan_x - 20}] $scan_y [expr {$scan_x - $step}] $scan_y]]
+    [list [expr {$scan_x - 20}] [expr {$scan_y + 3}]]]
 set west_x [expr {[lindex [xy [clock_inst u_ingress.u_root_mux.u_nand_1]] 0] * $um}]
 set west_y [expr {[lindex [xy [clock_inst u_ingress.u_root_mux.u_nand_1]] 1] * $um}]
-set west_net [chain $east_net $west_loads sky130_fd_sc_hd__clkbuf_16 scan_clk_west \
-    [list [expr {($centre_um + $west_x) / 2}] $scan_y [expr {$west_x + 10}] $west_y]]
-set trunk_nets [list [port_net scan_clk] $east_net $west_net]
+set step [expr {($scan_x - 26 - $west_x) / 3}]
+set west_net [chain [port_net scan_clk] $west_loads sky130_fd_sc_hd__clkbuf_16 scan_clk_west \
+    [list [expr {$scan_x - 26}] [expr {$scan_y - 3}] [expr {$scan_x - 26 - $step}] $scan_y \
+        [expr {$scan_x - 26 - 2 * $step}] $scan_y]]
+set trunk_nets [list [port_net scan_clk] $east_net]
+set west_nets [list $west_net]
+foreach index {0 1} {
+    lappend west_nets [$block findNet scan_clk_west_${index}_net]
+}
 
 # delay cells on the west branch, if any; the shift balance after the trees adds what the built trees need
 set points {}
@@ -171,15 +177,14 @@ for {set index 0} {$index < $::env(SCAN_WEST_DELAY_CELLS)} {incr index} {
 if {[llength $points]} {
     chain $west_net $west_loads $::env(SCAN_WEST_DELAY_CELL) scan_clk_west_delay $points
 }
-foreach index {0 1} {
-    lappend trunk_nets [$block findNet scan_clk_trunk_${index}_net]
-}
-foreach index {0} {
-    lappend trunk_nets [$block findNet scan_clk_west_${index}_net]
-}
+# the west trunk runs along the rows, across the met4 straps of the grid; on met4 alone it stepped down to met3
+# at each strap and took 1,600 um of wire for 1,050 um of way (run 018), so it may use met3 as well
 source $::env(LAYOUT_HOOKS)
 foreach net [lsort -unique $trunk_nets] {
     route_on_layer met4 [get_nets [$net getName]]
+}
+foreach net $west_nets {
+    route_on_layer met3-met4 [get_nets [$net getName]]
 }
 
 # raw roots: the raw flops take their clock from a copy of their raw scan mux whose functional input comes
@@ -278,20 +283,27 @@ foreach side {w n} {
     }
 }
 
-# ingress root: a clkbuf_16 beside the ingress scan mux drives the sixteen fifo entry gates and one tap for the
-# ungated registers, so that the gates, whose trees span the fifo, are reached one stage before the others
-set ingress_net [output_net [clock_inst u_ingress.u_root_mux.u_nand_out]]
-lassign [xy [clock_inst u_ingress.u_root_mux.u_nand_out]] x y
-set ingress_root [add_clock_cell sky130_fd_sc_hd__clkbuf_16 ingress_root [expr {$x * $um + 6}] [expr {$y * $um}]]
-set ingress_trunk [odb::dbNet_create $block ingress_root_net]
-$ingress_trunk setSigType CLOCK
+# a root mux's output nand drives the trunk itself, as a nand2_8: a clkbuf_16 behind a nand2_4 took 0.5 ns where
+# the stronger nand alone takes about 0.3 ns (run 018), and that time counts in every mode, shift included
+proc strong_mux_output {mux} {
+    set inst [clock_inst $mux.u_nand_out]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__nand2_8]
+    $inst setDoNotTouch $kept
+    return [output_net $inst]
+}
+
+# ingress root: the mux output drives the sixteen fifo entry gates and one tap for the ungated registers, so
+# that the gates, whose trees span the fifo, are reached one stage before the others
+set ingress_trunk [strong_mux_output u_ingress.u_root_mux]
 set ungated {}
 set x_sum 0
 set y_sum 0
-foreach iterm [$ingress_net getITerms] {
+foreach iterm [$ingress_trunk getITerms] {
     if {[$iterm isOutputSignal]} continue
     if {[string match *lclkp* [[[$iterm getInst] getMaster] getName]]} {
-        reconnect $iterm $ingress_trunk
+        continue
     } else {
         lappend ungated $iterm
         lassign [xy [$iterm getInst]] sink_x sink_y
@@ -299,8 +311,6 @@ foreach iterm [$ingress_net getITerms] {
         incr y_sum $sink_y
     }
 }
-[$ingress_root findITerm A] connect $ingress_net
-[$ingress_root findITerm X] connect $ingress_trunk
 set ingress_tap_net [chain $ingress_trunk $ungated sky130_fd_sc_hd__clkbuf_16 ingress_tap \
     [list [expr {$x_sum / [llength $ungated] * $um}] [expr {$y_sum / [llength $ungated] * $um}]]]
 
@@ -394,7 +404,7 @@ dict for {index group} $members {
 utl::info FLW 973 "hclk: $region region taps over [llength $sinks] registers and $gates clock gates on the trunk,\
     [llength $::sram_clock_pins] sram clock pins held apart"
 
-# hclk trunk: a clkbuf_16 root beside the centre mux, and from it one chain of clkbuf_16 to each region
+# hclk trunk: from the centre mux's output nand, one chain of clkbuf_16 to each region
 # tap and each clock gate: a head at the centre and, towards a tap, a repeater halfway along the way out
 # (x first, then y). A gate is reached one stage earlier than a tap, because the gate and its own tree,
 # which spans a whole unit, take more than a tap's local tree; the rest is balanced after the trees are built.
@@ -435,11 +445,7 @@ foreach iterm [$root_net getITerms] {
 }
 
 lassign [xy [clock_inst u_hclk_mux.u_nand_out]] mux_x mux_y
-set root [add_clock_cell sky130_fd_sc_hd__clkbuf_16 hclk_root [expr {$mux_x * $um + 8}] [expr {$mux_y * $um}]]
-[$root findITerm A] connect $root_net
-set trunk_net [odb::dbNet_create $block hclk_root_net]
-$trunk_net setSigType CLOCK
-[$root findITerm X] connect $trunk_net
+set trunk_net [strong_mux_output u_hclk_mux]
 
 set ::trunk_ends {}
 set index 0

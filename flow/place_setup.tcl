@@ -39,6 +39,34 @@ foreach first_inst $srams {
 }
 utl::info FLW 931 "$count soft blockages between srams"
 
+# the wide channels between map rows open to the west, where every net of their bank logic enters; the sram
+# edge there takes tracks, and placement packed logic right up to the mouth, so that global routing ran one
+# track over on the gcell edges in front of it (run 017). The 60 um in front of each mouth are kept free of
+# logic in global placement, like the narrow gaps.
+set mouths 0
+set west_edge {}
+foreach inst $srams {
+    set x [[$inst getBBox] xMin]
+    if {[string match *32x512* [[$inst getMaster] getName]] && (![llength $west_edge] || $x < $west_edge)} {
+        set west_edge $x
+    }
+}
+foreach first_inst $srams {
+    foreach second_inst $srams {
+        if {[$first_inst getMaster] ne [$second_inst getMaster] || $first_inst eq $second_inst} continue
+        set first [$first_inst getBBox]
+        set second [$second_inst getBBox]
+        if {[$first xMin] != $west_edge || [$second xMin] != $west_edge || [$second yMin] <= [$first yMax]} continue
+        set gap [expr {[$second yMin] - [$first yMax]}]
+        if {$gap < $widest || $gap > 2 * $widest} continue
+        set blockage [odb::dbBlockage_create $block [expr {[$first xMin] - 60 * [$block getDefUnits]}] [$first yMax] \
+            [$first xMin] [$second yMin]]
+        $blockage setSoft
+        incr mouths
+    }
+}
+utl::info FLW 932 "$mouths soft blockages in front of channel mouths"
+
 # sram read data is caught on the rising edge after the macro drives it at the falling edge, so its flop
 # must stand within 150 um of the pin; global placement pulls these flops towards their loads and buffers
 # the long wire instead. The address and mask pins get a buf_12 each, because the macro's typical view
