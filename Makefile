@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: all views synth floorplan place cts clock-insertion route eco final image check-floorplan clean
+.PHONY: all views synth floorplan place cts clock-insertion route eco final image check-floorplan check-utilization clean
 
 all: place
 
@@ -131,6 +131,12 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
+# starting and final utilization against the outline
+check-utilization: final
+	$(PYTHON) scripts/check_utilization.py --floorplan $(RESULTS)/2_floorplan.def --final $(RESULTS)/6_final.def \
+		--config flow/config.mk --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
@@ -139,7 +145,7 @@ clean:
 	ci-layout signoff
 
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
@@ -177,7 +183,7 @@ ci-layout: final
 		test ! -s $$report || { echo "router violations in $$report"; exit 1; }; \
 	done
 	@test ! -s $(REPORTS)/5_eco_antenna_drc.rpt || { echo "router violations after antenna repair"; exit 1; }
-	$(MAKE) --no-print-directory signoff-layout clock-check scan-shift mode-switch-netlist
+	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
 ci: model-test function mode-switch xcheck place check-floorplan early ci-equiv ci-layout
@@ -187,7 +193,7 @@ ci: model-test function mode-switch xcheck place check-floorplan early ci-equiv 
 signoff: final
 	@failed=""; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for check in model-test mode-switch xcheck check-floorplan clock-check scan-shift mode-switch-netlist; do \
+	for check in model-test mode-switch xcheck check-floorplan clock-check check-utilization scan-shift mode-switch-netlist; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \
