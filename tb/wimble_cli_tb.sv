@@ -1664,11 +1664,208 @@ module wimble_cli_tb;
       fail($sformatf("read of ID right after an ERROR response gives %h (errors %b %b)", tr_rdata[1], tr_error[0],
                      tr_error[1]));
     run_overflow();
+    run_pipelined();
   endtask
 
   task automatic write_read(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value);
     ahb_write(addr, value);
     ahb_expect(addr, mask, value, "written");
+  endtask
+
+  // expected outcome of each listed transfer
+  int          expect_waits [AHB_MAX];
+  bit          expect_error [AHB_MAX];
+  logic [31:0] expect_mask  [AHB_MAX];
+  logic [31:0] expect_value [AHB_MAX];
+  int          pipelined_transfers = 0;
+  int          pipelined_sequences = 0;
+
+  function automatic int read_waits(input logic [15:0] addr);
+    if (addr >= REG_MAP) return WAIT_MAP;
+    if (addr >= REG_HYP) return WAIT_TABLE;
+    return WAIT_REGISTER;
+  endfunction
+
+  function automatic void pipe_write(input logic [15:0] addr, input logic [31:0] data);
+    expect_waits[tr_count] = WAIT_WRITE;
+    expect_error[tr_count] = 0;
+    expect_mask[tr_count] = '0;
+    tr_add(1, addr, data);
+  endfunction
+
+  function automatic void pipe_read(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value);
+    expect_waits[tr_count] = read_waits(addr);
+    expect_error[tr_count] = 0;
+    expect_mask[tr_count] = mask;
+    expect_value[tr_count] = value;
+    tr_add(0, addr, 0);
+  endfunction
+
+  function automatic void pipe_error(input bit write, input logic [15:0] addr, input logic [2:0] size = 3'd2);
+    expect_waits[tr_count] = WAIT_ERROR;
+    expect_error[tr_count] = 1;
+    expect_mask[tr_count] = '0;
+    tr_add(write, addr, random32(), size);
+  endfunction
+
+  // the list goes out with no idle cycle, then every response, wait count and read is compared
+  task automatic pipe_run(input string what);
+    string transfer;
+    int waits;
+    ahb_run();
+    for (int i = 0; i < tr_count; i++) begin
+      transfer = $sformatf("%s, transfer %0d (%s %h)", what, i, tr_write[i] ? "write" : "read", tr_addr[i]);
+      waits = int'(tr_done[i] - tr_start[i]) - 1;
+      if (i > 0 && tr_start[i] != tr_done[i - 1])
+        fail($sformatf("%s: address phase not taken in the previous data phase", transfer));
+      if (tr_error[i] != expect_error[i])
+        fail($sformatf("%s: %s response, expected %s", transfer, tr_error[i] ? "ERROR" : "OKAY",
+                       expect_error[i] ? "ERROR" : "OKAY"));
+      if (waits != expect_waits[i])
+        fail($sformatf("%s: %0d wait states, expected %0d", transfer, waits, expect_waits[i]));
+      if (!tr_write[i] && (tr_rdata[i] & expect_mask[i]) !== (expect_value[i] & expect_mask[i]))
+        fail($sformatf("%s: reads %h, expected %h under mask %h", transfer, tr_rdata[i], expect_value[i],
+                       expect_mask[i]));
+    end
+    pipelined_transfers += tr_count;
+    pipelined_sequences++;
+  endtask
+
+  // back-to-back transfers
+  task automatic run_pipelined();
+    logic [31:0] map_word;
+
+    // write, then read of the same register
+    tr_count = 0;
+    pipe_write(REG_THRESH, 32'h0000_1234);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'h1234);
+    pipe_write(REG_TRACK, 32'h0009_0102);
+    pipe_read(REG_TRACK, 32'h1F_FFFF, 32'h0009_0102);
+    pipe_write(REG_GROUPS, 32'h0000_0C05);
+    pipe_read(REG_GROUPS, 32'h7F1F, 32'h0C05);
+    pipe_run("write then read of one register");
+
+    // write, then read of another register
+    tr_count = 0;
+    pipe_write(REG_SSB_MASK, 32'h0000_003C);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'h1234);
+    pipe_write(REG_SERVING, 32'h0000_0002);
+    pipe_read(REG_SSB_MASK, 32'hFF, 32'h3C);
+    pipe_write(REG_SSB_POS1, 32'h2D28_1E14);
+    pipe_read(REG_SERVING, 32'h7, 32'h2);
+    pipe_read(REG_SSB_POS1, '1, 32'h2D28_1E14);
+    pipe_run("write then read of another register");
+
+    // read, then write
+    tr_count = 0;
+    pipe_read(REG_THRESH, 32'hFFFF, 32'h1234);
+    pipe_write(REG_THRESH, 32'h0000_4321);
+    pipe_read(REG_GROUPS, 32'h7F1F, 32'h0C05);
+    pipe_write(REG_GROUPS, 32'h0000_3A11);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'h4321);
+    pipe_read(REG_GROUPS, 32'h7F1F, 32'h3A11);
+    pipe_run("read then write");
+
+    // writes in a row, one register twice
+    tr_count = 0;
+    pipe_write(REG_GROUPS, 32'h0000_4807);
+    pipe_write(REG_THRESH, 32'h0000_7788);
+    pipe_write(REG_THRESH, 32'h0000_99AB);
+    pipe_write(REG_SSB_CFG, 32'h0703_0110);
+    pipe_write(REG_SSB_MASK, 32'h0000_00C3);
+    pipe_write(REG_SSB_POS0, 32'h6450_3C28);
+    pipe_write(REG_SERVING, 32'h0000_0006);
+    pipe_write(REG_TRACK, 32'h0011_0FF0);
+    pipe_read(REG_GROUPS, 32'h7F1F, 32'h4807);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'h99AB);
+    pipe_read(REG_SSB_CFG, 32'h1F07_01FF, 32'h0703_0110);
+    pipe_read(REG_SSB_MASK, 32'hFF, 32'hC3);
+    pipe_read(REG_SSB_POS0, '1, 32'h6450_3C28);
+    pipe_read(REG_SERVING, 32'h7, 32'h6);
+    pipe_read(REG_TRACK, 32'h1F_FFFF, 32'h0011_0FF0);
+    pipe_run("writes in a row");
+
+    // table entry read in the data phase after its write
+    tr_count = 0;
+    pipe_write(REG_HYP + 16'(4 * 5), 32'h0000_0313);
+    pipe_read(REG_HYP + 16'(4 * 5), 32'h71F, 32'h313);
+    pipe_write(REG_HYP + 16'(4 * 6), 32'h0000_0502);
+    pipe_write(REG_HYP + 16'(4 * 5), 32'h0000_0609);
+    pipe_read(REG_HYP + 16'(4 * 5), 32'h71F, 32'h609);
+    pipe_read(REG_HYP + 16'(4 * 6), 32'h71F, 32'h502);
+    pipe_write(REG_PAT + 16'(16 * 3 + 4), 32'h1357_9BDF);
+    pipe_read(REG_PAT + 16'(16 * 3 + 4), '1, 32'h1357_9BDF);
+    pipe_write(REG_FMT + 16'(4 * 9), 32'h0E4E_4E4E);
+    pipe_read(REG_FMT + 16'(4 * 9), 32'h0FFF_FFFF, 32'h0E4E_4E4E);
+    pipe_run("table entry read after its write");
+
+    // writes whose address phase is held through table and map wait states
+    ahb_read(REG_MAP + 16'h40, map_word);
+    tr_count = 0;
+    pipe_read(REG_HYP + 16'(4 * 6), 32'h71F, 32'h502);
+    pipe_write(REG_HYP + 16'(4 * 7), 32'h0000_0111);
+    pipe_read(REG_MAP + 16'h40, '1, map_word);
+    pipe_write(REG_THRESH, 32'h0000_2468);
+    pipe_read(REG_FMT + 16'(4 * 9), 32'h0FFF_FFFF, 32'h0E4E_4E4E);
+    pipe_write(REG_FMT + 16'(4 * 9), 32'h0123_4567);
+    pipe_read(REG_HYP + 16'(4 * 7), 32'h71F, 32'h111);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'h2468);
+    pipe_read(REG_FMT + 16'(4 * 9), 32'h0FFF_FFFF, 32'h0123_4567);
+    pipe_read(REG_MAP + 16'h40, '1, map_word);
+    pipe_run("writes held through wait states");
+
+    // read-only and write-only registers
+    tr_count = 0;
+    pipe_write(REG_ID, 32'h0BAD_F00D);
+    pipe_read(REG_ID, '1, ID_VALUE);
+    pipe_write(REG_CONFIRM, 32'h0000_0001);
+    pipe_read(REG_CONFIRM, '1, 32'h0);
+    pipe_read(REG_STATUS, 32'hF, 32'h0);
+    pipe_write(REG_SIG_VALID, 32'h0000_00FF);
+    pipe_read(REG_SIG_VALID, 32'hFF, 32'h0);
+    pipe_run("writes to read-only and write-only registers");
+
+    // ERROR responses among single transfers
+    tr_count = 0;
+    pipe_write(REG_THRESH, 32'h0000_0F0F);
+    pipe_error(0, 16'h0058);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'h0F0F);
+    pipe_error(1, 16'h0100);
+    pipe_write(REG_THRESH, 32'h0000_F0F0);
+    pipe_error(1, REG_MAP + 16'h40);
+    pipe_read(REG_MAP + 16'h40, '1, map_word);
+    pipe_error(0, 16'h0016);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'hF0F0);
+    pipe_error(1, REG_THRESH, 3'd0);
+    pipe_read(REG_HYP + 16'(4 * 7), 32'h71F, 32'h111);
+    pipe_error(0, 16'h3FFC);
+    pipe_error(1, 16'h0744);
+    pipe_write(REG_HYP + 16'(4 * 7), 32'h0000_0214);
+    pipe_read(REG_HYP + 16'(4 * 7), 32'h71F, 32'h214);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'hF0F0);
+    pipe_run("ERROR responses among single transfers");
+
+    // writes in a row, the first values again
+    tr_count = 0;
+    pipe_write(REG_GROUPS, 32'h0000_3617);
+    pipe_write(REG_THRESH, 32'h0000_5AA5);
+    pipe_write(REG_SSB_CFG, 32'h0A02_00AA);
+    pipe_write(REG_SSB_MASK, 32'h0000_00A5);
+    pipe_write(REG_SSB_POS0, 32'h8B45_2301);
+    pipe_write(REG_SSB_POS1, 32'h0167_4589);
+    pipe_write(REG_SERVING, 32'h0000_0005);
+    pipe_write(REG_TRACK, 32'h0015_A5C3);
+    pipe_read(REG_GROUPS, 32'h7F1F, 32'h3617);
+    pipe_read(REG_THRESH, 32'hFFFF, 32'h5AA5);
+    pipe_read(REG_SSB_CFG, 32'h1F07_01FF, 32'h0A02_00AA);
+    pipe_read(REG_SSB_MASK, 32'hFF, 32'hA5);
+    pipe_read(REG_SSB_POS0, '1, 32'h8B45_2301);
+    pipe_read(REG_SSB_POS1, '1, 32'h0167_4589);
+    pipe_read(REG_SERVING, 32'h7, 32'h5);
+    pipe_read(REG_TRACK, 32'h1F_FFFF, 32'h0015_A5C3);
+    pipe_run("writes in a row, second round");
+    $display("pipelined: %0d transfers in %0d back-to-back sequences as expected", pipelined_transfers,
+             pipelined_sequences);
   endtask
 
   // the ingress clock runs at 125 MHz for a burst, faster than hclk can read

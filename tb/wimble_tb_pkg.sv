@@ -27,6 +27,13 @@ package wimble_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5743_0100;
 
+  // wait states of a data phase
+  localparam int WAIT_WRITE    = 0;
+  localparam int WAIT_REGISTER = 1;
+  localparam int WAIT_TABLE    = 3;
+  localparam int WAIT_MAP      = 4;
+  localparam int WAIT_ERROR    = 1;
+
   // status bits
   localparam int ST_OVERFLOW   = 5;
   localparam int ST_INGRESS_UP = 7;
