@@ -1866,6 +1866,13 @@ module wimble_cli_tb;
     pipe_run("writes in a row, second round");
     $display("pipelined: %0d transfers in %0d back-to-back sequences as expected", pipelined_transfers,
              pipelined_sequences);
+
+    // reserved pattern word after its write
+    tr_count = 0;
+    pipe_write(REG_PAT + 16'(16 * 3 + 12), 32'hFFFF_FFFF);
+    pipe_read(REG_PAT + 16'(16 * 3 + 12), '1, 32'h0);
+    pipe_read(REG_PAT + 16'(16 * 3 + 4), '1, 32'h1357_9BDF);
+    pipe_run("reserved pattern word after its write");
   endtask
 
   // the ingress clock runs at 125 MHz for a burst, faster than hclk can read
