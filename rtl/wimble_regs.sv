@@ -193,6 +193,13 @@ module wimble_regs
                 ahb_hrdata    <= register_value;
                 ahb_hreadyout <= 1'b1;
               end
+              CLASS_RESERVED: begin
+                table_step <= table_step + 2'd1;
+                if (table_step == 2'd2) begin
+                  ahb_hrdata    <= 32'd0;
+                  ahb_hreadyout <= 1'b1;
+                end
+              end
               default: begin
                 ahb_hrdata    <= 32'd0;
                 ahb_hreadyout <= 1'b1;
