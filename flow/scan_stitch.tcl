@@ -88,9 +88,10 @@ proc walk_half {members direction} {
 }
 set ::column_width $column_width
 
-# a synchronizer stage may not end a chain, since its output would then meet the scan port
+# a synchronizer stage may not end a chain, since its output would then meet the scan port; reset
+# synchronizers such as u_core_reset carry no "sync" in their name, so the stage register names decide
 proc is_synchronizer {inst} {
-    return [regexp {sync[./]stage} [$inst getName]]
+    return [regexp {[./]stage(_[0-9]|\\?\[)} [$inst getName]]
 }
 
 set chains {}
