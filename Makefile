@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: all views synth floorplan place cts clock-insertion route eco final image check-floorplan check-utilization clean
+.PHONY: all views synth floorplan place cts clock-insertion route eco final image check-floorplan check-utilization check-scan clean
 
 all: place
 
@@ -137,6 +137,11 @@ check-utilization: final
 		--config flow/config.mk --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		$(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
+# the scan chains traced from the routed layout; a miss passes only while signoff/pending lists it
+check-scan: final
+	$(PYTHON) scripts/check_scan.py --def $(RESULTS)/6_final.def --chains $(RESULTS)/handoff/$(TOP).scan_chains \
+		--pending signoff/pending
+
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
@@ -145,7 +150,7 @@ clean:
 	ci-layout signoff
 
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization
+	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
@@ -183,7 +188,7 @@ ci-layout: final
 		test ! -s $$report || { echo "router violations in $$report"; exit 1; }; \
 	done
 	@test ! -s $(REPORTS)/5_eco_antenna_drc.rpt || { echo "router violations after antenna repair"; exit 1; }
-	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization scan-shift mode-switch-netlist
+	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
 ci: model-test function mode-switch xcheck place check-floorplan early ci-equiv ci-layout
@@ -193,7 +198,7 @@ ci: model-test function mode-switch xcheck place check-floorplan early ci-equiv 
 signoff: final
 	@failed=""; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for check in model-test mode-switch xcheck check-floorplan clock-check check-utilization scan-shift mode-switch-netlist; do \
+	for check in model-test mode-switch xcheck check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \
