@@ -55,7 +55,8 @@ proc group_window {sinks scene} {
 
 # each group is a name, the pin where delay goes in, and its sinks. Round by round, a group whose window centre
 # lies more than the tolerance ahead of the latest centre gets up to three delay cells that together do not
-# overshoot the gap, so that the centres meet from below; a cell's delay is taken from the cells already placed,
+# overshoot the gap, so that the centres meet from below. With the aim "latest" the windows' latest sinks meet
+# instead, so that no group ends later than the latest one already does; a cell's delay is taken from the cells already placed,
 # or else from the first guess with a margin, since an overshoot raises the target of every other group. The
 # guesses are the delays measured at the slow corner on placement estimates, one load each
 set ::delay_guess {
@@ -67,7 +68,7 @@ set ::delay_guess {
     sky130_fd_sc_hd__clkbuf_2 0.22
 }
 
-proc balance_groups {label groups scene tolerance} {
+proc balance_groups {label groups scene tolerance {aim centre}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     for {set round 0} {$round < 10} {incr round} {
@@ -76,7 +77,11 @@ proc balance_groups {label groups scene tolerance} {
             lassign $group name pin sinks
             lappend windows [group_window $sinks $scene]
         }
-        set centres [lmap window $windows {expr {([lindex $window 0] + [lindex $window 1]) / 2.0}}]
+        if {$aim eq "latest"} {
+            set centres [lmap window $windows {lindex $window 1}]
+        } else {
+            set centres [lmap window $windows {expr {([lindex $window 0] + [lindex $window 1]) / 2.0}}]
+        }
         set target [tcl::mathfunc::max {*}$centres]
         set added 0
         foreach group $groups centre $centres {
@@ -111,8 +116,8 @@ proc balance_groups {label groups scene tolerance} {
                 incr added
             }
         }
-        utl::info FLW 984 [format "%s balance round %d: latest centre %.3f ns, earliest %.3f ns, %d delay cells added" \
-            $label $round $target [tcl::mathfunc::min {*}$centres] $added]
+        utl::info FLW 984 [format "%s balance round %d: latest %s %.3f ns, earliest %.3f ns, %d delay cells added" \
+            $label $round $aim $target [tcl::mathfunc::min {*}$centres] $added]
         if {!$added} break
         eval $::balance_refresh
         update_delay_guess $scene

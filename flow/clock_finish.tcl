@@ -100,14 +100,16 @@ foreach end $::trunk_ends {
 balance_groups hclk $groups slow $::env(CTS_BALANCE_TOLERANCE)
 
 # shift balance: the hclk tree, the ingress root and the raw-root copies each take scan_clk from their own
-# scan mux input, which only shift uses, so delay there moves a whole root in shift alone
+# scan mux input, which only shift uses, so delay there moves a whole root in shift alone. The roots' latest
+# sinks are brought together rather than their centres, since insertion in shift has the least margin of any
+# mode, and the widest window (about 0.45 ns) keeps shift skew within 0.6 ns
 set_mode scan_shift
 set groups {}
 foreach {name mux} {hclk u_hclk_mux ingress u_ingress.u_root_mux raw_w raw_w_copy raw_n raw_n_copy} {
     set pin [scan_input $mux]
     lappend groups [list $name $pin [sinks_below $pin]]
 }
-balance_groups shift $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE)
+balance_groups shift $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE) latest
 set_mode func_w
 
 # setup and hold in every mode from the sign-off constraints

@@ -139,9 +139,9 @@ set hclk_x [expr {$hclk_x * $um}]
 chain [port_net hclk] $hclk_loads sky130_fd_sc_hd__clkbuf_16 hclk_pin [list $hclk_x 14]
 
 # scan_clk trunks on met4, both from clkbuf_16 cells beside the east pin. The centre trunk runs along the gap
-# between map rows 2 and 3 to the centre mux in one stage of 1,550 um, since a repeater halfway adds a whole
-# buffer delay and the wire itself adds little; the west trunk goes on to the ingress scan muxes on the west
-# edge in three stages of about 1,000 um, so that no stage drives the centre branch and the west branch at once
+# between map rows 2 and 3 to the centre mux in one stage of 1,550 um, and the west trunk to the ingress scan
+# muxes on the west edge in two such stages; a clkbuf_16 drives 1,600 um in about 0.46 ns, while each further
+# repeater adds about 0.3 ns of its own (run 021: three stages on the west trunk took 1.46 ns)
 lassign [port_xy scan_clk] scan_x scan_y
 set scan_x [expr {$scan_x * $um}]
 set scan_y [expr {$scan_y * $um}]
@@ -159,15 +159,11 @@ set east_net [chain [port_net scan_clk] $centre_loads sky130_fd_sc_hd__clkbuf_16
     [list [expr {$scan_x - 20}] [expr {$scan_y + 3}]]]
 set west_x [expr {[lindex [xy [clock_inst u_ingress.u_root_mux.u_nand_1]] 0] * $um}]
 set west_y [expr {[lindex [xy [clock_inst u_ingress.u_root_mux.u_nand_1]] 1] * $um}]
-set step [expr {($scan_x - 26 - $west_x) / 3}]
+set step [expr {($scan_x - 26 - $west_x) / 2}]
 set west_net [chain [port_net scan_clk] $west_loads sky130_fd_sc_hd__clkbuf_16 scan_clk_west \
-    [list [expr {$scan_x - 26}] [expr {$scan_y - 3}] [expr {$scan_x - 26 - $step}] $scan_y \
-        [expr {$scan_x - 26 - 2 * $step}] $scan_y]]
+    [list [expr {$scan_x - 26}] [expr {$scan_y - 3}] [expr {$scan_x - 26 - $step}] $scan_y]]
 set trunk_nets [list [port_net scan_clk] $east_net]
-set west_nets [list $west_net]
-foreach index {0 1} {
-    lappend west_nets [$block findNet scan_clk_west_${index}_net]
-}
+set west_nets [list $west_net [$block findNet scan_clk_west_0_net]]
 
 # delay cells on the west branch, if any; the shift balance after the trees adds what the built trees need
 set points {}

@@ -125,7 +125,7 @@ foreach {name mux} {hclk u_hclk_mux ingress u_ingress.u_root_mux raw_w raw_w_cop
     set pin [scan_input $mux]
     lappend groups [list $name $pin [sinks_below $pin]]
 }
-balance_groups shift_eco $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE)
+balance_groups shift_eco $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE) latest
 set_mode func_w
 track_cells
 utl::info FLW 986 "clock eco: [llength $::eco_cells] delay cells, [release_wires] nets to route again"
