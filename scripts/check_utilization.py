@@ -6,7 +6,7 @@ tap cells left out, as the outline was sized without them) over the core. Final 
 the routed layout's cells, taps and SRAMs, filler cells left out, over the same core. The core is CORE_AREA
 of the flow's settings.
 
-Targets (specification, Outline at RTL freeze and Routing): the starting utilization lies within one point
+Targets (specification, Floorplan): the starting utilization lies within one point
 of 56%, and the final utilization stays at or below 70%, the most that the routing layers met1 to met4
 are planned for. The script fails on a missed target and on anything that it cannot read: a missing file,
 section or master, a component line that it does not parse, or a count that disagrees with the DEF's own.
