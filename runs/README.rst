@@ -197,10 +197,42 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 42 tracks, 39 edges
      - 0
      - 4,024,186 (59%)
+   * - `018 <018_scan_trunk_and_root_muxes.rst>`_
+     - GDS, scan trunks split, channel mouths kept free
+     - 0.106 (hclk, extracted)
+     - 0
+     - 0.241 (extracted)
+     - 13 tracks, 12 edges
+     - 0
+     - not kept
+   * - `019, 021 <018_scan_trunk_and_root_muxes.rst>`_
+     - GDS, root muxes drive the trunks
+     - 0.070 (hclk, extracted)
+     - 0
+     - 0.241 (extracted)
+     - 27 tracks, 25 edges
+     - 0
+     - 4,028,106 (60%)
+   * - `022 <018_scan_trunk_and_root_muxes.rst>`_
+     - GDS, RTL change
+     - 0.082 (hclk, extracted)
+     - 0
+     - not kept
+     - 53 tracks, 53 edges (before the eco stage)
+     - 0
+     - not kept
+   * - `023 <018_scan_trunk_and_root_muxes.rst>`_
+     - GDS, two-stage west trunk, shift balance on the latest registers
+     - 0.095 (hclk, extracted)
+     - 0
+     - 0.220 (extracted)
+     - 52 tracks, 51 edges
+     - 0
+     - 4,016,960 (59%)
 
 Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
 routed figures carry the extracted wires.
 From run 008 on, timing is the worst over the three modes (``func_w``, ``func_n``, ``scan_shift``), each read from its own constraints.
 Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks.
 
-``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote it on run 016, and sign-off's record check compares each later whole run's main figures with it.
+``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote it on run 023 (commit 6636e5e), and sign-off's record check compares each later whole run's main figures with it.
