@@ -238,7 +238,7 @@ code 0 to 5, SSB positions 0 to 139.
      - PAT
      - RW
      - pattern p, word w (0 to 2) at 0x600 + 16p + 4w: slot 8w + n in bits 4n + 3 to 4n, a format
-       code (0). Word 3 reads 0 and ignores writes.
+       code (0). Word 3 reads 0, with a table read's wait states, and ignores writes.
    * - 0x700 to 0x73C
      - FMT
      - RW

@@ -562,7 +562,9 @@ shift every register is in one ``scan_clk`` domain.
   from the centre 2.4 to 2.6 ns, for 3.5 to 3.7 ns with the derate.
 * ``scan_clk``: the pin stands on the east edge level with the centre. Its 1,620 um trunk on met4
   with a ``clkbuf_16`` about every 800 um takes 0.8 ns, so shift reaches the hclk registers at 3.7
-  to 3.9 ns with the derate. This is the tightest budget of the block.
+  to 3.9 ns with the derate. This is the tightest budget of the block. As built (see Clock tree as
+  built) one ``clkbuf_16`` at the pin drives the whole centre trunk in 0.55 ns, and the trunk west
+  to the ingress root has three stages of its own.
 * Ingress: scan mux, gate, OR and scan mux 1.4 ns, local tree 1.5 ns, about 2.9 ns.
 * Raw roots: in shift, ``scan_clk`` reaches the west raw scan muxes about 1.5 ns after its pin. The
   raw-root registers are therefore delayed by about 1.1 ns ahead of the raw mux's functional input
@@ -644,14 +646,21 @@ has a 10 um keep-out with no rows in it. Each SRAM's top edge stands 0.8 um abov
 the gap between rows 2 and 3 is 59.56 um and the south strip 173.68 um. The path-metrics macro is
 flush with the core's west edge, since rows narrower than 14 um beside it would get no taps. Soft
 placement blockages cover the gaps in the tracker row, the gap between the map columns and the gap
-between map rows 2 and 3. Every SRAM read-data register and every address and mask buffer is held
-in the row nearest its pin.
+between map rows 2 and 3, and the 60 um in front of the west mouths of channels A and B, where the
+bank logic's nets enter and global routing had run over. Every SRAM read-data register and every
+address and mask buffer is held in the row nearest its pin.
+
+Utilization targets: the starting utilization (synthesized cells with the scan flops and the SRAMs,
+taps not counted, over the core) lies within one point of 56%, and the final utilization of the
+routed layout (cells, taps and SRAMs, fillers not counted) stays at or below 70%, the most that
+routing on met1 to met4 is planned for. ``make check-utilization`` holds both.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit dbc3290; a later RTL change needs a reason from a report, a review or a
-failing test. At the floorplan of runs 014 to 017, with the scan flops swapped in, the standard cells take
+failing test. It has changed once since: at commit d4443b3 a read of a reserved pattern word waits
+three cycles like every table read, as the bench's back-to-back AHB checks required. At the floorplan of runs 014 to 017, with the scan flops swapped in, the standard cells take
 903,420 um² (75,820 cells, taps not counted) and the SRAMs 2,848,445 um². At 56% starting
 utilization the core is (903,420 + 2,848,445) / 0.56 = 6,699,759 um², and at 1.4 to 1 it is
 3,062.6 by 2,187.6 um. The core's height is a whole number of 2.72 um rows, and its top edge must
@@ -659,8 +668,9 @@ lie within 0.3 um of a 6.9 um routing-cell line plus 0.8 um, so that the north m
 it. The two heights near 2,187.6 um that meet both are 2,184.16 um, which leaves the map's south
 strip at 159.9 um and the map columns 51.5 um apart against 170 and 60 um, and 2,197.76 um. The core
 is therefore 3,079.70 by 2,197.76 um (1.40 to 1), 6,768,441 um², at 55.4% starting utilization, and
-the die 3,100 by 2,220 um, 6,882,000 um², within 7 mm². The routed design of run 017 is at 59% with
-taps, repair and clock buffers.
+the die 3,100 by 2,220 um, 6,882,000 um², within 7 mm². After the RTL change the floorplan of run 023
+holds 896,624 um² of standard cells, 55.3%, and the routed design is at 59.3% with taps, repair and
+clock buffers, fillers left out (``make check-utilization``).
 
 Pins
 ~~~~
@@ -734,33 +744,42 @@ A first tree from the stock tree builder reached 7.25 ns on hclk and 8.04 ns in 
 latest registers sit behind the covariance array's clock gates, each driving thousands of
 registers. The tree is therefore designed as follows.
 
-The hclk pin drives the centre scan mux through one ``clkbuf_16``. A ``clkbuf_16`` beside the mux
-drives 25 chains of ``clkbuf_16``: one to each of fourteen region taps and one to each of the
-eleven hclk clock gates. The regions are found by clustering the ungated hclk registers. A tap
+The hclk pin drives the centre scan mux through one ``clkbuf_16``. The mux's output stage, a
+``nand2_8`` in the layout (``nand2_4`` in the RTL), drives 26 chains of ``clkbuf_16``: one to each
+of fifteen region taps and one to each of the eleven hclk clock gates. The regions are found by clustering the ungated hclk registers. A tap
 chain has a head at the centre and a repeater halfway out, and a gate chain only the head. Each
 gate is placed at the middle of the registers it clocks, and the tree builder makes the local trees
 below the taps and gates. Every SRAM clock pin is a leaf of the ungated tree whose leaf driver is
 nearest, and a pin more than 150 um from every leaf driver has its own ``clkbuf_8``, fed one level
 up.
 
-The ingress root drives a ``clkbuf_16`` that feeds the sixteen FIFO entry gates and one tap for the
-ungated ingress registers. The glitch-free gates sit behind the raw scan muxes, so a delay ahead of
+The ingress root mux's output stage, likewise a ``nand2_8``, feeds the sixteen FIFO entry gates and
+one tap for the ungated ingress registers. Behind a ``nand2_4`` each root had a ``clkbuf_16`` of
+its own, which cost 0.2 to 0.3 ns more on every path of the root (runs 017 and 018). The glitch-free gates sit behind the raw scan muxes, so a delay ahead of
 a raw mux would delay the gates too. The fourteen raw-root registers are therefore clocked by a copy
 of their raw scan mux whose functional input passes two ``clkdlybuf4s50_2``, while the gate stays on
 the original mux. Placement keeps each reset synchronizer by its mux and the other raw-root
-registers about 680 um away by the hclk logic, so each group of them has a ``clkbuf_4`` of its own. ``scan_clk`` runs from
-the east pin to the centre on met4, with a ``clkbuf_16`` at the pin and another about 800 um along,
-and continues west through two ``clkbuf_16`` to the ingress scan muxes.
+registers about 680 um away by the hclk logic, so each group of them has a ``clkbuf_4`` of its own. Two ``clkbuf_16`` beside
+the east pin start the two ``scan_clk`` trunks. One drives the 1,630 um trunk to the centre mux on
+met4 alone (0.46 ns; a repeater halfway had cost a whole buffer delay). The other drives the trunk
+west to the ingress scan muxes, with one more ``clkbuf_16`` near the centre, on met3 and met4: on
+met4 alone it crossed the grid's met4 straps by stepping down at each of them and took 1,600 um of
+wire for 1,050 um of way. A ``clkbuf_16`` drives 1,600 um in about 0.46 ns and every further
+repeater adds about 0.3 ns of its own, so two stages reach the west edge sooner than three (1.46 ns
+in run 021). When both trunks hung on one chain, its second buffer drove the centre branch and the
+west branch together and took 0.58 ns.
 
 The trees are balanced twice. After the tree builder, each trunk chain gets delay cells
 (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, ``clkbuf_1`` and ``clkbuf_2``) at its head until the
 centre of the window of its sinks' arrivals meets the latest centre, and in shift the hclk, ingress
-and raw roots are balanced alike at their scan mux inputs, which only shift uses. A cell is chosen
+and raw roots are balanced at their scan mux inputs, which only shift uses, until the latest
+registers of every root meet. Shift has the least insertion margin of any mode, and meeting centres
+had lifted the ingress root, whose window is the widest, past the hclk root (run 022). A cell is chosen
 only where it does not overshoot, from delays measured at the slow corner. The placement estimates
 put the long west ``scan_clk`` branch about 0.4 ns early, so the same balance is repeated on the
 routed database with extracted wires, before the last design and timing repair.
 
-.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 017)
+.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 023)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -768,25 +787,26 @@ routed database with extracted wires, before the last design and timing repair.
      - Insertion (ns)
      - Skew (ns)
    * - ``hclk`` (``func_w``, ``func_n``)
-     - 3.43 to 3.79
-     - 0.36
+     - 3.42 to 3.71
+     - 0.28
    * - ingress root with the raw-root registers, ``clk_w``
-     - 2.78 to 3.25
-     - 0.47
+     - 2.73 to 3.15
+     - 0.43
    * - ingress root with the raw-root registers, ``clk_n``
-     - 2.80 to 3.27
-     - 0.47
+     - 2.73 to 3.16
+     - 0.43
    * - ``scan_clk`` (``scan_shift``)
-     - 4.12 to 4.71
-     - 0.59
+     - 3.39 to 3.94
+     - 0.55
 
-Skew is within 0.6 ns in every mode and insertion within 4.0 ns in both functional modes. Shift
-insertion misses 4.0 ns by 0.71 ns: ``scan_clk`` crosses the die from the east pin to the ingress
-scan mux on the west edge (about 3.0 ns) before the ingress root, gate and local tree add 1.6 ns,
-and the balance can only bring the other roots up to it. Meeting the limit needs a ``scan_clk`` pin
-nearer the ingress root or a scan clock of its own for that root; this is listed as open. The muxed
-ingress clock's worst phases are 7.78 ns high and 7.96 ns low on ``clk_w`` at ss (8.01 and 8.06 ns at
-ff), and 10.56 and 10.60 ns on ``clk_n`` at ss, with delays; the 8.1 ns rule is judged without them.
+Insertion is within 4.0 ns and skew within 0.6 ns in every mode. Shift has the least margin, 60 ps
+of insertion and 51 ps of skew: the hclk root ends last, 0.24 ns after its functional insertion
+because the ``scan_clk`` trunk to the centre is about 500 um longer than the hclk pin's, and the
+ingress root's window is the widest, since its FIFO entry trees, four levels under gates that stand
+together at the FIFO's centre, span the whole FIFO. With a single trunk chain and a buffer behind
+each root mux, shift insertion was 4.71 ns (run 017). The muxed ingress clock's worst phases are
+7.74 ns high and 8.02 ns low on ``clk_w`` at ss (7.99 and 8.09 ns at ff), and 10.52 and 10.66 ns on
+``clk_n`` at ss, with delays; the 8.1 ns rule is judged without them.
 
 Scan chains
 ~~~~~~~~~~~
@@ -795,11 +815,14 @@ Sixteen scan chains are stitched by location after global placement, each within
 four in the ingress root with 906 registers and twelve in the hclk root with 1,012 or 1,013. Each
 chain is a band of registers taken in a loop that starts and ends on the east side. The fourteen
 raw-root registers are in no chain, no chain ends on a synchronizer stage, and ``scan_en`` is
-distributed by a buffer tree of 1,276 cells. With every chain in one root the lengths are 10.6%
+distributed by a buffer tree (1,356 nets in run 023, at most 34 loads on each). With every chain in one root the lengths are 10.6%
 apart, against the 10% target, which is listed as open.
 
 The scan shift simulation (``make scan-shift``) shifts a marker and a 1,024-bit pattern through
-every chain of the routed netlist and passes on run 017. On the first routed netlists it failed the
+every chain of the routed netlist and passes on run 023. ``make check-scan`` traces the chains from
+the routed DEF on its own: sixteen chains, each in one root, every scan flop in one chain, no chain
+ending on a synchronizer stage, ``scan_en`` through a buffer tree of at most 64 loads a net, and the
+flow's chain listing matches. On the first routed netlists it failed the
 four ingress-root chains: the register after the writer's reset synchronizer was in chain 2 and
 drove the asynchronous reset of 233 writer registers. ``test_mode`` now takes that reset from the
 pin, as every reset synchronizer's bypass does.

@@ -9,69 +9,73 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 
 ![routed layout](doc/layout.png)
 
-The design is **not signed off**. The RTL is frozen (commit dbc3290). A whole `signoff run` on
-the routed layout of run 016 passed 26 checks, DRC, LVS, gatesim, equivalence, IR drop and slack in every mode among them, and failed three
-(crossings, clocks, electrical). The configuration and run 017's layout mend all three, and sign-off's
-layout and timing checks pass on run 017, but no whole run has been made on run 017, and shift
-insertion delay and the scan chain balance miss their targets (see Status).
+The design is **signed off**: a whole `signoff run signoff/wimble_cli.toml` on the routed layout of
+run 023 (commit 6636e5e) ended SIGNOFF PASS, with 29 checks passed (DRC, LVS, gatesim, equivalence,
+slack in every mode and corner, IR drop and power among them) and frozen, rebuilt, levels, faults and
+record not applicable. The RTL was frozen at commit dbc3290 and changed once since, at commit d4443b3,
+where a bench check found a wait-state miss. Targets that sign-off does not judge are held by the
+project's own checks; the scan chain balance and the global routing overflow still miss (see Status).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Layout figures are those
-of run 017, built from commit 1e4a54a (later commits change no layout input); sign-off figures
-come from the runs named in the table.
+Layout figures are those of run 023, built from commit 6636e5e; later commits change no input of the
+layout. Records of the runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0 | run 017: setup +0.142 ns, hold +0.252 ns (66 of 66 items); run 016: +0.181 / +0.153 ns | sign-off `slack`, `signoff run --only` 15 layout and timing checks on run 017; whole run on run 016 |
-| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, whole run on run 016 |
+| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0 | setup +0.015 ns, hold +0.198 ns (66 of 66 items); the flow's own extraction reads +0.095 / +0.220 ns | sign-off `slack`, whole run on run 023 |
+| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, whole run on run 023 |
 | Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 edges, every group (RTL assertion) | testbench |
-| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows | `make mode-switch`, `make mode-switch-netlist`, run 017 |
-| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 017 |
-| Insertion delay, extracted, slow corner | 4.0 ns | hclk 3.79 ns, ingress 3.27 ns; **shift 4.71 ns (missed)** | `make clock-check`, run 017 |
-| Skew per domain, extracted, slow corner | 0.6 ns | hclk 0.36 ns, clk_w 0.47 ns, clk_n 0.47 ns, shift 0.59 ns | `make clock-check`, run 017 |
-| Synthesized cells, `PAIRS` = 6 | about 86,000 planned | 75,517 | sign-off `size`, whole run on run 016 |
+| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows | `make mode-switch`, `make mode-switch-netlist`, run 023 |
+| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 023 |
+| Insertion delay, extracted, slow corner | 4.0 ns | hclk 3.71 ns, ingress 3.16 ns, shift 3.94 ns | `make clock-check`, run 023 |
+| Skew per domain, extracted, slow corner | 0.6 ns | hclk 0.28 ns, clk_w 0.43 ns, clk_n 0.43 ns, shift 0.55 ns | `make clock-check`, run 023 |
+| Synthesized cells, `PAIRS` = 6 | about 86,000 planned | 75,109 | sign-off `size`, whole run on run 023 |
 | Die | 1.4:1, within 7 mm² | 3,100 x 2,220 um, 6.882 mm² | floorplan |
-| Starting utilization | 56% | 55.4% (nearest core height that the SRAM rows allow; see the specification, Outline at RTL freeze) | floorplan, run 016 |
-| Router DRC / antennas | 0 | 0 / 0 | run 017; sign-off `routing`, `antenna` |
-| DRC and LVS (KLayout, Magic and Netgen decks of sign-off) | clean | clean on run 016; not run on run 017 | whole run on run 016 (commit 581cc72) |
-| Static IR drop | 3% per rail | 0.047% (supplies taken ideal at every met5 strap end, since no bump plan is given) | sign-off `ir`, whole run on run 016 |
-| Scan chains | 16, lengths within 10% | 4 x 906 and 12 x 1,012 to 1,013, 10.6% apart (missed) | run 017 |
+| Starting utilization | 56% | 55.3% (nearest core height that the SRAM rows allow; see the specification, Outline at RTL freeze) | `make check-utilization`, run 023 |
+| Final utilization, fillers left out | at most 70% | 59.3% | `make check-utilization`, run 023 |
+| Global routing overflow | none | no gcell edge short of tracks; 51 edges use one or two tracks of the 10 to 30% held back for detailed routing (missed) | run 023 |
+| Router DRC / antennas | 0 | 0 / 0 | run 023; sign-off `routing`, `antenna` |
+| DRC and LVS (KLayout, Magic and Netgen decks of sign-off) | clean | clean (DRC 3 of 3, LVS 11 of 11 items); the SRAMs are the kit's black boxes, and sign-off's DRC does not check density | whole run on run 023 |
+| Static IR drop | 3% per rail | 0.047% (0.85 mV); power 176 mW at tt on the workload (supplies taken ideal at every met5 strap end, since no bump plan is given) | sign-off `ir`, whole run on run 023 |
+| Scan chains | 16, each in one root, lengths within 10% | 16, each in one root; 4 x 906 and 12 x 1,012 to 1,013, 10.6% apart (missed) | `make check-scan`, run 023 |
 
 ## Status
 
 Closed:
-- RTL of every unit at full size (`PAIRS` = 6), the reference model and its generated cases. The
-  RTL is frozen at commit dbc3290, whose change the scan shift simulation called for.
-- The testbench: all eleven runs pass; sign-off's bench, coverage (90% of lines and branches),
-  mutants (28 of 30 and 18 of 20; four survivors change no output, see commit e3f955a) and gatesim
-  (synthesized and final netlists, three random starts and all ones) pass.
+- RTL of every unit at full size (`PAIRS` = 6), the reference model and its generated cases.
+- The testbench: all eleven runs pass, `registers` now with back-to-back AHB transfers and their wait
+  states. Sign-off's bench (17 of 17 items), coverage (97.8% of lines, 94.9% of branches), mutants
+  (28 of 30 and 18 of 20; four survivors change no output) and gatesim on the synthesized and final
+  netlists (22 of 22) pass.
 - Equivalence: the final routed netlist is proved equal to the RTL with scan enable and test mode at
-  0 (`make equiv EQUIV_STAGE=final`); sign-off's equiv and rtl checks pass.
+  0 (`make equiv EQUIV_STAGE=final`); sign-off's equiv and rtl checks pass (sign-off's rtl check
+  rests 2,265 of 48,057 compare points on 20,000 random cycles rather than a proof).
 - Constraints for `func_w`, `func_n` and `scan_shift`; sign-off's sdc, constrained, exceptions and
   slack pass in every mode at the slow, typical and fast corners.
 - Floorplan, pins, power grid, scan flop swap, sixteen stitched chains, the designed and balanced
   clock trees, routing, the eco stage on the routed database, fill cells and GDS at full size
-  (`make final`).
+  (`make final`). Insertion delay and skew are within their limits in every mode.
 - The project's own checks: clock insertion and skew (`make clock-check`), floorplan targets
-  (`make check-floorplan`), four-state simulation (`make xcheck`), mode switch on the RTL and the
-  netlist, scan shift on the netlist. Each was seen to fail on a bad input.
+  (`make check-floorplan`), starting and final utilization (`make check-utilization`), the scan chains
+  traced from the layout (`make check-scan`), four-state simulation (`make xcheck`), mode switch on the
+  RTL and the netlist, scan shift on the netlist. Each was seen to fail on a bad input.
 
-Open (listed in `signoff/pending`):
-- Shift insertion delay is 4.71 ns against 4.0 ns: `scan_clk` enters on the east edge and crosses the
-  die to the ingress root on the west edge. A `scan_clk` pin or a scan clock of its own near the
-  ingress root is needed.
-- The scan chains are 10.6% apart against 10%, since every chain stays in one clock root.
+Open (the first two are listed in `signoff/pending`):
+- The scan chains are 10.6% apart against 10%, since every chain stays in one clock root; with
+  3,624 registers in the ingress root and 12,147 in the hclk root no split of sixteen chains meets both.
 - The locked limits give `cells = 172000` where the specification plans about 86,000; the lock
   stands as written and the difference is listed.
-- No whole sign-off run has been made on run 017, the last layout: its DRC, LVS, power, IR,
-  gatesim and mutants figures rest on run 016, whose layout differs from the clock tree on.
-- Global routing ends 42 tracks over the adjusted capacity on 39 gcell edges (each edge still has
-  free tracks), no metal fill is inserted, and no script holds the final utilization to a target.
+- Global routing ends one or two tracks over the adjusted capacity on 51 gcell edges of run 023 (none
+  short of tracks; detailed routing ends clean). Runs that changed nothing near those edges moved the
+  count between 13 and 53.
+- No metal fill is inserted: the block's met5 straps are its supply pins and the top routes over
+  it, so fill is left to chip assembly. The flow's fill was tried (800,023 shapes) and not kept.
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
-- Sign-off's record check compares against `runs/signoff.csv`, written by the run on run 016.
 
 Weaknesses found and not mended:
+- Shift insertion and shift skew keep only 60 ps and 51 ps of margin, measured with the flow's own
+  extraction, and sign-off's setup slack is +0.015 ns.
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
@@ -81,22 +85,28 @@ Weaknesses found and not mended:
   random register values.
 - The netlist mode-switch run forms the array's ready again from registers, so the real ready net
   is not observed; the scan shift simulation covers neither capture nor shift timing.
-- AHB back-to-back pipelined transfers are not exercised by a bench run of their own.
+- The bench holds `ahb_hready` to the slave's own `ahb_hreadyout`, so a transfer held by another
+  slave is not exercised.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's checks, `signoff run` for lock, design, bench,
+The test command is `make ci`. It runs the model's checks and the tests of the project's layout
+scripts, `signoff run` for lock, design, bench,
 coverage and mutants, the mode-switch and four-state simulations, the flow at full size through
 detailed routing, the eco stage, fill and GDS, the floorplan check, `signoff run --early` on the
 placed design, equivalence of the placed and final netlists, and on the routed layout sign-off's
 placement, macros, grid, routing, antenna, parasitics, slack, sdc, constrained and exceptions
-checks, the clock check, the scan shift simulation and the netlist mode-switch simulation. A miss
-passes only while `signoff/pending` lists it.
+checks, the clock, utilization and scan chain checks, the scan shift simulation and the netlist
+mode-switch simulation. A miss passes only while `signoff/pending` lists it.
+
+At commit 6636e5e a fresh clone ran `.ci/run` with an empty HOME to the end (exit 0, about 40
+minutes on six threads) and rebuilt run 023's routed DEF and netlist byte for byte.
 
 `make signoff` builds the level from a clean checkout to GDS, then runs a whole
 `signoff run signoff/wimble_cli.toml` and every check of the project's own, and fails at the end
 if any of them failed. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make image`, `make check-floorplan`, `make clock-check`,
+`make check-utilization`, `make check-scan`,
 `make function`, `make mode-switch`, `make xcheck`, `make scan-shift`, `make mode-switch-netlist`,
 `make early`, `make equiv`. `build/` holds every result and can be emptied.
 
