@@ -393,7 +393,7 @@ Requests that meet
    * - AHB write to a table entry while the tracker evaluates a step
      - The write takes effect at once. The step uses the old or the new entry, depending on whether
        it has evaluated that hypothesis yet: the order is free. STATUS tracker busy shows a step.
-   * - AHB read of a table entry written in the previous data phase
+   * - AHB read of a register or a table entry written in the previous data phase
      - The read returns the new value.
    * - MODE write during a switch
      - Pending, applied when the window closes.
