@@ -746,38 +746,40 @@ registers. The tree is therefore designed as follows.
 
 The hclk pin drives the centre scan mux through one ``clkbuf_16``. The mux's output stage, a
 ``nand2_8`` in the layout (``nand2_4`` in the RTL), drives 26 chains of ``clkbuf_16``: one to each
-of fifteen region taps and one to each of the eleven hclk clock gates. The regions are found by clustering the ungated hclk registers. A tap
-chain has a head at the centre and a repeater halfway out, and a gate chain only the head. Each
-gate is placed at the middle of the registers it clocks, and the tree builder makes the local trees
-below the taps and gates. Every SRAM clock pin is a leaf of the ungated tree whose leaf driver is
-nearest, and a pin more than 150 um from every leaf driver has its own ``clkbuf_8``, fed one level
-up.
+of fifteen region taps and one to each of the eleven hclk clock gates. The regions are found by
+clustering the ungated hclk registers. A tap chain has a head at the centre and a repeater halfway
+out, and a gate chain only the head. Each gate is placed at the middle of the registers it clocks,
+and the tree builder makes the local trees below the taps and gates. Every SRAM clock pin is a leaf
+of the ungated tree whose leaf driver is nearest, and a pin more than 150 um from every leaf driver
+has its own ``clkbuf_8``, fed one level up.
 
 The ingress root mux's output stage, likewise a ``nand2_8``, feeds the sixteen FIFO entry gates and
-one tap for the ungated ingress registers. Behind a ``nand2_4`` each root had a ``clkbuf_16`` of
-its own, which cost 0.2 to 0.3 ns more on every path of the root (runs 017 and 018). The glitch-free gates sit behind the raw scan muxes, so a delay ahead of
-a raw mux would delay the gates too. The fourteen raw-root registers are therefore clocked by a copy
-of their raw scan mux whose functional input passes two ``clkdlybuf4s50_2``, while the gate stays on
-the original mux. Placement keeps each reset synchronizer by its mux and the other raw-root
-registers about 680 um away by the hclk logic, so each group of them has a ``clkbuf_4`` of its own. Two ``clkbuf_16`` beside
-the east pin start the two ``scan_clk`` trunks. One drives the 1,630 um trunk to the centre mux on
-met4 alone (0.46 ns; a repeater halfway had cost a whole buffer delay). The other drives the trunk
-west to the ingress scan muxes, with one more ``clkbuf_16`` near the centre, on met3 and met4: on
-met4 alone it crossed the grid's met4 straps by stepping down at each of them and took 1,600 um of
-wire for 1,050 um of way. A ``clkbuf_16`` drives 1,600 um in about 0.46 ns and every further
-repeater adds about 0.3 ns of its own, so two stages reach the west edge sooner than three (1.46 ns
-in run 021). When both trunks hung on one chain, its second buffer drove the centre branch and the
-west branch together and took 0.58 ns.
+one tap for the ungated ingress registers. Behind a ``nand2_4`` each root had a ``clkbuf_16`` of its
+own, which cost 0.2 to 0.3 ns more on every path of the root (runs 017 and 018). The glitch-free
+gates sit behind the raw scan muxes, so a delay ahead of a raw mux would delay the gates too. The
+fourteen raw-root registers are therefore clocked by a copy of their raw scan mux whose functional
+input passes two ``clkdlybuf4s50_2``, while the gate stays on the original mux. Placement keeps each
+reset synchronizer by its mux and the other raw-root registers about 680 um away by the hclk logic,
+so each group of them has a ``clkbuf_4`` of its own.
+
+Two ``clkbuf_16`` beside the east pin start the two ``scan_clk`` trunks. One drives the 1,630 um
+trunk to the centre mux on met4 alone (0.46 ns; a repeater halfway had cost a whole buffer delay).
+The other drives the trunk west to the ingress scan muxes, with one more ``clkbuf_16`` near the
+centre, on met3 and met4: on met4 alone it crossed the grid's met4 straps by stepping down at each
+of them and took 1,600 um of wire for 1,050 um of way. A ``clkbuf_16`` drives 1,600 um in about 0.46
+ns and every further repeater adds about 0.3 ns of its own, so two stages reach the west edge sooner
+than three (1.46 ns in run 021). When both trunks hung on one chain, its second buffer drove the
+centre branch and the west branch together and took 0.58 ns.
 
 The trees are balanced twice. After the tree builder, each trunk chain gets delay cells
 (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, ``clkbuf_1`` and ``clkbuf_2``) at its head until the
 centre of the window of its sinks' arrivals meets the latest centre, and in shift the hclk, ingress
 and raw roots are balanced at their scan mux inputs, which only shift uses, until the latest
 registers of every root meet. Shift has the least insertion margin of any mode, and meeting centres
-had lifted the ingress root, whose window is the widest, past the hclk root (run 022). A cell is chosen
-only where it does not overshoot, from delays measured at the slow corner. The placement estimates
-put the long west ``scan_clk`` branch about 0.4 ns early, so the same balance is repeated on the
-routed database with extracted wires, before the last design and timing repair.
+had lifted the ingress root, whose window is the widest, past the hclk root (run 022). A cell is
+chosen only where it does not overshoot, from delays measured at the slow corner. The placement
+estimates put the long west ``scan_clk`` branch about 0.4 ns early, so the same balance is repeated
+on the routed database with extracted wires, before the last design and timing repair.
 
 .. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 023)
    :header-rows: 1
