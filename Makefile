@@ -22,6 +22,7 @@ VIEWS_DIR := build/views
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lef)
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram)_TT_1p8V_25C.lib)
+FILL_VIEWS := $(VIEWS_DIR)/fill.json $(VIEWS_DIR)/sky130hd.lyt
 
 include tools/flow.mk
 
@@ -30,7 +31,8 @@ config_head = sed -n '1,/^\# floorplan$$/p' flow/config.mk
 config_floorplan = sed -n '/^\# floorplan$$/,/^\# placement$$/p' flow/config.mk
 config_placement = sed -n '/^\# placement$$/,/^\# clock tree$$/p' flow/config.mk
 config_cts = sed -n '/^\# clock tree$$/,/^\# routing$$/p' flow/config.mk
-config_route = sed -n '/^\# routing$$/,$$p' flow/config.mk
+config_route = sed -n '/^\# routing$$/,/^\# final$$/p' flow/config.mk
+config_final = sed -n '/^\# final$$/,$$p' flow/config.mk
 
 # a stage runs only when the hash of its inputs, the stage before it included, differs from its stamp
 # $(1) stage, $(2) stage before, $(3) files, $(4) command that prints its settings, $(5) commands
@@ -50,10 +52,13 @@ endef
 
 all: place
 
-views: $(SRAM_LEFS) $(SRAM_LIBS)
+views: $(SRAM_LEFS) $(SRAM_LIBS) $(FILL_VIEWS)
 
 $(SRAM_LEFS) $(SRAM_LIBS) &: scripts/kit_views.sh
 	scripts/kit_views.sh $(VIEWS_DIR)
+
+$(FILL_VIEWS) &: scripts/fill_views.py
+	$(PYTHON) scripts/fill_views.py $(FLOW_HOME)/platforms/sky130hd $(VIEWS_DIR)
 
 synth: views
 	$(call stage,synth,,$(RTL) tools/synth.tcl tools/flow.mk $(CONSTRAINTS) $(SRAM_LIBS) $(SRAM_LEFS),echo PAIRS=$(PAIRS), \
@@ -119,7 +124,7 @@ final_timing = for mode in func_w func_n scan_shift; do \
 	done
 
 final: eco
-	$(call stage,final,eco,scripts/gds_pins.py flow/mode_timing.tcl flow/clock_report.tcl,$(config_head); $(config_route), \
+	$(call stage,final,eco,scripts/gds_pins.py flow/mode_timing.tcl flow/clock_report.tcl $(FILL_VIEWS),$(config_head); $(config_final), \
 		$(ORFS) do-finish && $(ORFS) do-gds && $(PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds && $(final_timing))
 
 image: final
@@ -150,7 +155,7 @@ clean:
 	ci-layout signoff
 
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check
+	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check tests/fill_views
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function

@@ -691,6 +691,16 @@ VDD and VSS alternating, and horizontal met5 straps 1.6 um wide every 27.2 um ac
 SRAMs included. The met5 straps are the block's supply pins. Each SRAM's ``vccd1`` and ``vssd1``
 ring on met4 is joined by vias to the met5 straps that cross it. Signals route on met1 to met4.
 
+Metal fill
+~~~~~~~~~~
+
+After routing, the flow fills met1 to met4 with the platform's fill rules (squares of 0.3 to 2 um,
+3 um from any other shape and 70 um from the die edge) and streams each metal's fill to the kit's
+fill layer for it (datatype 28), in the block's top cell. met5 is not filled: its straps are the
+block's supply pins, and chip assembly fills met5 together with the top's own straps. The kit's
+density rules are part of sign-off's DRC (``[decks] density``). ``scripts/fill_views.py`` writes the
+run-time copies of the fill rules and of the stream settings that this needs.
+
 Clock tree and scan
 -------------------
 

@@ -81,5 +81,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export ECO_HOLD_MARGIN = 0.1
 
 # final
+# metal fill on met1 to met4 after routing, streamed to the kit's fill layers; met5 is left to chip assembly
+export USE_FILL = 1
+override export FILL_CONFIG = $(VIEWS)/fill.json
+override export KLAYOUT_TECH_FILE = $(VIEWS)/sky130hd.lyt
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds

@@ -100,5 +100,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after synthesis, and the RTL ties scan_out low"
 
+# the block carries its own metal fill on met1 to met4, so the kit's density rules are run on it
+[decks]
+density = true
+
 [power]
 workload = "test=workload"
