@@ -150,6 +150,22 @@ set ::delay_cells {}
 set ::delay_measured {}
 set ::balance_refresh {detailed_placement; estimate_parasitics -placement}
 
+# the ingress root's groups, each at its input on the root mux's output: the tap of the ungated registers and
+# every fifo entry gate (or the delay cells already placed in front of them)
+proc ingress_groups {} {
+    set groups {}
+    set index 0
+    foreach iterm [[output_net [clock_inst u_ingress.u_root_mux.u_nand_out]] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend groups [list $index $iterm [sinks_below $iterm]]
+        incr index
+    }
+    if {$index < 17} {
+        utl::error FLW 983 "the ingress root drives $index groups, not the tap and sixteen fifo gates"
+    }
+    return $groups
+}
+
 # the input of a scan mux's scan side that scan_clk drives, on the mux itself or on a raw-root copy
 proc scan_input {mux} {
     set block [ord::get_db_block]

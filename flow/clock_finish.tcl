@@ -38,6 +38,15 @@ proc driver_distance {net x y} {
     return 1e12
 }
 
+proc output_net_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -47,8 +56,10 @@ proc driver_of {net} {
     return NULL
 }
 
-# a pin far from every leaf gets a clkbuf_8 of its own beside it, fed one buffer (or two inverters) up the
-# tree so that it stays level with the leaf
+# a pin far from every leaf gets a driver of its own beside it, fed from the input of the nearest leaf's driver
+# so that it stays level with that leaf's registers: a clkbuf_8 behind a buffer, a clkinv_8 behind an inverter.
+# Fed two inverters up instead, the pins came 0.27 ns ahead of their leaves' registers, which drew their tap's
+# window centre early, and the balance then delayed the whole tap (run 024)
 set root_net [output_net [clock_inst u_hclk_mux.u_nand_out]]
 set leaves [leaf_nets $root_net]
 set dbu [$block getDefUnits]
@@ -64,19 +75,22 @@ foreach pin $::sram_clock_pins {
     lassign $best leaf distance
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     if {$distance > 150 * $dbu} {
-        set parent [[[driver_of $leaf] findITerm A] getNet]
-        if {[string match *clkinv* [[[driver_of $leaf] getMaster] getName]]} {
-            set parent [[[driver_of $parent] findITerm A] getNet]
+        set leaf_driver [driver_of $leaf]
+        set parent [[$leaf_driver findITerm A] getNet]
+        if {[string match *clkinv* [[$leaf_driver getMaster] getName]]} {
+            set master sky130_fd_sc_hd__clkinv_8
+        } else {
+            set master sky130_fd_sc_hd__clkbuf_8
         }
         set buffer_name [string map {. _ / _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_leaf
-        set buffer [add_clock_cell sky130_fd_sc_hd__clkbuf_8 $buffer_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set buffer [add_clock_cell $master $buffer_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         [$buffer findITerm A] connect $parent
         set net [odb::dbNet_create $block ${buffer_name}_net]
         $net setSigType CLOCK
-        [$buffer findITerm X] connect $net
+        [output_net_iterm $buffer] connect $net
         $iterm connect $net
         $buffer setDoNotTouch 1
-        utl::info FLW 982 [format "%s on its own leaf buffer, fed from %s" $name [$parent getName]]
+        utl::info FLW 982 [format "%s on its own %s, fed from %s" $name [string range $master 17 end] [$parent getName]]
     } else {
         $iterm connect $leaf
         utl::info FLW 981 [format "%s on %s, driver %.0f um away" $name [$leaf getName] [expr {$distance / double($dbu)}]]
@@ -98,6 +112,13 @@ foreach end $::trunk_ends {
     lappend groups [list $index $head [sinks_below $pin]]
 }
 balance_groups hclk $groups slow $::env(CTS_BALANCE_TOLERANCE)
+
+# ingress balance in mode W: the tap of the ungated ingress registers comes about 0.4 ns ahead of the fifo
+# entry gates' trees, which differ by up to 0.3 ns among themselves (run 023), so the tap and each gate get
+# delay cells at their input in the same way, and the root's window narrows in every mode, shift included.
+# It is not repeated on the routed database, where the delay of added cells cannot be measured and the rounds
+# moved the latest centre 0.09 to 0.2 ns later (run 024)
+balance_groups ingress [ingress_groups] slow $::env(CTS_BALANCE_TOLERANCE)
 
 # shift balance: the hclk tree, the ingress root and the raw-root copies each take scan_clk from their own
 # scan mux input, which only shift uses, so delay there moves a whole root in shift alone. The roots' latest
