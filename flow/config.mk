@@ -34,10 +34,15 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # placement
-# routability-driven placement inflates cells round the sram channels and packs the rest; the channels
-# are kept open by soft blockages instead
+# the channels between srams are kept open by soft blockages. Routability-driven placement swells cells where
+# the routes it foresees take more than 85% of the tracks that global routing leaves for detailed routing: in
+# the covariance array, where the accumulators' hold registers converge on the estimator's operand selection,
+# met2 runs full. Over three placer seeds this left 8 to 25 gcell edges over the adjusted capacity after
+# repair, against 35 to 69 without it (run 024). At the placer's default target of 1.0 it came out as without
+# it (variant rd1 of run 019), and densities of 0.45 to 0.70 without it did worse
 export PLACE_DENSITY = 0.60
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place_release.tcl
 # repair keeps a margin under the slew and capacitance limits for the extracted wires, and reaches the test ports
