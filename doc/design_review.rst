@@ -33,7 +33,7 @@ First review
      - Delay cells bring the raw-root flops to the ingress root's insertion. Every SRAM clock pin
        is a leaf of a local tree. All roots are balanced in shift.
      - insertion and skew script (``make clock-check``): skew within 0.6 ns in every mode on the
-       routed layout of run 023 (0.28 ns hclk, 0.43 ns ingress root, 0.55 ns in shift)
+       routed layout of run 024 (0.29 ns hclk, 0.31 ns ingress root, 0.40 ns in shift)
    * - DR-3
      - A symbol start needs 5 to 8 cycles from the pins to the FIFO read, so "the next symbol at the
        ingress" is ambiguous in hclk and a transfer can label the symbol already under way.
@@ -86,7 +86,7 @@ First review
        3.9 ns with the derate. As built, the trunk to the centre and the trunk west to the ingress
        root start from buffers of their own at the pin, and the root muxes drive their trunks
        without a buffer behind them.
-     - insertion script in shift: 3.94 ns on run 023 (4.67 ns on run 016, with one trunk chain for
+     - insertion script in shift: 3.97 ns on run 024 (4.67 ns on run 016, with one trunk chain for
        both branches and a buffer behind each root mux)
    * - DR-10
      - The macros' typical view limits address and mask transitions to 0.04 ns, which no
@@ -187,4 +187,4 @@ Second review
      - The raw-root registers are clocked by a copy of the raw scan mux, with the delay ahead of
        its functional input, so the glitch-free gates stay on the original mux; in shift the raw
        roots are balanced at the copy's scan input.
-     - insertion and skew script in shift: shift skew 0.55 ns on run 023
+     - insertion and skew script in shift: shift skew 0.40 ns on run 024

@@ -648,7 +648,10 @@ flush with the core's west edge, since rows narrower than 14 um beside it would 
 placement blockages cover the gaps in the tracker row, the gap between the map columns and the gap
 between map rows 2 and 3, and the 60 um in front of the west mouths of channels A and B, where the
 bank logic's nets enter and global routing had run over. Every SRAM read-data register and every
-address and mask buffer is held in the row nearest its pin.
+address and mask buffer is held in the row nearest its pin. Global placement swells cells where the
+routes that it foresees take more than 85% of the tracks that global routing leaves for detailed
+routing: the covariance accumulators' 512 hold registers converge on the estimator's operand
+selection and ran met2 full there (run 024).
 
 Utilization targets: the starting utilization (synthesized cells with the scan flops and the SRAMs,
 taps not counted, over the core) lies within one point of 56%, and the final utilization of the
@@ -669,7 +672,7 @@ it. The two heights near 2,187.6 um that meet both are 2,184.16 um, which leaves
 strip at 159.9 um and the map columns 51.5 um apart against 170 and 60 um, and 2,197.76 um. The core
 is therefore 3,079.70 by 2,197.76 um (1.40 to 1), 6,768,441 um², at 55.4% starting utilization, and
 the die 3,100 by 2,220 um, 6,882,000 um², within 7 mm². After the RTL change the floorplan of run 023
-holds 896,624 um² of standard cells, 55.3%, and the routed design is at 59.3% with taps, repair and
+holds 896,624 um² of standard cells, 55.3%, and the routed design of run 024 is at 59.4% with taps, repair and
 clock buffers, fillers left out (``make check-utilization``).
 
 Pins
@@ -761,7 +764,9 @@ clustering the ungated hclk registers. A tap chain has a head at the centre and 
 out, and a gate chain only the head. Each gate is placed at the middle of the registers it clocks,
 and the tree builder makes the local trees below the taps and gates. Every SRAM clock pin is a leaf
 of the ungated tree whose leaf driver is nearest, and a pin more than 150 um from every leaf driver
-has its own ``clkbuf_8``, fed one level up.
+has a driver of its own, fed from the input of that leaf driver so that the pin stays level with the
+leaf's registers: a ``clkbuf_8`` behind a buffer, a ``clkinv_8`` behind an inverter. Fed two
+inverters up, such pins had come 0.27 ns ahead of their leaves' registers (run 024).
 
 The ingress root mux's output stage, likewise a ``nand2_8``, feeds the sixteen FIFO entry gates and
 one tap for the ungated ingress registers. Behind a ``nand2_4`` each root had a ``clkbuf_16`` of its
@@ -783,15 +788,19 @@ centre branch and the west branch together and took 0.58 ns.
 
 The trees are balanced twice. After the tree builder, each trunk chain gets delay cells
 (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``, ``clkbuf_1`` and ``clkbuf_2``) at its head until the
-centre of the window of its sinks' arrivals meets the latest centre, and in shift the hclk, ingress
+centre of the window of its sinks' arrivals meets the latest centre. The ingress root's tap and its
+sixteen FIFO entry gates are balanced in the same way at their inputs: the tap had come about 0.4 ns
+ahead of the gates, whose trees differ by up to 0.3 ns among themselves. In shift the hclk, ingress
 and raw roots are balanced at their scan mux inputs, which only shift uses, until the latest
 registers of every root meet. Shift has the least insertion margin of any mode, and meeting centres
 had lifted the ingress root, whose window is the widest, past the hclk root (run 022). A cell is
 chosen only where it does not overshoot, from delays measured at the slow corner. The placement
-estimates put the long west ``scan_clk`` branch about 0.4 ns early, so the same balance is repeated
-on the routed database with extracted wires, before the last design and timing repair.
+estimates put the long west ``scan_clk`` branch about 0.4 ns early, so the hclk trunk and shift
+balances are repeated on the routed database with extracted wires, before the last design and timing
+repair. The ingress balance is not: there the delay of the cells it adds cannot be measured, and its
+rounds moved the root's latest centre 0.09 to 0.2 ns later (run 024).
 
-.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 023)
+.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 024)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -799,25 +808,24 @@ on the routed database with extracted wires, before the last design and timing r
      - Insertion (ns)
      - Skew (ns)
    * - ``hclk`` (``func_w``, ``func_n``)
-     - 3.42 to 3.71
-     - 0.28
+     - 3.45 to 3.73
+     - 0.29
    * - ingress root with the raw-root registers, ``clk_w``
-     - 2.73 to 3.15
-     - 0.43
+     - 2.84 to 3.15
+     - 0.31
    * - ingress root with the raw-root registers, ``clk_n``
-     - 2.73 to 3.16
-     - 0.43
+     - 2.87 to 3.14
+     - 0.28
    * - ``scan_clk`` (``scan_shift``)
-     - 3.39 to 3.94
-     - 0.55
+     - 3.58 to 3.97
+     - 0.40
 
-Insertion is within 4.0 ns and skew within 0.6 ns in every mode. Shift has the least margin, 60 ps
-of insertion and 51 ps of skew: the hclk root ends last, 0.24 ns after its functional insertion
-because the ``scan_clk`` trunk to the centre is about 500 um longer than the hclk pin's, and the
-ingress root's window is the widest, since its FIFO entry trees, four levels under gates that stand
-together at the FIFO's centre, span the whole FIFO. With a single trunk chain and a buffer behind
-each root mux, shift insertion was 4.71 ns (run 017). The muxed ingress clock's worst phases are
-7.74 ns high and 8.02 ns low on ``clk_w`` at ss (7.99 and 8.09 ns at ff), and 10.52 and 10.66 ns on
+Insertion is within 4.0 ns and skew within 0.6 ns in every mode. Shift insertion has the least
+margin, 26 ps: the hclk root ends last, 0.24 ns after its functional insertion because the
+``scan_clk`` trunk to the centre is about 500 um longer than the hclk pin's. Shift skew keeps 0.2 ns
+since the ingress balance (0.55 ns on run 023). With a single trunk chain and a buffer behind each
+root mux, shift insertion was 4.71 ns (run 017). The muxed ingress clock's worst phases are 7.67 ns
+high and 8.06 ns low on ``clk_w`` at ss (7.97 and 8.10 ns at ff), and 10.45 and 10.70 ns on
 ``clk_n`` at ss, with delays; the 8.1 ns rule is judged without them.
 
 Scan chains
@@ -827,11 +835,11 @@ Sixteen scan chains are stitched by location after global placement, each within
 four in the ingress root with 906 registers and twelve in the hclk root with 1,012 or 1,013. Each
 chain is a band of registers taken in a loop that starts and ends on the east side. The fourteen
 raw-root registers are in no chain, no chain ends on a synchronizer stage, and ``scan_en`` is
-distributed by a buffer tree (1,356 nets in run 023, at most 34 loads on each). With every chain in one root the lengths are 10.6%
+distributed by a buffer tree (1,356 nets in run 024, at most 32 loads on each). With every chain in one root the lengths are 10.6%
 apart, against the 10% target, which is listed as open.
 
 The scan shift simulation (``make scan-shift``) shifts a marker and a 1,024-bit pattern through
-every chain of the routed netlist and passes on run 023. ``make check-scan`` traces the chains from
+every chain of the routed netlist and passes on run 024. ``make check-scan`` traces the chains from
 the routed DEF on its own: sixteen chains, each in one root, every scan flop in one chain, no chain
 ending on a synchronizer stage, ``scan_en`` through a buffer tree of at most 64 loads a net, and the
 flow's chain listing matches. On the first routed netlists it failed the

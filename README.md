@@ -9,36 +9,37 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 
 ![routed layout](doc/layout.png)
 
-The design is **signed off**: a whole `signoff run signoff/wimble_cli.toml` on the routed layout of
-run 023 (commit 6636e5e) ended SIGNOFF PASS, with 29 checks passed (DRC, LVS, gatesim, equivalence,
-slack in every mode and corner, IR drop and power among them) and frozen, rebuilt, levels, faults and
-record not applicable. The RTL was frozen at commit dbc3290 and changed once since, at commit d4443b3,
+The design is **signed off**: a whole `signoff run signoff/wimble_cli.toml` on the routed and
+metal-filled layout of run 024 (commit 6678278) ended SIGNOFF PASS, with 29 checks passed (DRC with
+the kit's density rules, LVS, gatesim, equivalence, slack in every mode and corner, IR drop and power
+among them) and frozen, rebuilt, levels, faults and record not applicable. The RTL was frozen at commit dbc3290 and changed once since, at commit d4443b3,
 where a bench check found a wait-state miss. Targets that sign-off does not judge are held by the
-project's own checks; the scan chain balance and the global routing overflow still miss (see Status).
+project's own checks; the scan chain balance and four gcell edges of global routing still miss (see
+Status).
 
 ## Targets and results
 
-Layout figures are those of run 023, built from commit 6636e5e; later commits change no input of the
+Layout figures are those of run 024, built from commit 6678278; later commits change no input of the
 layout. Records of the runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0 | setup +0.015 ns, hold +0.198 ns (66 of 66 items); the flow's own extraction reads +0.095 / +0.220 ns | sign-off `slack`, whole run on run 023 |
-| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, whole run on run 023 |
+| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0 | setup +0.105 ns, hold +0.211 ns (66 of 66 items); the flow's own extraction reads +0.120 / +0.230 ns | sign-off `slack`, whole run on run 024 |
+| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, whole run on run 024 |
 | Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 edges, every group (RTL assertion) | testbench |
-| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows | `make mode-switch`, `make mode-switch-netlist`, run 023 |
-| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 023 |
-| Insertion delay, extracted, slow corner | 4.0 ns | hclk 3.71 ns, ingress 3.16 ns, shift 3.94 ns | `make clock-check`, run 023 |
-| Skew per domain, extracted, slow corner | 0.6 ns | hclk 0.28 ns, clk_w 0.43 ns, clk_n 0.43 ns, shift 0.55 ns | `make clock-check`, run 023 |
-| Synthesized cells, `PAIRS` = 6 | about 86,000 planned | 75,109 | sign-off `size`, whole run on run 023 |
+| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows | `make mode-switch`, `make mode-switch-netlist`, run 024 |
+| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 024 |
+| Insertion delay, extracted, slow corner | 4.0 ns | hclk 3.73 ns, ingress 3.15 ns, shift 3.97 ns | `make clock-check`, run 024 |
+| Skew per domain, extracted, slow corner | 0.6 ns | hclk 0.29 ns, clk_w 0.31 ns, clk_n 0.28 ns, shift 0.40 ns | `make clock-check`, run 024 |
+| Synthesized cells, `PAIRS` = 6 | about 86,000 planned | 75,109 | sign-off `size`, whole run on run 024 |
 | Die | 1.4:1, within 7 mm² | 3,100 x 2,220 um, 6.882 mm² | floorplan |
-| Starting utilization | 56% | 55.3% (nearest core height that the SRAM rows allow; see the specification, Outline at RTL freeze) | `make check-utilization`, run 023 |
-| Final utilization, fillers left out | at most 70% | 59.3% | `make check-utilization`, run 023 |
-| Global routing overflow | none | no gcell edge short of tracks; 51 edges use one or two tracks of the 10 to 30% held back for detailed routing (missed) | run 023 |
-| Router DRC / antennas | 0 | 0 / 0 | run 023; sign-off `routing`, `antenna` |
-| DRC and LVS (KLayout, Magic and Netgen decks of sign-off) | clean | clean (DRC 3 of 3, LVS 11 of 11 items); the SRAMs are the kit's black boxes, and sign-off's DRC does not check density | whole run on run 023 |
-| Static IR drop | 3% per rail | 0.047% (0.85 mV); power 176 mW at tt on the workload (supplies taken ideal at every met5 strap end, since no bump plan is given) | sign-off `ir`, whole run on run 023 |
-| Scan chains | 16, each in one root, lengths within 10% | 16, each in one root; 4 x 906 and 12 x 1,012 to 1,013, 10.6% apart (missed) | `make check-scan`, run 023 |
+| Starting utilization | 56% | 55.3% (nearest core height that the SRAM rows allow; see the specification, Outline at RTL freeze) | `make check-utilization`, run 024 |
+| Final utilization, fillers left out | at most 70% | 59.4% | `make check-utilization`, run 024 |
+| Global routing overflow | none | no gcell edge short of tracks; 4 edges use one track of the 10 to 30% held back for detailed routing (missed; 51 edges on run 023) | run 024 |
+| Router DRC / antennas | 0 | 0 / 0 | run 024; sign-off `routing`, `antenna` |
+| DRC and LVS (KLayout, Magic and Netgen decks of sign-off) | clean | clean (DRC 3 of 3, LVS 11 of 11 items) with 678,352 fill shapes on met1 to met4; the SRAMs are the kit's black boxes, and the kit's density deck has only upper bounds over the whole die | whole run on run 024 |
+| Static IR drop | 3% per rail | 0.047% (0.85 mV); power 176 mW at tt on the workload (supplies taken ideal at every met5 strap end, since no bump plan is given) | sign-off `ir`, whole run on run 024 |
+| Scan chains | 16, each in one root, lengths within 10% | 16, each in one root; 4 x 906 and 12 x 1,012 to 1,013, 10.6% apart (missed) | `make check-scan`, run 024 |
 
 ## Status
 
@@ -54,8 +55,9 @@ Closed:
 - Constraints for `func_w`, `func_n` and `scan_shift`; sign-off's sdc, constrained, exceptions and
   slack pass in every mode at the slow, typical and fast corners.
 - Floorplan, pins, power grid, scan flop swap, sixteen stitched chains, the designed and balanced
-  clock trees, routing, the eco stage on the routed database, fill cells and GDS at full size
-  (`make final`). Insertion delay and skew are within their limits in every mode.
+  clock trees, routability-driven placement, routing, the eco stage on the routed database, fill
+  cells, metal fill on met1 to met4 and GDS at full size (`make final`). Insertion delay and skew are
+  within their limits in every mode. Sign-off's DRC runs the kit's density rules on the filled GDS.
 - The project's own checks: clock insertion and skew (`make clock-check`), floorplan targets
   (`make check-floorplan`), starting and final utilization (`make check-utilization`), the scan chains
   traced from the layout (`make check-scan`), four-state simulation (`make xcheck`), mode switch on the
@@ -66,16 +68,21 @@ Open (the first two are listed in `signoff/pending`):
   3,624 registers in the ingress root and 12,147 in the hclk root no split of sixteen chains meets both.
 - The locked limits give `cells = 172000` where the specification plans about 86,000; the lock
   stands as written and the difference is listed.
-- Global routing ends one or two tracks over the adjusted capacity on 51 gcell edges of run 023 (none
-  short of tracks; detailed routing ends clean). Runs that changed nothing near those edges moved the
-  count between 13 and 53.
-- No metal fill is inserted: the block's met5 straps are its supply pins and the top routes over
-  it, so fill is left to chip assembly. The flow's fill was tried (800,023 shapes) and not kept.
+- Global routing ends one track over the adjusted capacity on 4 gcell edges of run 024 (none short
+  of tracks; detailed routing ends clean), two of them at the estimator's operand selection where the
+  512 hold registers of the covariance accumulators converge. Routability-driven placement brought the
+  count from 35 to 69 down to 8 to 25 over three placer seeds (runs, record of run 024).
+- met5 is not filled: its straps are the block's supply pins, and chip assembly fills met5 with the
+  top's own straps. The kit's density deck has no minimum and no windows, so the fill's density is
+  judged only by the platform's fill rules.
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
 
 Weaknesses found and not mended:
-- Shift insertion and shift skew keep only 60 ps and 51 ps of margin, measured with the flow's own
-  extraction, and sign-off's setup slack is +0.015 ns.
+- Shift insertion keeps only 26 ps of margin (3.97 ns against 4.0 ns), measured with the flow's own
+  extraction: the hclk root ends 0.24 ns later in shift than in mode W, because the `scan_clk` trunk
+  to the centre is longer than the hclk pin's.
+- A tree built with a tighter skew bound (0.1 ns) left one SRAM clock pin with no clock; the cause
+  was not traced. The committed bound (0.2 ns) clocks every pin, which the clock check confirms.
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
