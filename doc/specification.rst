@@ -860,7 +860,9 @@ The model's own checks hold hand-computed examples and every committed case.
 
 The top-level testbench drives the block from the cases and checks every SYMBOL, SLOT and ALIGN
 record, the map words that each case writes, and the counters. Every run has a watchdog and stops
-with BENCH FAIL and a reason at the first mismatch.
+with BENCH FAIL and a reason at the first mismatch. ``ahb_hready`` follows ``ahb_hreadyout`` except
+in the data phases of another slave, which the ``registers`` run places on the bus with 0 to 4
+wait states.
 
 .. list-table::
    :header-rows: 1
@@ -891,7 +893,9 @@ with BENCH FAIL and a reason at the first mismatch.
    * - ``tracker``
      - several slots of a TDD pattern at an offset, SLOT records
    * - ``registers``
-     - register reset values, ERROR responses, W1C bits, a forced overflow
+     - register reset values, ERROR responses, W1C bits, a forced overflow and back-to-back
+       transfers. Writes, reads, IDLE, HSEL low and ERROR addresses presented while another slave
+       holds ``ahb_hready`` low for 1 to 4 cycles, each taken once in the first cycle with it high
 
 The group-power latency is checked by an assertion in the RTL in every run. The mode-switch
 simulation runs W to N, N to W to N with the second MODE write four cycles after the first, and N to

@@ -44,8 +44,11 @@ module wimble_cli_tb;
   logic [15:0]  scan_in;
   wire  [15:0]  scan_out;
 
-  // single slave, so the bus ready is the slave's own
-  assign ahb_hready = ahb_hreadyout;
+  // bus ready, from another slave in its data phases and from this one otherwise
+  bit   other_phase = 0;
+  logic other_ready = 1'b1;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
 
   wimble_cli dut (
     .clk_w         (clk_w),
@@ -625,15 +628,18 @@ module wimble_cli_tb;
   end
 
   // ahb master: transfers in a list, back to back
-  bit          tr_write [AHB_MAX];
-  logic [15:0] tr_addr  [AHB_MAX];
-  logic [31:0] tr_wdata [AHB_MAX];
-  logic [2:0]  tr_size  [AHB_MAX];
-  int          tr_gap   [AHB_MAX];
-  logic [31:0] tr_rdata [AHB_MAX];
-  bit          tr_error [AHB_MAX];
-  longint      tr_done  [AHB_MAX];
-  longint      tr_start [AHB_MAX];
+  bit          tr_write  [AHB_MAX];
+  logic [15:0] tr_addr   [AHB_MAX];
+  logic [31:0] tr_wdata  [AHB_MAX];
+  logic [2:0]  tr_size   [AHB_MAX];
+  int          tr_gap    [AHB_MAX];
+  bit          tr_select [AHB_MAX];
+  logic [1:0]  tr_trans  [AHB_MAX];
+  int          tr_hold   [AHB_MAX];
+  logic [31:0] tr_rdata  [AHB_MAX];
+  bit          tr_error  [AHB_MAX];
+  longint      tr_done   [AHB_MAX];
+  longint      tr_start  [AHB_MAX];
   int          tr_count = 0;
 
   task automatic ahb_idle();
@@ -653,7 +659,25 @@ module wimble_cli_tb;
     tr_wdata[tr_count] = wdata;
     tr_size[tr_count] = size;
     tr_gap[tr_count] = gap;
+    tr_select[tr_count] = 1'b1;
+    tr_trans[tr_count] = TRANS_NONSEQ;
+    tr_hold[tr_count] = 0;
     tr_count++;
+  endfunction
+
+  // an address phase with HSEL low goes to another slave, which inserts hold wait states
+  function automatic void tr_add_bus(input bit select, input logic [1:0] trans, input bit write,
+                                     input logic [15:0] addr, input logic [31:0] wdata, input int hold = 0);
+    tr_add(write, addr, wdata);
+    tr_select[tr_count - 1] = select;
+    tr_trans[tr_count - 1] = trans;
+    tr_hold[tr_count - 1] = hold;
+  endfunction
+
+  function automatic string transfer_name(input int i);
+    string owner;
+    owner = !tr_select[i] ? "another slave's " : tr_trans[i] == TRANS_IDLE ? "IDLE " : "";
+    return $sformatf("%s%s %h", owner, tr_write[i] ? "write" : "read", tr_addr[i]);
   endfunction
 
   // entered and left one nanosecond after an hclk edge
@@ -662,18 +686,21 @@ module wimble_cli_tb;
     int data;
     int idle;
     int guard;
+    int waited;
     bit ready;
     bit response;
     bit error_first;
+    bit transfer;
     issue = 0;
     data = -1;
     idle = tr_count > 0 ? tr_gap[0] : 0;
     guard = 0;
+    waited = 0;
     error_first = 0;
     while (issue < tr_count || data >= 0) begin
       if (issue < tr_count && idle == 0) begin
-        ahb_hsel = 1'b1;
-        ahb_htrans = 2'b10;
+        ahb_hsel = tr_select[issue];
+        ahb_htrans = tr_trans[issue];
         ahb_haddr = tr_addr[issue];
         ahb_hwrite = tr_write[issue];
         ahb_hsize = tr_size[issue];
@@ -683,12 +710,25 @@ module wimble_cli_tb;
       end
       if (data >= 0 && tr_write[data]) ahb_hwdata = tr_wdata[data];
       else ahb_hwdata = random32();
+      other_phase = data >= 0 && !tr_select[data];
+      other_ready = other_phase && waited < tr_hold[data] ? 1'b0 : 1'b1;
       @(negedge hclk);
       if ($isunknown({ahb_hreadyout, ahb_hresp})) fail("ahb_hreadyout or ahb_hresp unknown");
-      ready = ahb_hreadyout;
+      ready = ahb_hready;
       response = ahb_hresp;
+      transfer = data >= 0 && tr_select[data] && tr_trans[data] != TRANS_IDLE;
       if (response && data < 0) fail("ahb_hresp high outside a data phase");
+
+      // this slave has no data phase while another slave holds HREADY low
+      if (other_phase && (ahb_hreadyout !== 1'b1 || response))
+        fail($sformatf("address phase taken while HREADY was low (ahb_hreadyout %b, ahb_hresp %b in cycle %0d of %s)",
+                       ahb_hreadyout, response, waited + 1, transfer_name(data)));
+      if (data >= 0 && tr_select[data] && tr_trans[data] == TRANS_IDLE && (!ready || response))
+        fail($sformatf("%s answered with ahb_hreadyout %b, ahb_hresp %b instead of a zero-wait OKAY",
+                       transfer_name(data), ready, response));
+
       if (!ready) begin
+        waited++;
         if (error_first) fail("ERROR response longer than two cycles");
         if (response) error_first = 1;
       end else begin
@@ -697,10 +737,11 @@ module wimble_cli_tb;
           tr_error[data] = response;
           tr_rdata[data] = ahb_hrdata;
           tr_done[data] = hcycle + 1;
-          if (!tr_write[data] && !response && tr_addr[data] < REG_MAP && $isunknown(ahb_hrdata))
+          if (transfer && !tr_write[data] && !response && tr_addr[data] < REG_MAP && $isunknown(ahb_hrdata))
             fail($sformatf("read of %h returned unknown bits %h", tr_addr[data], ahb_hrdata));
         end
         error_first = 0;
+        waited = 0;
         if (issue < tr_count && idle == 0) begin
           data = issue;
           tr_start[issue] = hcycle + 1;
@@ -716,6 +757,8 @@ module wimble_cli_tb;
       @(posedge hclk);
       #1;
     end
+    other_phase = 0;
+    other_ready = 1'b1;
     ahb_idle();
   endtask
 
@@ -1665,6 +1708,7 @@ module wimble_cli_tb;
                      tr_error[1]));
     run_overflow();
     run_pipelined();
+    run_held();
   endtask
 
   task automatic write_read(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value);
@@ -1708,13 +1752,29 @@ module wimble_cli_tb;
     tr_add(write, addr, random32(), size);
   endfunction
 
+  function automatic void pipe_other(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                                     input int hold);
+    expect_waits[tr_count] = hold;
+    expect_error[tr_count] = 0;
+    expect_mask[tr_count] = '0;
+    tr_add_bus(1'b0, TRANS_NONSEQ, write, addr, data, hold);
+  endfunction
+
+  function automatic void pipe_idle(input bit select, input bit write, input logic [15:0] addr,
+                                    input logic [31:0] data);
+    expect_waits[tr_count] = 0;
+    expect_error[tr_count] = 0;
+    expect_mask[tr_count] = '0;
+    tr_add_bus(select, TRANS_IDLE, write, addr, data);
+  endfunction
+
   // the list goes out with no idle cycle, then every response, wait count and read is compared
   task automatic pipe_run(input string what);
     string transfer;
     int waits;
     ahb_run();
     for (int i = 0; i < tr_count; i++) begin
-      transfer = $sformatf("%s, transfer %0d (%s %h)", what, i, tr_write[i] ? "write" : "read", tr_addr[i]);
+      transfer = $sformatf("%s, transfer %0d (%s)", what, i, transfer_name(i));
       waits = int'(tr_done[i] - tr_start[i]) - 1;
       if (i > 0 && tr_start[i] != tr_done[i - 1])
         fail($sformatf("%s: address phase not taken in the previous data phase", transfer));
@@ -1875,18 +1935,110 @@ module wimble_cli_tb;
     pipe_run("reserved pattern word after its write");
   endtask
 
+  // transfers of this slave presented while another slave's data phase holds HREADY low
+  int held_transfers = 0;
+  int held_cycles = 0;
+
+  task automatic held_run(input string what);
+    pipe_run(what);
+    for (int i = 1; i < tr_count; i++)
+      if (!tr_select[i - 1] && tr_hold[i - 1] > 0 && tr_select[i]) begin
+        held_transfers++;
+        held_cycles += tr_hold[i - 1];
+      end
+  endtask
+
+  task automatic run_held();
+    logic [31:0] value;
+    logic [31:0] map_word;
+
+    // write and read held for 1 to 4 cycles
+    for (int hold = 1; hold <= 4; hold++) begin
+      value = 32'h0000_1C3D + 32'(hold) * 32'h0000_0F11;
+      tr_count = 0;
+      pipe_other(0, REG_THRESH, 0, hold);
+      pipe_write(REG_THRESH, value);
+      pipe_other(1, REG_THRESH, ~value, hold);
+      pipe_read(REG_THRESH, 32'hFFFF, value);
+      pipe_other(1, REG_HYP + 16'(4 * 9), 32'h0, hold);
+      pipe_write(REG_HYP + 16'(4 * 9), 32'(hold << 8 | 3 * hold));
+      pipe_other(0, REG_HYP + 16'(4 * 9), 0, 5 - hold);
+      pipe_read(REG_HYP + 16'(4 * 9), 32'h71F, 32'(hold << 8 | 3 * hold));
+      held_run($sformatf("write and read behind a %0d-cycle hold", hold));
+    end
+
+    // another slave's data phase right before and right after this slave's
+    ahb_read(REG_MAP + 16'h40, map_word);
+    tr_count = 0;
+    pipe_read(REG_FMT + 16'(4 * 9), 32'h0FFF_FFFF, 32'h0123_4567);
+    pipe_other(1, REG_FMT + 16'(4 * 9), 32'h0FED_CBA9, 2);
+    pipe_write(REG_FMT + 16'(4 * 9), 32'h0A5A_5A5A);
+    pipe_other(0, REG_MAP + 16'h40, 0, 4);
+    pipe_other(1, REG_FMT + 16'(4 * 9), 32'h0, 1);
+    pipe_read(REG_FMT + 16'(4 * 9), 32'h0FFF_FFFF, 32'h0A5A_5A5A);
+    pipe_read(REG_MAP + 16'h40, '1, map_word);
+    pipe_other(1, REG_MAP + 16'h40, ~map_word, 3);
+    pipe_read(REG_MAP + 16'h40, '1, map_word);
+    pipe_other(0, REG_ID, 0, 0);
+    pipe_write(REG_TRACK, 32'h000A_0203);
+    pipe_other(0, REG_TRACK, 0, 2);
+    pipe_read(REG_TRACK, 32'h1F_FFFF, 32'h000A_0203);
+    held_run("another slave's data phases next to this slave's");
+
+    // ERROR responses to held address phases
+    tr_count = 0;
+    pipe_other(1, 16'h0058, 32'h1, 2);
+    pipe_error(0, 16'h0058);
+    pipe_other(0, REG_THRESH, 0, 3);
+    pipe_error(1, REG_MAP + 16'h40);
+    pipe_other(1, REG_THRESH, 32'h0, 1);
+    pipe_read(REG_MAP + 16'h40, '1, map_word);
+    pipe_other(0, REG_THRESH, 0, 4);
+    pipe_error(1, REG_THRESH, 3'd0);
+    pipe_read(REG_THRESH, 32'hFFFF, value);
+    held_run("ERROR responses after HREADY low");
+
+    // IDLE and HSEL low while HREADY is low, on a set W1C flag
+    overflow_burst(6);
+    check_status(9'h020, 9'h020, "STATUS.overflow before the held W1C writes");
+    tr_count = 0;
+    pipe_other(1, REG_THRESH, 32'h0000_0020, 3);
+    pipe_idle(1, 1, REG_STATUS, 32'h0000_0020);
+    pipe_other(1, REG_STATUS, 32'h0000_0020, 2);
+    pipe_idle(0, 1, REG_STATUS, 32'h0000_0020);
+    pipe_other(0, REG_STATUS, 0, 4);
+    pipe_idle(1, 0, REG_STATUS, 0);
+    pipe_read(REG_STATUS, 32'h20, 32'h20);
+    pipe_other(1, REG_STATUS, 32'h0000_0020, 1);
+    pipe_write(REG_STATUS, 32'h0000_0020);
+    pipe_other(0, REG_STATUS, 0, 2);
+    pipe_read(REG_STATUS, 32'h20, 32'h0);
+    held_run("IDLE and HSEL low transfers while HREADY is low");
+
+    // a second MODE write would leave a switch pending, so a write taken twice shows in STATUS
+    for (int hold = 1; hold <= 4; hold += 3) begin
+      tr_count = 0;
+      pipe_other(1, REG_MODE, 32'h1, hold);
+      pipe_write(REG_MODE, 32'h1);
+      pipe_other(0, REG_MODE, 0, 2);
+      pipe_read(REG_STATUS, 32'hF, 32'hA);
+      pipe_read(REG_MODE, 32'h1, 32'h1);
+      held_run($sformatf("MODE write behind a %0d-cycle hold", hold));
+      reset_all();
+    end
+    $display("held: %0d transfers of this slave presented in %0d cycles of HREADY held low by another slave",
+             held_transfers, held_cycles);
+  endtask
+
   // the ingress clock runs at 125 MHz for a burst, faster than hclk can read
-  task automatic run_overflow();
-    int value;
-    int lost;
-    logic [31:0] status;
+  task automatic overflow_burst(input int first_serial);
     ahb_write(REG_GROUPS, 32'(1 | (72 << 8)));
     groups = 1;
     last_beats = 72;
     w_half = 4.0;
     hclk_wait(2);
     stim_count = 0;
-    stim_add_filler(6, 72, 0);
+    stim_add_filler(6, 72, first_serial);
     build_schedule(0, 0.0, 1, 72, fe_period());
     filler_records.delete();
     overflow_records = 0;
@@ -1895,6 +2047,13 @@ module wimble_cli_tb;
     drive_stim(0, stim_count - 1);
     w_half = 8.138;
     hclk_wait(400);
+  endtask
+
+  task automatic run_overflow();
+    int value;
+    int lost;
+    logic [31:0] status;
+    overflow_burst(0);
     read_counter(REG_OVERFLOW_COUNT, value);
     ahb_read(REG_STATUS, status);
     if (value == 0 || !status[ST_OVERFLOW] || overflow_records == 0)

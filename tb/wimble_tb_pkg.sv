@@ -27,6 +27,10 @@ package wimble_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5743_0100;
 
+  // transfer types
+  localparam logic [1:0] TRANS_IDLE   = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+
   // wait states of a data phase
   localparam int WAIT_WRITE    = 0;
   localparam int WAIT_REGISTER = 1;
