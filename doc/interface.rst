@@ -269,6 +269,11 @@ Counters clear only at reset.
    * - any transfer while the core is in reset
      - ``ahb_hreadyout`` stays low until the core is out of reset
 
+The slave takes an address phase only in a cycle with ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` high, so a transfer held behind another slave's wait states is taken once, in the
+first cycle with ``ahb_hready`` high. Outside its own data phases, and out of reset, the slave holds
+``ahb_hreadyout`` high and ``ahb_hresp`` low.
+
 Map
 ---
 

@@ -46,7 +46,8 @@ layout. Records of the runs are in `runs/`.
 Closed:
 - RTL of every unit at full size (`PAIRS` = 6), the reference model and its generated cases.
 - The testbench: all eleven runs pass, `registers` now with back-to-back AHB transfers and their wait
-  states. Sign-off's bench (17 of 17 items), coverage (97.8% of lines, 94.9% of branches), mutants
+  states, and with transfers held while another slave on the bus holds `ahb_hready` low (32 held
+  transfers, each taken once in the first cycle with `ahb_hready` high). Sign-off's bench (17 of 17 items), coverage (97.8% of lines, 94.9% of branches), mutants
   (28 of 30 and 18 of 20; four survivors change no output) and gatesim on the synthesized and final
   netlists (22 of 22) pass.
 - Equivalence: the final routed netlist is proved equal to the RTL with scan enable and test mode at
@@ -92,8 +93,6 @@ Weaknesses found and not mended:
   random register values.
 - The netlist mode-switch run forms the array's ready again from registers, so the real ready net
   is not observed; the scan shift simulation covers neither capture nor shift timing.
-- The bench holds `ahb_hready` to the slave's own `ahb_hreadyout`, so a transfer held by another
-  slave is not exercised.
 
 ## Building and testing
 
