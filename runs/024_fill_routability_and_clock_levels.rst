@@ -104,9 +104,9 @@ hclk tree. A far SRAM pin's own driver is now fed from the input of its leaf's d
 an inverting leaf (commit fa2664f).
 
 A tree built with ``CTS_MAX_SKEW`` = 0.1 instead of 0.2 (variant ``v3``) was not kept: shift insertion rose
-to 4.245 ns, and one SRAM clock pin (``u_map.u_bank_3.u_macro/clk1``, on a leaf driver of its own) had no
-clock at the end. Why it lost its clock was not traced; the clock check, which fails on any sink that it
-cannot measure, caught it.
+to 4.245 ns, and no clock arrived in timing at one SRAM clock pin (``u_map.u_bank_3.u_macro/clk1``), although
+its own leaf driver and that driver's input from the tree were still connected in the final database. Why no
+clock reached it was not traced; the clock check, which fails on any sink that it cannot measure, caught it.
 
 Run 024 figures
 ---------------
@@ -164,3 +164,8 @@ Sign-off's setup slack rose from +0.015 ns (run 023) to +0.105 ns, against the f
 density deck has only upper bounds over the whole die, so it judges neither minimum density nor windows; the
 fill follows the platform's rules, and chip assembly's own density check stays needed. IR drop (0.047%) still
 takes the supplies as ideal on the met5 pin shapes.
+
+Fresh clones at commits c9ffb97 and ebc2102 (the second with the bench's held AHB transfers) ran ``.ci/run``
+with an empty HOME to the end (exit 0, 26 and 27 minutes on six threads) and rebuilt run 024's routed DEF and
+netlist byte for byte (the same md5 sums). With that bench, sign-off's bench, coverage and mutants checks pass
+with the same figures (17 of 17 items, 97.8% of lines, 94.9% of branches, 28 of 30 and 18 of 20 mutants).

@@ -82,8 +82,9 @@ Weaknesses found and not mended:
 - Shift insertion keeps only 26 ps of margin (3.97 ns against 4.0 ns), measured with the flow's own
   extraction: the hclk root ends 0.24 ns later in shift than in mode W, because the `scan_clk` trunk
   to the centre is longer than the hclk pin's.
-- A tree built with a tighter skew bound (0.1 ns) left one SRAM clock pin with no clock; the cause
-  was not traced. The committed bound (0.2 ns) clocks every pin, which the clock check confirms.
+- In a tree built with a tighter skew bound (0.1 ns), no clock arrived in timing at one SRAM clock
+  pin although its connection to the tree was intact; the cause was not traced. With the committed
+  bound (0.2 ns) every pin is clocked, which the clock check confirms.
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
@@ -105,8 +106,8 @@ placement, macros, grid, routing, antenna, parasitics, slack, sdc, constrained a
 checks, the clock, utilization and scan chain checks, the scan shift simulation and the netlist
 mode-switch simulation. A miss passes only while `signoff/pending` lists it.
 
-At commit 6636e5e a fresh clone ran `.ci/run` with an empty HOME to the end (exit 0, about 40
-minutes on six threads) and rebuilt run 023's routed DEF and netlist byte for byte.
+At commit ebc2102 a fresh clone ran `.ci/run` with an empty HOME to the end (exit 0, about 27
+minutes on six threads) and rebuilt run 024's routed DEF and netlist byte for byte.
 
 `make signoff` builds the level from a clean checkout to GDS, then runs a whole
 `signoff run signoff/wimble_cli.toml` and every check of the project's own, and fails at the end
