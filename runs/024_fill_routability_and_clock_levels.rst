@@ -104,9 +104,12 @@ hclk tree. A far SRAM pin's own driver is now fed from the input of its leaf's d
 an inverting leaf (commit fa2664f).
 
 A tree built with ``CTS_MAX_SKEW`` = 0.1 instead of 0.2 (variant ``v3``) was not kept: shift insertion rose
-to 4.245 ns, and no clock arrived in timing at one SRAM clock pin (``u_map.u_bank_3.u_macro/clk1``), although
-its own leaf driver and that driver's input from the tree were still connected in the final database. Why no
-clock reached it was not traced; the clock check, which fails on any sink that it cannot measure, caught it.
+to 4.245 ns, and no rising clock arrived at one SRAM clock pin (``u_map.u_bank_3.u_macro/clk1``). That variant
+still fed a far pin's own ``clkbuf_8`` two stages above an inverting leaf, assuming a buffer there, but its tree
+had a ``clkinv_8`` at the first level, so the pin was clocked on the falling edge of hclk. The clock check,
+which fails on any sink that it cannot measure on the rising edge, caught it. The committed rule (the leaf
+driver's own input, with a cell of the leaf driver's polarity) keeps the pin's polarity whatever the tree
+builder puts above the leaf.
 
 Run 024 figures
 ---------------

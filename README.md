@@ -52,7 +52,7 @@ Closed:
   netlists (22 of 22) pass.
 - Equivalence: the final routed netlist is proved equal to the RTL with scan enable and test mode at
   0 (`make equiv EQUIV_STAGE=final`); sign-off's equiv and rtl checks pass (sign-off's rtl check
-  rests 2,265 of 48,057 compare points on 20,000 random cycles rather than a proof).
+  rests 2,261 of 48,057 compare points on 20,000 random cycles rather than a proof).
 - Constraints for `func_w`, `func_n` and `scan_shift`; sign-off's sdc, constrained, exceptions and
   slack pass in every mode at the slow, typical and fast corners.
 - Floorplan, pins, power grid, scan flop swap, sixteen stitched chains, the designed and balanced
@@ -72,7 +72,7 @@ Open (the first two are listed in `signoff/pending`):
 - Global routing ends one track over the adjusted capacity on 4 gcell edges of run 024 (none short
   of tracks; detailed routing ends clean), two of them at the estimator's operand selection where the
   512 hold registers of the covariance accumulators converge. Routability-driven placement brought the
-  count from 35 to 69 down to 8 to 25 over three placer seeds (runs, record of run 024).
+  count from 35 to 69 down to 8 to 25 over three placer seeds (record of run 024 in `runs/`).
 - met5 is not filled: its straps are the block's supply pins, and chip assembly fills met5 with the
   top's own straps. The kit's density deck has no minimum and no windows, so the fill's density is
   judged only by the platform's fill rules.
@@ -82,9 +82,6 @@ Weaknesses found and not mended:
 - Shift insertion keeps only 26 ps of margin (3.97 ns against 4.0 ns), measured with the flow's own
   extraction: the hclk root ends 0.24 ns later in shift than in mode W, because the `scan_clk` trunk
   to the centre is longer than the hclk pin's.
-- In a tree built with a tighter skew bound (0.1 ns), no clock arrived in timing at one SRAM clock
-  pin although its connection to the tree was intact; the cause was not traced. With the committed
-  bound (0.2 ns) every pin is clocked, which the clock check confirms.
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
