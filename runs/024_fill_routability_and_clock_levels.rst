@@ -172,3 +172,7 @@ Fresh clones at commits c9ffb97 and ebc2102 (the second with the bench's held AH
 with an empty HOME to the end (exit 0, 26 and 27 minutes on six threads) and rebuilt run 024's routed DEF and
 netlist byte for byte (the same md5 sums). With that bench, sign-off's bench, coverage and mutants checks pass
 with the same figures (17 of 17 items, 97.8% of lines, 94.9% of branches, 28 of 30 and 18 of 20 mutants).
+
+A second whole run, ``signoff run signoff/wimble_cli.toml -j 8`` at commit 03a53c0 (the same layout, with the
+bench's held AHB transfers), ended ``SIGNOFF PASS wimble_cli: 30 passed``: its record check compared the 16
+figures with ``runs/signoff.csv`` and found them equal.

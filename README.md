@@ -10,9 +10,10 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 ![routed layout](doc/layout.png)
 
 The design is **signed off**: a whole `signoff run signoff/wimble_cli.toml` on the routed and
-metal-filled layout of run 024 (commit 6678278) ended SIGNOFF PASS, with 29 checks passed (DRC with
-the kit's density rules, LVS, gatesim, equivalence, slack in every mode and corner, IR drop and power
-among them) and frozen, rebuilt, levels, faults and record not applicable. The RTL was frozen at commit dbc3290 and changed once since, at commit d4443b3,
+metal-filled layout of run 024 (built from commit 6678278), run at commit 03a53c0 with the bench's
+held AHB transfers, ended SIGNOFF PASS with 30 checks passed (DRC with the kit's density rules, LVS,
+gatesim, equivalence, slack in every mode and corner, IR drop, power, and the record of run 024's
+figures among them) and frozen, rebuilt, levels and faults not applicable. The RTL was frozen at commit dbc3290 and changed once since, at commit d4443b3,
 where a bench check found a wait-state miss. Targets that sign-off does not judge are held by the
 project's own checks; the scan chain balance and four gcell edges of global routing still miss (see
 Status).
