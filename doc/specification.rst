@@ -209,7 +209,12 @@ bits of one operand, then their sum. The next stage adds the two bins and the te
 32-bit bank, and the first beat of a group loads it. The closing beat writes its sum straight into
 the hold bank with the group index, the last-group flag and the symbol context, and ``grp_valid``
 rises three edges after that beat is accepted. The context is captured in the cycle after the
-symbol's start beat is accepted. If the hold bank is still full when a group closes, the group
+symbol's start beat is accepted. While the estimator holds a group it turns the hold bank
+(``grp_rotate``). At each turn value register v takes value (v + 2) mod (4 + 2 ``PAIRS``), so the
+ring holds only the values that ``PAIRS`` builds, and the first word of the bank (values 0 and 1)
+presents each word in turn. The estimator reads the removal operands and the sums from that word,
+with no selection across the bank. The value registers take their own gated clock, enabled by a
+transfer or a turn. The group index, the flag and the context do not turn. If the hold bank is still full when a group closes, the group
 waits in the accumulating bank and ``beat_ready`` is held low until the estimator releases the
 hold bank. With groups of 54 beats or more this never happens.
 
@@ -280,7 +285,13 @@ byte one edge later and offers the power write at the third edge. A sequencer th
 signature (2 + ``PAIRS`` words) from port 1 of the signature memory. Two two-stage 33 by 16
 multipliers take two values a cycle into a 54-bit accumulator, and the interference write follows
 about 18 edges after ``grp_valid``. In an SSB group the sums are then read, added and written back
-through port 0, and the hold bank is released about 29 cycles after ``grp_valid``. At the last group
+through port 0, and the hold bank is released about 29 cycles after ``grp_valid``. The multipliers
+and the sums take their values from the first word of the hold bank, which turns by one word after
+each signature read and after every second sum read. The signature pass and the sum pass each turn
+it by 2 + ``PAIRS`` words, a whole turn, so the bank stands as loaded when each pass starts and at
+the release. Assertions in the RTL check this at every new group and every release, and that no
+transfer comes during a turn. T is taken from the first two words one edge after ``grp_valid``,
+and the first turn comes about six edges after ``grp_valid``. At the last group
 of an occurrence, one serial divider for each value forms the quotients in 16 cycles after the
 release, and the signature is written. Division never delays the next group's power write, and it
 delays that group's interference by about 25 cycles at most, well inside the 54-cycle budget.
@@ -646,12 +657,13 @@ has a 10 um keep-out with no rows in it. Each SRAM's top edge stands 0.8 um abov
 the gap between rows 2 and 3 is 59.56 um and the south strip 173.68 um. The path-metrics macro is
 flush with the core's west edge, since rows narrower than 14 um beside it would get no taps. Soft
 placement blockages cover the gaps in the tracker row, the gap between the map columns and the gap
-between map rows 2 and 3, and the 60 um in front of the west mouths of channels A and B, where the
-bank logic's nets enter and global routing had run over. Every SRAM read-data register and every
+between map rows 2 and 3, and the area 100 um deep in front of the west mouths of channels A and B,
+reaching 60 um beyond each mouth along the SRAM edges, where the bank logic's nets enter and global
+routing had run over (runs 017 and 025). Every SRAM read-data register and every
 address and mask buffer is held in the row nearest its pin. Global placement swells cells where the
 routes that it foresees take more than 85% of the tracks that global routing leaves for detailed
-routing: the covariance accumulators' 512 hold registers converge on the estimator's operand
-selection and ran met2 full there (run 024).
+routing: the covariance accumulators' 512 hold registers converged on the estimator's operand
+selection and ran met2 full there (run 024), until the hold bank was made to turn (run 025).
 
 Utilization targets: the starting utilization (synthesized cells with the scan flops and the SRAMs,
 taps not counted, over the core) lies within one point of 56%, and the final utilization of the
@@ -662,8 +674,14 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit dbc3290; a later RTL change needs a reason from a report, a review or a
-failing test. It has changed once since: at commit d4443b3 a read of a reserved pattern word waits
-three cycles like every table read, as the bench's back-to-back AHB checks required. At the floorplan of runs 014 to 017, with the scan flops swapped in, the standard cells take
+failing test. It has changed twice since. At commit d4443b3 a read of a reserved pattern word waits
+three cycles like every table read, as the bench's back-to-back AHB checks required. In run 025 the
+hold bank turns under the estimator's reads, because the global-routing congestion reports of runs
+023 and 024 put their tightest gcells where all 512 hold registers converged on the estimator's two
+selections, and the covariance array's product stages take a gate for each word, because the
+clock check of the first layout with the turning bank measured 4.248 ns of shift insertion behind
+the single gate of the half products. At the floorplan of runs 014 to 017, with the scan flops
+swapped in, the standard cells take
 903,420 um² (75,820 cells, taps not counted) and the SRAMs 2,848,445 um². At 56% starting
 utilization the core is (903,420 + 2,848,445) / 0.56 = 6,699,759 um², and at 1.4 to 1 it is
 3,062.6 by 2,187.6 um. The core's height is a whole number of 2.72 um rows, and its top edge must
@@ -710,7 +728,9 @@ Clock tree and scan
 The hclk tree starts at the centre mux as a balanced trunk to about 16 taps, each feeding a local
 tree. Every SRAM clock pin is a leaf of the local tree of its nearest tap. Clock gates are
 ``sdlclkp`` with the test enable on ``scan_en``, one for each unit enable and one for each FIFO
-entry. Sixteen scan chains stay each within one clock root, with lengths within 10% of each other,
+entry. The covariance array's two product stages take one gate for each word of two values, since
+a single gate for each stage drove up to 2,313 registers through the deepest tree of hclk, which
+set the balance for every other branch and left shift insertion over 4.0 ns (run 025). Sixteen scan chains stay each within one clock root, with lengths within 10% of each other,
 stitched by location. The few registers of the two raw roots stay out of the chains. No chain ends
 on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
 
@@ -758,9 +778,9 @@ latest registers sit behind the covariance array's clock gates, each driving tho
 registers. The tree is therefore designed as follows.
 
 The hclk pin drives the centre scan mux through one ``clkbuf_16``. The mux's output stage, a
-``nand2_8`` in the layout (``nand2_4`` in the RTL), drives 26 chains of ``clkbuf_16``: one to each
-of fifteen region taps and one to each of the eleven hclk clock gates. The regions are found by
-clustering the ungated hclk registers. A tap chain has a head at the centre and a repeater halfway
+``nand2_8`` in the layout (``nand2_4`` in the RTL), drives one chain of ``clkbuf_16`` to each
+region tap and one to each hclk clock gate (13 taps and 26 gates on run 025). The regions are
+found by clustering the ungated hclk registers. A tap chain has a head at the centre and a repeater halfway
 out, and a gate chain only the head. Each gate is placed at the middle of the registers it clocks,
 and the tree builder makes the local trees below the taps and gates. Every SRAM clock pin is a leaf
 of the ungated tree whose leaf driver is nearest, and a pin more than 150 um from every leaf driver

@@ -132,6 +132,7 @@ module wimble_cli
   logic [4:0]   grp_ssb_first;
   logic [4:0]   grp_ssb_last;
   logic [511:0] grp_values;
+  logic         grp_rotate;
   logic [15:0]  short_symbols;
   logic [15:0]  extra_beats;
 
@@ -291,6 +292,7 @@ module wimble_cli
     .grp_ssb_first  (grp_ssb_first),
     .grp_ssb_last   (grp_ssb_last),
     .grp_values     (grp_values),
+    .grp_rotate     (grp_rotate),
     .short_symbols  (short_symbols),
     .extra_beats    (extra_beats)
   );
@@ -316,6 +318,7 @@ module wimble_cli
     .grp_ssb_first (grp_ssb_first),
     .grp_ssb_last  (grp_ssb_last),
     .grp_values    (grp_values),
+    .grp_rotate    (grp_rotate),
     .cfg_serving   (cfg_serving),
     .cfg_groups    (cfg_groups),
     .cfg_thr_d     (cfg_thr_d),

@@ -40,6 +40,7 @@ module wimble_covariance #(
   output logic [4:0]   grp_ssb_first,
   output logic [4:0]   grp_ssb_last,
   output logic [511:0] grp_values,
+  input  logic         grp_rotate,
 
   output logic [15:0]  short_symbols,
   output logic [15:0]  extra_beats
@@ -135,11 +136,12 @@ module wimble_covariance #(
   logic [CONTEXT_BITS-1:0] closing_context;
   logic [CONTEXT_BITS-1:0] hold_context;
 
-  logic        half_clock;
-  logic        product_clock;
+  logic [VALUES / 2 - 1:0] half_clocks;
+  logic [VALUES / 2 - 1:0] product_clocks;
   logic        value_clock;
   logic        accumulate_clock;
   logic        hold_clock;
+  logic        turn_clock;
 
   // intake
   assign accept = beat_valid & beat_ready;
@@ -240,7 +242,7 @@ module wimble_covariance #(
   end
 
   // pipeline tags
-  always_ff @(posedge half_clock) begin
+  always_ff @(posedge half_clocks[0]) begin
     stage2_close <= head_close;
     stage2_first <= head_beat == 7'd0;
     stage2_start <= start;
@@ -248,7 +250,7 @@ module wimble_covariance #(
     stage2_group <= head_group;
   end
 
-  always_ff @(posedge product_clock) begin
+  always_ff @(posedge product_clocks[0]) begin
     stage3_close <= stage2_close;
     stage3_first <= stage2_first;
     stage3_start <= stage2_start;
@@ -304,6 +306,13 @@ module wimble_covariance #(
     end
   end
 
+  // the estimator turns the bank only while it holds a group, when no transfer can come
+  always_ff @(posedge clk) begin
+    if (rst_n && grp_rotate) begin
+      assert (!transfer) else $error("hold bank loaded while it turns");
+    end
+  end
+
   always_ff @(posedge accumulate_clock) begin
     bank_group <= stage4_group;
     bank_last <= stage4_last;
@@ -318,19 +327,23 @@ module wimble_covariance #(
   assign {grp_aligned, grp_frame, grp_slot, grp_symbol, grp_map_base, grp_ssb, grp_ssb_index, grp_ssb_sub, grp_ssb_first, grp_ssb_last} = hold_context;
 
   // stage clock gates
-  wimble_clock_gate #(.TEST(1)) u_gate_half (
-    .clk(clk),
-    .enable(counted),
-    .test_enable(scan_en),
-    .gclk(half_clock)
-  );
+  // the two product stages take a gate for each word of two values, since one gate for the whole
+  // array drove over 2,000 registers through a tree deeper than any other branch of hclk
+  for (genvar word = 0; word < VALUES / 2; word++) begin : g_word
+    wimble_clock_gate #(.TEST(1)) u_gate_half (
+      .clk(clk),
+      .enable(counted),
+      .test_enable(scan_en),
+      .gclk(half_clocks[word])
+    );
 
-  wimble_clock_gate #(.TEST(1)) u_gate_product (
-    .clk(clk),
-    .enable(stage2_valid),
-    .test_enable(scan_en),
-    .gclk(product_clock)
-  );
+    wimble_clock_gate #(.TEST(1)) u_gate_product (
+      .clk(clk),
+      .enable(stage2_valid),
+      .test_enable(scan_en),
+      .gclk(product_clocks[word])
+    );
+  end
 
   wimble_clock_gate #(.TEST(1)) u_gate_value (
     .clk(clk),
@@ -353,6 +366,14 @@ module wimble_covariance #(
     .gclk(hold_clock)
   );
 
+  // the hold values also take a clock when the estimator turns the bank
+  wimble_clock_gate #(.TEST(1)) u_gate_turn (
+    .clk(clk),
+    .enable(transfer | grp_rotate),
+    .test_enable(scan_en),
+    .gclk(turn_clock)
+  );
+
   // products, beat sums and group accumulators per value
   for (genvar value = 0; value < VALUES; value++) begin : g_value
     logic signed [23:0] product [4];
@@ -363,8 +384,8 @@ module wimble_covariance #(
       localparam int RIGHT = 96 * (term / 2) + right_offset(value, term % 2);
 
       wimble_covariance_product u_product (
-        .half_clock(half_clock),
-        .product_clock(product_clock),
+        .half_clock(half_clocks[value / 2]),
+        .product_clock(product_clocks[value / 2]),
         .multiplicand(beat_data[LEFT +: 12]),
         .multiplier(beat_data[RIGHT +: 12]),
         .product(product[term])
@@ -382,10 +403,12 @@ module wimble_covariance #(
 
     wimble_covariance_accumulator u_accumulator (
       .accumulate_clock(accumulate_clock),
-      .hold_clock(hold_clock),
+      .hold_clock(turn_clock),
       .value(beat_value),
       .first(stage4_first),
       .direct(direct),
+      .rotate(grp_rotate),
+      .next_hold(grp_values[32 * ((value + 2) % VALUES) +: 32]),
       .hold(grp_values[32 * value +: 32])
     );
   end

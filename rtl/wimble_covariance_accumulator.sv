@@ -4,6 +4,8 @@ module wimble_covariance_accumulator (
   input  logic signed [25:0] value,
   input  logic               first,
   input  logic               direct,
+  input  logic               rotate,
+  input  logic        [31:0] next_hold,
   output logic        [31:0] hold
 );
 
@@ -16,9 +18,16 @@ module wimble_covariance_accumulator (
     total <= sum;
   end
 
-  // a closing beat goes straight to the hold bank when it is free
+  // a closing beat goes straight to the hold bank when it is free; while the estimator reads the bank,
+  // each turn takes the value two places on
   always_ff @(posedge hold_clock) begin
-    hold <= direct ? sum : total;
+    if (rotate) begin
+      hold <= next_hold;
+    end else if (direct) begin
+      hold <= sum;
+    end else begin
+      hold <= total;
+    end
   end
 
 endmodule

@@ -20,6 +20,7 @@ module wimble_estimator #(
   input  logic [4:0]   grp_ssb_first,
   input  logic [4:0]   grp_ssb_last,
   input  logic [511:0] grp_values,
+  output logic         grp_rotate,
 
   input  logic [2:0]   cfg_serving,
   input  logic [4:0]   cfg_groups,
@@ -328,20 +329,20 @@ module wimble_estimator #(
     read_final[2] <= read_final[1];
   end
 
-  // removal operands, two values a word
+  // the hold bank turns by one word, two values, after each read stage that has used its first word:
+  // every signature read, and every second sum read. A signature pass and a sum pass each turn it by
+  // WORDS words, so the bank stands as loaded again before the next pass and at the release, and the
+  // removal operands and the sum increment always come from its first word
+  assign grp_rotate = (read_kind[2] == READ_SIGNATURE) | (read_kind[2] == READ_SUM & read_item[2][0]);
+
+  // removal operands, two values a word; the first two words hold the powers
   always_comb begin
-    even_operand = '0;
-    odd_operand = '0;
-    for (int word = 0; word < WORDS; word++) begin
-      if (read_item[2] == 4'(word)) begin
-        if (word < 2) begin
-          even_operand = $signed({1'b0, grp_values[64 * word +: 32]});
-          odd_operand = $signed({1'b0, grp_values[64 * word + 32 +: 32]});
-        end else begin
-          even_operand = $signed({grp_values[64 * word +: 32], 1'b0});
-          odd_operand = $signed({grp_values[64 * word + 32 +: 32], 1'b0});
-        end
-      end
+    if (read_item[2] < 4'd2) begin
+      even_operand = $signed({1'b0, grp_values[31:0]});
+      odd_operand = $signed({1'b0, grp_values[63:32]});
+    end else begin
+      even_operand = $signed({grp_values[31:0], 1'b0});
+      odd_operand = $signed({grp_values[63:32], 1'b0});
     end
   end
 
@@ -422,7 +423,7 @@ module wimble_estimator #(
   assign interference_byte = log_input_interference;
 
   // sums of the serving-cell covariance
-  assign increment = $signed(grp_values[32 * read_item[2] +: 32]) >>> 4;
+  assign increment = $signed(read_item[2][0] ? grp_values[63:32] : grp_values[31:0]) >>> 4;
   assign old_sum = $signed(read_data);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -592,8 +593,25 @@ module wimble_estimator #(
     end
   end
 
+  // turns of the hold bank since its load, for the assertions below only
+  logic [3:0] bank_turns;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_turns <= 4'd0;
+    end else if (grp_rotate) begin
+      bank_turns <= bank_turns == 4'(WORDS - 1) ? 4'd0 : bank_turns + 4'd1;
+    end
+  end
+
   // hazards the sequence rules out
   always_ff @(posedge clk) begin
+    if (rst_n && (group_new || grp_release)) begin
+      assert (bank_turns == 4'd0 && !grp_rotate) else $error("hold bank not as loaded at a new group or a release");
+    end
+    if (rst_n && grp_rotate) begin
+      assert (busy && grp_valid) else $error("hold bank turned outside a sequence");
+    end
     if (rst_n && read_enable && write_enable) begin
       assert (read_address != write_address) else $error("signature read and write at one address");
     end
