@@ -41,8 +41,13 @@ utl::info FLW 931 "$count soft blockages between srams"
 
 # the wide channels between map rows open to the west, where every net of their bank logic enters; the sram
 # edge there takes tracks, and placement packed logic right up to the mouth, so that global routing ran one
-# track over on the gcell edges in front of it (run 017). The 60 um in front of each mouth are kept free of
-# logic in global placement, like the narrow gaps.
+# track over on the gcell edges in front of it (run 017). With only the 60 um in front of the mouth kept
+# free, the tightest gcells moved to the sram corners beside it, where nets from the north and south run down
+# the sram's west edge into the mouth (run 025). The area 100 um deep in front of each mouth, and 60 um
+# beyond it along the sram edge on either side, is kept free of logic in global placement, like the narrow
+# gaps.
+set mouth_depth [expr {100 * [$block getDefUnits]}]
+set mouth_reach [expr {60 * [$block getDefUnits]}]
 set mouths 0
 set west_edge {}
 foreach inst $srams {
@@ -59,8 +64,8 @@ foreach first_inst $srams {
         if {[$first xMin] != $west_edge || [$second xMin] != $west_edge || [$second yMin] <= [$first yMax]} continue
         set gap [expr {[$second yMin] - [$first yMax]}]
         if {$gap < $widest || $gap > 2 * $widest} continue
-        set blockage [odb::dbBlockage_create $block [expr {[$first xMin] - 60 * [$block getDefUnits]}] [$first yMax] \
-            [$first xMin] [$second yMin]]
+        set blockage [odb::dbBlockage_create $block [expr {[$first xMin] - $mouth_depth}] \
+            [expr {[$first yMax] - $mouth_reach}] [$first xMin] [expr {[$second yMin] + $mouth_reach}]]
         $blockage setSoft
         incr mouths
     }
