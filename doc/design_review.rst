@@ -188,3 +188,50 @@ Second review
        its functional input, so the glitch-free gates stay on the original mux; in shift the raw
        roots are balanced at the copy's scan input.
      - insertion and skew script in shift: shift skew 0.40 ns on run 024
+
+Turning hold bank
+-----------------
+
+The change that makes the estimator turn the hold bank (run 025) was reviewed against the requirements
+and the plan alone. An SSB group, a group without SSB, a group waiting on a full bank, the last group of
+an occurrence with its division after the release, an hclk reset in mid-pass, scan shift and capture,
+``PAIRS`` = 1 and the latency rule were worked through it, and each held. The faults found were in the
+plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - The plan's bank of 16 values turned two places at a time reads as a ring of eight words.
+       With ``PAIRS`` = 1 the signature pass would then leave the bank three words on, and the sum
+       pass would add the zero values of the pairs left out.
+     - moderate
+     - The ring holds only the 4 + 2 ``PAIRS`` values that are built: value v takes value
+       (v + 2) mod (4 + 2 ``PAIRS``), as the RTL does.
+     - RTL assertions on the bank's position at each group and release, in every bench run; no run
+       at ``PAIRS`` below 6
+   * - TR-2
+     - The plan said every value is read from the first word, but T adds values 0 to 3 one edge
+       after ``grp_valid``.
+     - minor
+     - T is taken from the first two words before the first turn, about six edges after
+       ``grp_valid``.
+     - every bench run checks the power bytes
+   * - TR-3
+     - The clock-tree text still counted eleven hclk clock gates and 26 trunk chains.
+     - minor
+     - The counts are taken from the run that built the tree (run 025: 13 taps, 26 gates).
+     - clock tree log of run 025
+   * - TR-4
+     - The change to the frozen RTL was not recorded with its reason, and the floorplan text still
+       named the operand selection as the hot spot.
+     - minor
+     - The RTL freeze section records the change and its reason, the floorplan text says that the
+       bank turns now, and a whole sign-off run was made on run 025.
+     - run 025 record

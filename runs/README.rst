@@ -237,10 +237,18 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 4 tracks, 4 edges
      - 0
      - 4,018,424 (59%)
+   * - `025 <025_turning_hold_bank_and_word_gates.rst>`_
+     - GDS with metal fill, turning hold bank, channel mouth corners, product gates by word
+     - 0.065 (hclk, extracted)
+     - 0
+     - 0.233 (extracted)
+     - 8 tracks, 7 edges
+     - 0
+     - 4,019,103 (59%)
 
 Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
 routed figures carry the extracted wires.
 From run 008 on, timing is the worst over the three modes (``func_w``, ``func_n``, ``scan_shift``), each read from its own constraints.
 Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks.
 
-``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote it on run 024 (commit 6678278), and sign-off's record check compares each later whole run's main figures with it.
+``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote it on run 025 (commit 91ac36a), and sign-off's record check compares each later whole run's main figures with it.

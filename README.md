@@ -9,38 +9,39 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 
 ![routed layout](doc/layout.png)
 
-The design is **signed off**: a whole `signoff run signoff/wimble_cli.toml` on the routed and
-metal-filled layout of run 024 (built from commit 6678278), run at commit 03a53c0 with the bench's
-held AHB transfers, ended SIGNOFF PASS with 30 checks passed (DRC with the kit's density rules, LVS,
-gatesim, equivalence, slack in every mode and corner, IR drop, power, and the record of run 024's
-figures among them) and frozen, rebuilt, levels and faults not applicable. The RTL was frozen at commit dbc3290 and changed once since, at commit d4443b3,
-where a bench check found a wait-state miss. Targets that sign-off does not judge are held by the
-project's own checks; the scan chain balance and four gcell edges of global routing still miss (see
-Status).
+The design is **signed off**: a whole `signoff run signoff/wimble_cli.toml --record` on the routed
+and metal-filled layout of run 025, at commit 91ac36a, ended SIGNOFF PASS with 29 checks passed (DRC
+with the kit's density rules, LVS, gatesim, equivalence, slack in every mode and corner, IR drop and
+power among them) and frozen, rebuilt, levels, faults and record not applicable. The RTL was frozen
+at commit dbc3290 and changed twice since: at commit d4443b3, where a bench check found a wait-state
+miss, and at commit 6d73cbe, where the hold bank turns under the estimator's reads and the product
+stages take a clock gate for each word, as the congestion reports and the clock check of runs 024 and
+025 called for. Targets that sign-off does not judge are held by the project's own checks; the scan
+chain balance and seven gcell edges of global routing still miss (see Status).
 
 ## Targets and results
 
-Layout figures are those of run 024, built from commit 6678278; later commits change no input of the
+Layout figures are those of run 025, built from commit 91ac36a; later commits change no input of the
 layout. Records of the runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0 | setup +0.105 ns, hold +0.211 ns (66 of 66 items); the flow's own extraction reads +0.120 / +0.230 ns | sign-off `slack`, whole run on run 024 |
-| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, whole run on run 024 |
+| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0 | setup +0.127 ns, hold +0.200 ns (66 of 66 items); the flow's own extraction reads +0.065 / +0.233 ns | sign-off `slack`, whole run on run 025 |
+| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, whole run on run 025 |
 | Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 edges, every group (RTL assertion) | testbench |
-| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows | `make mode-switch`, `make mode-switch-netlist`, run 024 |
-| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 024 |
-| Insertion delay, extracted, slow corner | 4.0 ns | hclk 3.73 ns, ingress 3.15 ns, shift 3.97 ns | `make clock-check`, run 024 |
-| Skew per domain, extracted, slow corner | 0.6 ns | hclk 0.29 ns, clk_w 0.31 ns, clk_n 0.28 ns, shift 0.40 ns | `make clock-check`, run 024 |
-| Synthesized cells, `PAIRS` = 6 | about 86,000 planned | 75,109 | sign-off `size`, whole run on run 024 |
+| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows | `make mode-switch`, `make mode-switch-netlist`, run 025 |
+| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 025 |
+| Insertion delay, extracted, slow corner | 4.0 ns | hclk 3.68 ns, ingress 3.16 ns, shift 3.91 ns | `make clock-check`, run 025 |
+| Skew per domain, extracted, slow corner | 0.6 ns | hclk 0.32 ns, clk_w 0.28 ns, clk_n 0.28 ns, shift 0.33 ns | `make clock-check`, run 025 |
+| Synthesized cells, `PAIRS` = 6 | about 86,000 planned | 74,599 | sign-off `size`, whole run on run 025 |
 | Die | 1.4:1, within 7 mm² | 3,100 x 2,220 um, 6.882 mm² | floorplan |
-| Starting utilization | 56% | 55.3% (nearest core height that the SRAM rows allow; see the specification, Outline at RTL freeze) | `make check-utilization`, run 024 |
-| Final utilization, fillers left out | at most 70% | 59.4% | `make check-utilization`, run 024 |
-| Global routing overflow | none | no gcell edge short of tracks; 4 edges use one track of the 10 to 30% held back for detailed routing (missed; 51 edges on run 023) | run 024 |
-| Router DRC / antennas | 0 | 0 / 0 | run 024; sign-off `routing`, `antenna` |
-| DRC and LVS (KLayout, Magic and Netgen decks of sign-off) | clean | clean (DRC 3 of 3, LVS 11 of 11 items) with 678,352 fill shapes on met1 to met4; the SRAMs are the kit's black boxes, and the kit's density deck has only upper bounds over the whole die | whole run on run 024 |
-| Static IR drop | 3% per rail | 0.047% (0.85 mV); power 176 mW at tt on the workload (supplies taken ideal at every met5 strap end, since no bump plan is given) | sign-off `ir`, whole run on run 024 |
-| Scan chains | 16, each in one root, lengths within 10% | 16, each in one root; 4 x 906 and 12 x 1,012 to 1,013, 10.6% apart (missed) | `make check-scan`, run 024 |
+| Starting utilization | 56% | 55.3% (nearest core height that the SRAM rows allow; see the specification, Outline at RTL freeze) | `make check-utilization`, run 025 |
+| Final utilization, fillers left out | at most 70% | 59.4% | `make check-utilization`, run 025 |
+| Global routing overflow | none | no gcell edge short of tracks; 7 edges use one track (one edge two) of the 10 to 30% held back for detailed routing (missed; 4 on run 024; 4 to 7 over three placer seeds with the turning bank and the clear mouth corners, before the product gates were split) | run 025 |
+| Router DRC / antennas | 0 | 0 / 0 | run 025; sign-off `routing`, `antenna` |
+| DRC and LVS (KLayout, Magic and Netgen decks of sign-off) | clean | clean (DRC 3 of 3, LVS 11 of 11 items) with 683,182 fill shapes on met1 to met4; the SRAMs are the kit's black boxes, and the kit's density deck has only upper bounds over the whole die | whole run on run 025 |
+| Static IR drop | 3% per rail | 0.047% (0.85 mV); power 179 mW at tt on the workload (supplies taken ideal at every met5 strap end, since no bump plan is given) | sign-off `ir`, whole run on run 025 |
+| Scan chains | 16, each in one root, lengths within 10% | 16, each in one root; 4 x 906 and 12 x 1,012 to 1,013, 10.6% apart (missed) | `make check-scan`, run 025 |
 
 ## Status
 
@@ -48,12 +49,12 @@ Closed:
 - RTL of every unit at full size (`PAIRS` = 6), the reference model and its generated cases.
 - The testbench: all eleven runs pass, `registers` now with back-to-back AHB transfers and their wait
   states, and with transfers held while another slave on the bus holds `ahb_hready` low (32 held
-  transfers, each taken once in the first cycle with `ahb_hready` high). Sign-off's bench (17 of 17 items), coverage (97.8% of lines, 94.9% of branches), mutants
-  (28 of 30 and 18 of 20; four survivors change no output) and gatesim on the synthesized and final
-  netlists (22 of 22) pass.
+  transfers, each taken once in the first cycle with `ahb_hready` high). Sign-off's bench (17 of 17
+  items), coverage (97.7% of lines, 94.9% of branches), mutants (28 of 30 and 19 of 20; the three
+  survivors change no output) and gatesim on the synthesized and final netlists (22 of 22) pass.
 - Equivalence: the final routed netlist is proved equal to the RTL with scan enable and test mode at
   0 (`make equiv EQUIV_STAGE=final`); sign-off's equiv and rtl checks pass (sign-off's rtl check
-  rests 2,261 of 48,057 compare points on 20,000 random cycles rather than a proof).
+  rests 2,266 of 48,079 compare points on 20,000 random cycles rather than a proof).
 - Constraints for `func_w`, `func_n` and `scan_shift`; sign-off's sdc, constrained, exceptions and
   slack pass in every mode at the slow, typical and fast corners.
 - Floorplan, pins, power grid, scan flop swap, sixteen stitched chains, the designed and balanced
@@ -70,19 +71,23 @@ Open (the first two are listed in `signoff/pending`):
   3,624 registers in the ingress root and 12,147 in the hclk root no split of sixteen chains meets both.
 - The locked limits give `cells = 172000` where the specification plans about 86,000; the lock
   stands as written and the difference is listed.
-- Global routing ends one track over the adjusted capacity on 4 gcell edges of run 024 (none short
-  of tracks; detailed routing ends clean), two of them at the estimator's operand selection where the
-  512 hold registers of the covariance accumulators converge. Routability-driven placement brought the
-  count from 35 to 69 down to 8 to 25 over three placer seeds (record of run 024 in `runs/`).
+- Global routing ends over the adjusted capacity on 7 gcell edges of run 025 (8 tracks, none short
+  of tracks; detailed routing ends clean), scattered over the covariance array, the FIFO and the
+  tracker tables. The two structural hot spots are gone: the 512 hold registers no longer converge on
+  the estimator, since the hold bank turns, and the SRAM corners beside the map channel mouths are
+  kept free of logic. Over three placer seeds these two changes left 4 to 7 edges after repair,
+  against 8 to 25 for run 024's configuration (records of runs 024 and 025 in `runs/`).
 - met5 is not filled: its straps are the block's supply pins, and chip assembly fills met5 with the
   top's own straps. The kit's density deck has no minimum and no windows, so the fill's density is
   judged only by the platform's fill rules.
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
 
 Weaknesses found and not mended:
-- Shift insertion keeps only 26 ps of margin (3.97 ns against 4.0 ns), measured with the flow's own
-  extraction: the hclk root ends 0.24 ns later in shift than in mode W, because the `scan_clk` trunk
-  to the centre is longer than the hclk pin's.
+- Shift insertion keeps 86 ps of margin (3.91 ns against 4.0 ns), measured with the flow's own
+  extraction: the hclk root ends about 0.24 ns later in shift than in mode W, because the `scan_clk`
+  trunk to the centre is longer than the hclk pin's.
+- No bench run uses `PAIRS` below 6, so the smaller hold bank ring that those sizes build is checked
+  only by reasoning and by the RTL's assertions in runs at `PAIRS` = 6.
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
@@ -104,8 +109,8 @@ placement, macros, grid, routing, antenna, parasitics, slack, sdc, constrained a
 checks, the clock, utilization and scan chain checks, the scan shift simulation and the netlist
 mode-switch simulation. A miss passes only while `signoff/pending` lists it.
 
-At commit ebc2102 a fresh clone ran `.ci/run` with an empty HOME to the end (exit 0, about 27
-minutes on six threads) and rebuilt run 024's routed DEF and netlist byte for byte.
+At commit 91ac36a a fresh clone ran `.ci/run` with an empty HOME to the end (exit 0, about 31
+minutes on six threads) and rebuilt run 025's routed DEF and netlist byte for byte.
 
 `make signoff` builds the level from a clean checkout to GDS, then runs a whole
 `signoff run signoff/wimble_cli.toml` and every check of the project's own, and fails at the end
