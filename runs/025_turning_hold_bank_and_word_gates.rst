@@ -86,10 +86,22 @@ slack is hclk's at global routing.
      - 10, 7
      - +0.126
      - yes
+   * - run 025's configuration, placer seeds 2, 3
+     - 0, 2; 3, 2
+     - +0.084, +0.105
+     - no
+   * - run 025's configuration with the rule at the root only, seeds 1, 2, 3
+     - 3, 3; 2, 0; 3, 1
+     - +0.142, +0.088, +0.168
+     - no
 
 The padding's single clean result did not repeat over seeds and cost setup slack, so it was not kept.
-A rule at the root only, in place of the tree builder's rule on half the levels, was not kept either:
-one placement cannot show that it helps, and it widens no margin of the clocks. Padding the cells
+A non-default rule on the tree's root nets only, in place of the tree builder's rule on half the
+levels, lowered the count on every placement on which it was tried, since many overflowing edges are
+crossed by the middle levels of the gated trees that overlap in the covariance array and the FIFO.
+Seed 2 then routed with no edge over, but its full layout missed insertion (hclk 4.046 ns in func_w
+and func_n, shift 4.433 ns, against 3.679 and 3.914 ns with the rule on half the levels), so the
+rule stays as the tree builder sets it. Padding the cells
 around each overflowing edge by two sites and routing again, three rounds on seven of these
 placements, lowered the count on one placement (12 to 3), left one at 1 and raised it on the other
 five. A fresh global route of a repaired placement gave 1 to 12 edges where the flow's incremental
