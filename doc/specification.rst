@@ -690,8 +690,9 @@ it. The two heights near 2,187.6 um that meet both are 2,184.16 um, which leaves
 strip at 159.9 um and the map columns 51.5 um apart against 170 and 60 um, and 2,197.76 um. The core
 is therefore 3,079.70 by 2,197.76 um (1.40 to 1), 6,768,441 um², at 55.4% starting utilization, and
 the die 3,100 by 2,220 um, 6,882,000 um², within 7 mm². After the RTL change the floorplan of run 023
-holds 896,624 um² of standard cells, 55.3%, and the routed design of run 024 is at 59.4% with taps, repair and
-clock buffers, fillers left out (``make check-utilization``).
+holds 896,624 um² of standard cells, 55.3% (893,992 um² and 55.3% on run 025), and the routed design
+of run 025 is at 59.4% with taps, repair and clock buffers, fillers left out
+(``make check-utilization``).
 
 Pins
 ~~~~
@@ -820,7 +821,7 @@ balances are repeated on the routed database with extracted wires, before the la
 repair. The ingress balance is not: there the delay of the cells it adds cannot be measured, and its
 rounds moved the root's latest centre 0.09 to 0.2 ns later (run 024).
 
-.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 024)
+.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 025)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -828,25 +829,26 @@ rounds moved the root's latest centre 0.09 to 0.2 ns later (run 024).
      - Insertion (ns)
      - Skew (ns)
    * - ``hclk`` (``func_w``, ``func_n``)
-     - 3.45 to 3.73
-     - 0.29
+     - 3.36 to 3.68
+     - 0.32
    * - ingress root with the raw-root registers, ``clk_w``
-     - 2.84 to 3.15
-     - 0.31
+     - 2.87 to 3.15
+     - 0.28
    * - ingress root with the raw-root registers, ``clk_n``
-     - 2.87 to 3.14
+     - 2.88 to 3.16
      - 0.28
    * - ``scan_clk`` (``scan_shift``)
-     - 3.58 to 3.97
-     - 0.40
+     - 3.59 to 3.91
+     - 0.33
 
 Insertion is within 4.0 ns and skew within 0.6 ns in every mode. Shift insertion has the least
-margin, 26 ps: the hclk root ends last, 0.24 ns after its functional insertion because the
-``scan_clk`` trunk to the centre is about 500 um longer than the hclk pin's. Shift skew keeps 0.2 ns
-since the ingress balance (0.55 ns on run 023). With a single trunk chain and a buffer behind each
-root mux, shift insertion was 4.71 ns (run 017). The muxed ingress clock's worst phases are 7.67 ns
-high and 8.06 ns low on ``clk_w`` at ss (7.97 and 8.10 ns at ff), and 10.45 and 10.70 ns on
-``clk_n`` at ss, with delays; the 8.1 ns rule is judged without them.
+margin, 86 ps: the hclk root ends about 0.24 ns later than in its functional modes because the
+``scan_clk`` trunk to the centre is about 500 um longer than the hclk pin's. It kept 26 ps on run
+024, and with a single gate for each product stage of the covariance array it reached 4.248 ns
+(run 025). Shift skew keeps 0.27 ns since the ingress balance (0.55 ns on run 023). With a single trunk chain and a buffer behind each
+root mux, shift insertion was 4.71 ns (run 017). The muxed ingress clock's worst phases are 7.70 ns
+high and 8.03 ns low on ``clk_w`` at ss (7.98 and 8.09 ns at ff), and 10.48 and 10.67 ns on
+``clk_n`` at ss, with delays (run 025); the 8.1 ns rule is judged without them.
 
 Scan chains
 ~~~~~~~~~~~
@@ -855,11 +857,11 @@ Sixteen scan chains are stitched by location after global placement, each within
 four in the ingress root with 906 registers and twelve in the hclk root with 1,012 or 1,013. Each
 chain is a band of registers taken in a loop that starts and ends on the east side. The fourteen
 raw-root registers are in no chain, no chain ends on a synchronizer stage, and ``scan_en`` is
-distributed by a buffer tree (1,356 nets in run 024, at most 32 loads on each). With every chain in one root the lengths are 10.6%
+distributed by a buffer tree (1,343 nets in run 025, at most 33 loads on each). With every chain in one root the lengths are 10.6%
 apart, against the 10% target, which is listed as open.
 
 The scan shift simulation (``make scan-shift``) shifts a marker and a 1,024-bit pattern through
-every chain of the routed netlist and passes on run 024. ``make check-scan`` traces the chains from
+every chain of the routed netlist and passes on run 025. ``make check-scan`` traces the chains from
 the routed DEF on its own: sixteen chains, each in one root, every scan flop in one chain, no chain
 ending on a synchronizer stage, ``scan_en`` through a buffer tree of at most 64 loads a net, and the
 flow's chain listing matches. On the first routed netlists it failed the
