@@ -491,10 +491,13 @@ GENERATORS = {
 
 
 def main(arguments):
+    global CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write (all when none is given)")
     parser.add_argument("--pairs", type=int, default=6)
+    parser.add_argument("--out", default=CASES, help="folder that takes the case folders")
     options = parser.parse_args(arguments)
+    CASES = options.out
     unknown = [name for name in options.names if name not in GENERATORS]
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))
