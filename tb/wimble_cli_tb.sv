@@ -1,4 +1,6 @@
-module wimble_cli_tb;
+module wimble_cli_tb #(
+  parameter int PAIRS = wimble_pkg::PAIRS_DEFAULT
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -50,7 +52,9 @@ module wimble_cli_tb;
 
   assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
 
-  wimble_cli dut (
+  wimble_cli #(
+    .PAIRS (PAIRS)
+  ) dut (
     .clk_w         (clk_w),
     .clk_n         (clk_n),
     .fe_rst_n      (fe_rst_n),
