@@ -151,7 +151,7 @@ clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # project checks and continuous integration
-.PHONY: model-test function mode-switch xcheck early ci-equiv ci scan-shift mode-switch-netlist signoff-layout \
+.PHONY: model-test function mode-switch xcheck pairs early ci-equiv ci scan-shift mode-switch-netlist signoff-layout \
 	ci-layout signoff
 
 model-test:
@@ -165,6 +165,10 @@ mode-switch:
 
 xcheck:
 	SIM="$(SIM)" OUT=build/xcheck sh tests/xcheck/run_xcheck.sh
+
+# the testbench on the RTL at PAIRS = 1, against cases that the model generates at that size
+pairs:
+	SIM="$(SIM)" SIM_PARAMETER="$(SIM_PARAMETER)" PYTHON=$(PYTHON) OUT=build/pairs sh tests/pairs/run_pairs.sh 1
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/early
@@ -196,14 +200,14 @@ ci-layout: final
 	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-ci: model-test function mode-switch xcheck place check-floorplan early ci-equiv ci-layout
+ci: model-test function mode-switch xcheck pairs place check-floorplan early ci-equiv ci-layout
 
 # a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
 # target fails at the end if any of them failed
 signoff: final
 	@failed=""; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for check in model-test mode-switch xcheck check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist; do \
+	for check in model-test mode-switch xcheck pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \
