@@ -214,8 +214,8 @@ plan's text.
      - moderate
      - The ring holds only the 4 + 2 ``PAIRS`` values that are built: value v takes value
        (v + 2) mod (4 + 2 ``PAIRS``), as the RTL does.
-     - RTL assertions on the bank's position at each group and release, in every bench run; no run
-       at ``PAIRS`` below 6
+     - RTL assertions on the bank's position at each group and release, in every bench run, and
+       ``ssb_sweep``, ``interferer`` and ``workload`` at ``PAIRS`` = 1 (``make pairs``)
    * - TR-2
      - The plan said every value is read from the first word, but T adds values 0 to 3 one edge
        after ``grp_valid``.

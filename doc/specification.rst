@@ -919,6 +919,13 @@ wait states.
        transfers. Writes, reads, IDLE, HSEL low and ERROR addresses presented while another slave
        holds ``ahb_hready`` low for 1 to 4 cycles, each taken once in the first cycle with it high
 
+The testbench runs at ``PAIRS`` = 6. ``make pairs`` also runs ``ssb_sweep``, ``interferer`` and
+``workload`` on the RTL at ``PAIRS`` = 1, against cases that the model generates at that size under
+``build/``, so that the hold bank's ring of six values and the learning and removal of one-pair
+signatures are simulated. The other runs, the sizes 2 to 5 and netlists below ``PAIRS`` = 6 are not.
+A planted ring taken modulo 16 rather than 4 + 2 ``PAIRS`` leaves the three runs passing at
+``PAIRS`` = 6 and fails all three at ``PAIRS`` = 1, and a changed expected map word fails its run.
+
 The group-power latency is checked by an assertion in the RTL in every run. The mode-switch
 simulation runs W to N, N to W to N with the second MODE write four cycles after the first, and N to
 W with a late CONFIRM, in four-state simulation. It measures every phase of the muxed ingress clock

@@ -63,8 +63,9 @@ Closed:
   within their limits in every mode. Sign-off's DRC runs the kit's density rules on the filled GDS.
 - The project's own checks: clock insertion and skew (`make clock-check`), floorplan targets
   (`make check-floorplan`), starting and final utilization (`make check-utilization`), the scan chains
-  traced from the layout (`make check-scan`), four-state simulation (`make xcheck`), mode switch on the
-  RTL and the netlist, scan shift on the netlist. Each was seen to fail on a bad input.
+  traced from the layout (`make check-scan`), four-state simulation (`make xcheck`), the testbench at
+  `PAIRS` = 1 (`make pairs`), mode switch on the RTL and the netlist, scan shift on the netlist. Each
+  was seen to fail on a bad input.
 
 Open (the first two are listed in `signoff/pending`):
 - The scan chains are 10.6% apart against 10%, since every chain stays in one clock root; with
@@ -86,8 +87,8 @@ Weaknesses found and not mended:
 - Shift insertion keeps 86 ps of margin (3.91 ns against 4.0 ns), measured with the flow's own
   extraction: the hclk root ends about 0.24 ns later in shift than in mode W, because the `scan_clk`
   trunk to the centre is longer than the hclk pin's.
-- No bench run uses `PAIRS` below 6, so the smaller hold bank ring that those sizes build is checked
-  only by reasoning and by the RTL's assertions in runs at `PAIRS` = 6.
+- Below `PAIRS` = 6 only the `ssb_sweep`, `interferer` and `workload` runs are made, at `PAIRS` = 1
+  (`make pairs`). The sizes 2 to 5 and netlists below 6 are not simulated.
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
@@ -102,8 +103,8 @@ Weaknesses found and not mended:
 
 The test command is `make ci`. It runs the model's checks and the tests of the project's layout
 scripts, `signoff run` for lock, design, bench,
-coverage and mutants, the mode-switch and four-state simulations, the flow at full size through
-detailed routing, the eco stage, fill and GDS, the floorplan check, `signoff run --early` on the
+coverage and mutants, the mode-switch and four-state simulations, the testbench at `PAIRS` = 1, the
+flow at full size through detailed routing, the eco stage, fill and GDS, the floorplan check, `signoff run --early` on the
 placed design, equivalence of the placed and final netlists, and on the routed layout sign-off's
 placement, macros, grid, routing, antenna, parasitics, slack, sdc, constrained and exceptions
 checks, the clock, utilization and scan chain checks, the scan shift simulation and the netlist
@@ -117,8 +118,8 @@ minutes on six threads) and rebuilt run 025's routed DEF and netlist byte for by
 if any of them failed. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make image`, `make check-floorplan`, `make clock-check`,
 `make check-utilization`, `make check-scan`,
-`make function`, `make mode-switch`, `make xcheck`, `make scan-shift`, `make mode-switch-netlist`,
-`make early`, `make equiv`. `build/` holds every result and can be emptied.
+`make function`, `make mode-switch`, `make xcheck`, `make pairs`, `make scan-shift`,
+`make mode-switch-netlist`, `make early`, `make equiv`. `build/` holds every result and can be emptied.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK with the sky130 SRAM
