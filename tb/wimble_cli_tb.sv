@@ -1,6 +1,4 @@
-module wimble_cli_tb #(
-  parameter int PAIRS = wimble_pkg::PAIRS_DEFAULT
-);
+module wimble_cli_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -52,9 +50,7 @@ module wimble_cli_tb #(
 
   assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
 
-  wimble_cli #(
-    .PAIRS (PAIRS)
-  ) dut (
+  wimble_cli dut (
     .clk_w         (clk_w),
     .clk_n         (clk_n),
     .fe_rst_n      (fe_rst_n),
