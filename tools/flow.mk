@@ -34,6 +34,3 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # four-state simulator for the project's own simulations, with its build held to the same four threads
 SIM := poppy sim --threads 4 --build-threads 4
-
-# option that sets a parameter of the top module, joined to NAME=VALUE
-SIM_PARAMETER := -G
