@@ -168,7 +168,7 @@ xcheck:
 
 # the testbench on the RTL at PAIRS = 1, against cases that the model generates at that size
 pairs:
-	SIM="$(SIM)" SIM_PARAMETER="$(SIM_PARAMETER)" PYTHON=$(PYTHON) OUT=build/pairs sh tests/pairs/run_pairs.sh 1
+	SIM="$(SIM)" PYTHON=$(PYTHON) OUT=build/pairs sh tests/pairs/run_pairs.sh 1
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/early

@@ -920,7 +920,8 @@ wait states.
        holds ``ahb_hready`` low for 1 to 4 cycles, each taken once in the first cycle with it high
 
 The testbench runs at ``PAIRS`` = 6. ``make pairs`` also runs ``ssb_sweep``, ``interferer`` and
-``workload`` on the RTL at ``PAIRS`` = 1, against cases that the model generates at that size under
+``workload`` on a copy of the RTL whose package default is ``PAIRS`` = 1 (the testbench does not
+override the block's parameters), against cases that the model generates at that size under
 ``build/``, so that the hold bank's ring of six values and the learning and removal of one-pair
 signatures are simulated. The other runs, the sizes 2 to 5 and netlists below ``PAIRS`` = 6 are not.
 A planted ring taken modulo 16 rather than 4 + 2 ``PAIRS`` leaves the three runs passing at

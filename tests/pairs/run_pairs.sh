@@ -1,10 +1,9 @@
 #!/bin/sh
 # The testbench on the RTL at a smaller PAIRS (1, or the first argument), against cases that the model
-# generates at that size. SIM and SIM_PARAMETER are set by the make include in tools/.
+# generates at that size. SIM is set by the make include in tools/.
 set -u
 cd "$(dirname "$0")/../.."
 : "${SIM:?SIM must name the simulator command}"
-: "${SIM_PARAMETER:?SIM_PARAMETER must give the simulator option for a parameter of the top}"
 
 pairs=${1:-1}
 out=${OUT:-build/pairs}
@@ -38,8 +37,18 @@ if [ -n "$failed" ]; then
   exit 1
 fi
 
-# RTL_DIR names a copy of rtl/, for example one with a planted fault
-rtl=${RTL_DIR:-rtl}
+# a copy of the RTL whose package default is the smaller size, since the testbench must not override
+# the block's parameters; RTL_DIR names another source, for example one with a planted fault
+source_rtl=${RTL_DIR:-rtl}
+rtl=$out/rtl
+rm -rf "$rtl"
+mkdir -p "$rtl"
+cp "$source_rtl"/*.sv "$rtl"/
+sed -i "s/localparam int PAIRS_DEFAULT = [0-9]*;/localparam int PAIRS_DEFAULT = $pairs;/" "$rtl/wimble_pkg.sv"
+if ! grep -q "localparam int PAIRS_DEFAULT = $pairs;" "$rtl/wimble_pkg.sv"; then
+  echo "pairs check failed: no PAIRS_DEFAULT to set in $source_rtl/wimble_pkg.sv"
+  exit 1
+fi
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 {
   echo "-DFUNCTIONAL"
@@ -55,7 +64,7 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 for run in $runs; do
   log=$out/$run.log
-  $SIM -f "$out/files.f" --top wimble_cli_tb "${SIM_PARAMETER}PAIRS=$pairs" "+cases=$cases" "+test=$run" > "$log" 2>&1
+  $SIM -f "$out/files.f" --top wimble_cli_tb "+cases=$cases" "+test=$run" > "$log" 2>&1
   status=$?
   grep -E "map words|records match|^FIGURE|^BENCH" "$log" | sed -e "s/^BENCH/$run: BENCH/" -e "s/^FIGURE/$run: FIGURE/"
   if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS$" "$log"; then
