@@ -77,7 +77,9 @@ Open (the first two are listed in `signoff/pending`):
   tracker tables. The two structural hot spots are gone: the 512 hold registers no longer converge on
   the estimator, since the hold bank turns, and the SRAM corners beside the map channel mouths are
   kept free of logic. Over three placer seeds these two changes left 4 to 7 edges after repair,
-  against 8 to 25 for run 024's configuration (records of runs 024 and 025 in `runs/`).
+  against 8 to 25 for run 024's configuration, and seeds 2 and 3 of run 025's configuration leave 2
+  each. A non-default rule on the clock trees' roots only routed one seed clean but missed insertion
+  (4.43 ns in shift), so it was not kept (records of runs 024 and 025 in `runs/`).
 - met5 is not filled: its straps are the block's supply pins, and chip assembly fills met5 with the
   top's own straps. The kit's density deck has no minimum and no windows, so the fill's density is
   judged only by the platform's fill rules.
@@ -88,7 +90,9 @@ Weaknesses found and not mended:
   extraction: the hclk root ends about 0.24 ns later in shift than in mode W, because the `scan_clk`
   trunk to the centre is longer than the hclk pin's.
 - Below `PAIRS` = 6 only the `ssb_sweep`, `interferer` and `workload` runs are made, at `PAIRS` = 1
-  (`make pairs`). The sizes 2 to 5 and netlists below 6 are not simulated.
+  (`make pairs`). The sizes 2 to 5 and netlists below 6 are not simulated. The RTL's assertions on
+  the hold bank count its turns, not its contents, which only the testbench's map and register
+  checks compare.
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
