@@ -106,7 +106,7 @@ clock-check: final
 	fi
 
 route: cts
-	$(call stage,route,cts,flow/route_setup.tcl flow/route_repair.tcl flow/modes.tcl,$(config_head); $(config_route), \
+	$(call stage,route,cts,flow/route_setup.tcl flow/route_repair.tcl flow/route_open.tcl flow/global_route_open.tcl flow/modes.tcl,$(config_head); $(config_route), \
 		$(ORFS) do-5_1_grt do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb)
 
 # the eco replaces the routed database, which the flow then fills; the run target hides the tool's exit

@@ -23,3 +23,6 @@ dict for {mode scenes} $::mode_scenes {
     report_by_clock [file join $::env(REPORTS_DIR) 5_grt_$mode.rpt] {*}$scenes
 }
 set_mode func_w
+
+# the final global route, whose guides detailed routing follows
+source [file join [file dirname [info script]] route_open.tcl]
