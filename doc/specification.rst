@@ -664,6 +664,11 @@ address and mask buffer is held in the row nearest its pin. Global placement swe
 routes that it foresees take more than 85% of the tracks that global routing leaves for detailed
 routing: the covariance accumulators' 512 hold registers converged on the estimator's operand
 selection and ran met2 full there (run 024), until the hold bank was made to turn (run 025).
+Routing uses met1 to met4; the global router leaves 30%, 25%, 10% and 10% of their tracks to detailed
+routing. Timing and antenna repair work on the flow's own global routes, which end with single
+gcell edges over that capacity (7 on runs 025 and 026, each with free tracks). The final global route
+of the repaired placement is OpenROAD's global router's, with the same adjustments, which ends with
+no overflow (run 026), and detailed routing follows its guides (``flow/route_open.tcl``).
 
 Utilization targets: the starting utilization (synthesized cells with the scan flops and the SRAMs,
 taps not counted, over the core) lies within one point of 56%, and the final utilization of the
@@ -691,7 +696,7 @@ strip at 159.9 um and the map columns 51.5 um apart against 170 and 60 um, and 2
 is therefore 3,079.70 by 2,197.76 um (1.40 to 1), 6,768,441 um², at 55.4% starting utilization, and
 the die 3,100 by 2,220 um, 6,882,000 um², within 7 mm². After the RTL change the floorplan of run 023
 holds 896,624 um² of standard cells, 55.3% (893,992 um² and 55.3% on run 025), and the routed design
-of run 025 is at 59.4% with taps, repair and clock buffers, fillers left out
+of run 026 is at 59.4% with taps, repair and clock buffers, fillers left out
 (``make check-utilization``).
 
 Pins
@@ -821,7 +826,7 @@ balances are repeated on the routed database with extracted wires, before the la
 repair. The ingress balance is not: there the delay of the cells it adds cannot be measured, and its
 rounds moved the root's latest centre 0.09 to 0.2 ns later (run 024).
 
-.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 025)
+.. list-table:: Insertion and skew on the routed layout, extracted wires, slow corner with the derates (run 026)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -829,26 +834,27 @@ rounds moved the root's latest centre 0.09 to 0.2 ns later (run 024).
      - Insertion (ns)
      - Skew (ns)
    * - ``hclk`` (``func_w``, ``func_n``)
-     - 3.36 to 3.68
-     - 0.32
+     - 3.35 to 3.66
+     - 0.31
    * - ingress root with the raw-root registers, ``clk_w``
-     - 2.87 to 3.15
-     - 0.28
+     - 2.83 to 3.08
+     - 0.25
    * - ingress root with the raw-root registers, ``clk_n``
-     - 2.88 to 3.16
-     - 0.28
+     - 2.83 to 3.08
+     - 0.25
    * - ``scan_clk`` (``scan_shift``)
-     - 3.59 to 3.91
-     - 0.33
+     - 3.58 to 3.89
+     - 0.31
 
 Insertion is within 4.0 ns and skew within 0.6 ns in every mode. Shift insertion has the least
-margin, 86 ps: the hclk root ends about 0.24 ns later than in its functional modes because the
+margin, 112 ps (86 ps on run 025, whose placement and tree run 026 keeps, before the final global
+route was taken from OpenROAD's global router): the hclk root ends about 0.24 ns later than in its functional modes because the
 ``scan_clk`` trunk to the centre is about 500 um longer than the hclk pin's. It kept 26 ps on run
 024, and with a single gate for each product stage of the covariance array it reached 4.248 ns
 (run 025). Shift skew keeps 0.27 ns since the ingress balance (0.55 ns on run 023). With a single trunk chain and a buffer behind each
 root mux, shift insertion was 4.71 ns (run 017). The muxed ingress clock's worst phases are 7.70 ns
-high and 8.03 ns low on ``clk_w`` at ss (7.98 and 8.09 ns at ff), and 10.48 and 10.67 ns on
-``clk_n`` at ss, with delays (run 025); the 8.1 ns rule is judged without them.
+high and 8.04 ns low on ``clk_w`` at ss (7.98 and 8.09 ns at ff), and 10.48 and 10.68 ns on
+``clk_n`` at ss, with delays (run 026); the 8.1 ns rule is judged without them.
 
 Scan chains
 ~~~~~~~~~~~
@@ -861,7 +867,7 @@ distributed by a buffer tree (1,343 nets in run 025, at most 33 loads on each). 
 apart, against the 10% target, which is listed as open.
 
 The scan shift simulation (``make scan-shift``) shifts a marker and a 1,024-bit pattern through
-every chain of the routed netlist and passes on run 025. ``make check-scan`` traces the chains from
+every chain of the routed netlist and passes on run 026. ``make check-scan`` traces the chains from
 the routed DEF on its own: sixteen chains, each in one root, every scan flop in one chain, no chain
 ending on a synchronizer stage, ``scan_en`` through a buffer tree of at most 64 loads a net, and the
 flow's chain listing matches. On the first routed netlists it failed the

@@ -245,10 +245,18 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 8 tracks, 7 edges
      - 0
      - 4,019,103 (59%)
+   * - `026 <026_open_global_route.rst>`_
+     - GDS with metal fill, final global route by OpenROAD's global router
+     - 0.085 (hclk, extracted)
+     - 0
+     - 0.262 (extracted)
+     - 0 (the flow's own routes, which repair works on: 8 tracks, 7 edges)
+     - 0
+     - 4,019,211 (59%)
 
 Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
 routed figures carry the extracted wires.
 From run 008 on, timing is the worst over the three modes (``func_w``, ``func_n``, ``scan_shift``), each read from its own constraints.
-Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks.
+Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks. From run 026 on it is that of the final global route, by OpenROAD's global router, whose guides detailed routing follows.
 
-``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote it on run 025 (commit 91ac36a), and sign-off's record check compares each later whole run's main figures with it.
+``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote it on run 026 (commit 0376e77), and sign-off's record check compares each later whole run's main figures with it.
