@@ -162,8 +162,8 @@ which wrote ``runs/signoff.csv``:
 
 Sign-off's setup slack is +0.153 ns against the flow's own +0.085 ns (run 025: +0.127 and +0.065), and
 hold +0.232 ns (was +0.200). Coverage is 97.7% of lines and 94.9% of branches; 28 of 30 mutants and 19
-of 20 control mutants are caught, and the three survivors are the two unreset registers and the held
-group context that change no output. IR drop stays 0.047% with ideal supplies; power 178.51 mW at tt.
+of 20 control mutants are caught, and the three survivors (two registers without reset, the group slot
+taken in every cycle) were read in the RTL but not proved to change no output. IR drop stays 0.047% with ideal supplies; power 178.51 mW at tt.
 Wire length rose 0.1% (4.7006 to 4.7055 m).
 
 Not done: the scan chains stay 10.6% apart against 10%, as on every run since the chains were

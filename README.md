@@ -50,8 +50,8 @@ Closed:
 - The testbench: all eleven runs pass, `registers` now with back-to-back AHB transfers and their wait
   states, and with transfers held while another slave on the bus holds `ahb_hready` low (32 held
   transfers, each taken once in the first cycle with `ahb_hready` high). Sign-off's bench (17 of 17
-  items), coverage (97.7% of lines, 94.9% of branches), mutants (28 of 30 and 19 of 20; the three
-  survivors change no output) and gatesim on the synthesized and final netlists (22 of 22) pass.
+  items), coverage (97.7% of lines, 94.9% of branches), mutants (28 of 30 and 19 of 20) and gatesim
+  on the synthesized and final netlists (22 of 22) pass.
 - Equivalence: the final routed netlist is proved equal to the RTL with scan enable and test mode at
   0 (`make equiv EQUIV_STAGE=final`); sign-off's equiv and rtl checks pass (sign-off's rtl check
   rests 2,266 of 48,079 compare points on 20,000 random cycles rather than a proof).
@@ -71,6 +71,8 @@ Closed:
 Open (the first two are listed in `signoff/pending`):
 - The scan chains are 10.6% apart against 10%, since every chain stays in one clock root; with
   3,624 registers in the ingress root and 12,147 in the hclk root no split of sixteen chains meets both.
+  Meeting 10% needs one of the two rules changed: chains that cross from one root to the other
+  behind a lockup latch (about 986 registers each), or another chain count.
 - The locked limits give `cells = 172000` where the specification plans about 86,000; the lock
   stands as written and the difference is listed.
 - met5 is not filled: its straps are the block's supply pins, and chip assembly fills met5 with the
@@ -79,6 +81,13 @@ Open (the first two are listed in `signoff/pending`):
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
 
 Weaknesses found and not mended:
+- Three mutants survive and no better test was written for them. They were read in the RTL, not
+  proved equivalent: the tracker queue's frame field without reset is read only in a step, which
+  starts from a valid entry, after it was written; the ingress writer's first reset synchronizer
+  stage without reset lets the ingress restart one clock earlier, which moves only the FIFO
+  handshake, whose timing the interface leaves free, and no RTL simulation can see the lost
+  metastability stage; the estimator's group slot taken in every cycle differs only if its input
+  changes while a group is held, which was not traced.
 - Timing and antenna repair work on the flow's own global routes, which end 7 edges over the
   adjusted capacity on run 026; the final global route is OpenROAD's, made without timing weights,
   and only the eco stage after detailed routing times the wires that follow it.
