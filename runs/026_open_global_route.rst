@@ -166,5 +166,10 @@ of 20 control mutants are caught, and the three survivors (two registers without
 taken in every cycle) were read in the RTL but not proved to change no output. IR drop stays 0.047% with ideal supplies; power 178.51 mW at tt.
 Wire length rose 0.1% (4.7006 to 4.7055 m).
 
+A fresh clone at commit e79024b (run 026's inputs, with this record) ran ``.ci/run`` with an empty HOME
+to the end (exit 0, 31 minutes on six threads) and rebuilt run 026's routed DEF, netlist and
+OpenROAD's guides byte for byte (md5 50e68666..., e51e8f5c..., ac745e49...), so the final global route
+repeats on another thread count.
+
 Not done: the scan chains stay 10.6% apart against 10%, as on every run since the chains were
 stitched.

@@ -119,9 +119,9 @@ placement, macros, grid, routing, antenna, parasitics, slack, sdc, constrained a
 checks, the clock, utilization and scan chain checks, the scan shift simulation and the netlist
 mode-switch simulation. A miss passes only while `signoff/pending` lists it.
 
-At commits 91ac36a and cb98db2 (the second with `make pairs`) fresh clones ran `.ci/run` with an
-empty HOME to the end (exit 0, about 31 minutes each on six threads) and rebuilt run 025's routed DEF
-and netlist byte for byte.
+At commit e79024b a fresh clone ran `.ci/run` with an empty HOME to the end (exit 0, 31 minutes on
+six threads) and rebuilt run 026's routed DEF and netlist and the final global route's guides byte
+for byte (run 026 itself was built on ten threads); later commits change documents only.
 
 `make signoff` builds the level from a clean checkout to GDS, then runs a whole
 `signoff run signoff/wimble_cli.toml` and every check of the project's own, and fails at the end
