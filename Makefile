@@ -167,8 +167,15 @@ xcheck:
 	SIM="$(SIM)" OUT=build/xcheck sh tests/xcheck/run_xcheck.sh
 
 # the testbench on the RTL at PAIRS = 1, against cases that the model generates at that size
+# the three runs at every size below the block's: PAIRS = 1 to 5
+PAIRS_BELOW := 1 2 3 4 5
 pairs:
-	SIM="$(SIM)" PYTHON=$(PYTHON) OUT=build/pairs sh tests/pairs/run_pairs.sh 1
+	@failed=""; \
+	for size in $(PAIRS_BELOW); do \
+		SIM="$(SIM)" PYTHON=$(PYTHON) OUT=build/pairs/$$size sh tests/pairs/run_pairs.sh $$size || failed="$$failed $$size"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "pairs check failed at PAIRS =$$failed"; exit 1; fi; \
+	echo "pairs check passed at PAIRS = $(PAIRS_BELOW)"
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def -j $(THREADS) --out build/signoff/early

@@ -926,12 +926,13 @@ wait states.
        holds ``ahb_hready`` low for 1 to 4 cycles, each taken once in the first cycle with it high
 
 The testbench runs at ``PAIRS`` = 6. ``make pairs`` also runs ``ssb_sweep``, ``interferer`` and
-``workload`` on a copy of the RTL whose package default is ``PAIRS`` = 1 (the testbench does not
-override the block's parameters), against cases that the model generates at that size under
-``build/``, so that the hold bank's ring of six values and the learning and removal of one-pair
-signatures are simulated. The other runs, the sizes 2 to 5 and netlists below ``PAIRS`` = 6 are not.
-A planted ring taken modulo 16 rather than 4 + 2 ``PAIRS`` leaves the three runs passing at
-``PAIRS`` = 6 and fails all three at ``PAIRS`` = 1, and a changed expected map word fails its run.
+``workload`` at each size from ``PAIRS`` = 1 to 5, each on a copy of the RTL whose package default
+is that size (the testbench does not override the block's parameters), against cases that the
+model generates at that size under ``build/``, so that the hold bank's rings of six to fourteen
+values and the learning and removal of signatures with fewer pairs are simulated. The other runs
+below ``PAIRS`` = 6 and the netlists below ``PAIRS`` = 6 are not. A planted ring taken modulo 16
+rather than 4 + 2 ``PAIRS`` leaves the three runs passing at ``PAIRS`` = 6 and fails all three at
+each size from 1 to 5, and a changed expected map word fails its run.
 
 The group-power latency is checked by an assertion in the RTL in every run. The mode-switch
 simulation runs W to N, N to W to N with the second MODE write four cycles after the first, and N to

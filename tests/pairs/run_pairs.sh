@@ -74,7 +74,7 @@ for run in $runs; do
 done
 
 echo "not run at PAIRS = $pairs: mode_n reset_alone reset_min report_drops stress tracker registers"
-echo "not run at all: PAIRS other than $pairs and 6, and any netlist below PAIRS = 6"
+echo "not run by this call: PAIRS other than $pairs and 6, and any netlist below PAIRS = 6"
 if [ -n "$failed" ]; then
   echo "pairs check failed:$failed"
   exit 1

@@ -65,7 +65,7 @@ Closed:
 - The project's own checks: clock insertion and skew (`make clock-check`), floorplan targets
   (`make check-floorplan`), starting and final utilization (`make check-utilization`), the scan chains
   traced from the layout (`make check-scan`), four-state simulation (`make xcheck`), the testbench at
-  `PAIRS` = 1 (`make pairs`), mode switch on the RTL and the netlist, scan shift on the netlist. Each
+  `PAIRS` = 1 to 5 (`make pairs`), mode switch on the RTL and the netlist, scan shift on the netlist. Each
   was seen to fail on a bad input.
 
 Open (the first two are listed in `signoff/pending`):
@@ -94,8 +94,8 @@ Weaknesses found and not mended:
 - Shift insertion keeps 112 ps of margin (3.89 ns against 4.0 ns, run 026), measured with the flow's own
   extraction: the hclk root ends about 0.24 ns later in shift than in mode W, because the `scan_clk`
   trunk to the centre is longer than the hclk pin's.
-- Below `PAIRS` = 6 only the `ssb_sweep`, `interferer` and `workload` runs are made, at `PAIRS` = 1
-  (`make pairs`). The sizes 2 to 5 and netlists below 6 are not simulated. The RTL's assertions on
+- Below `PAIRS` = 6 only the `ssb_sweep`, `interferer` and `workload` runs are made, at each size
+  from 1 to 5 (`make pairs`); the other eight runs and the netlists below 6 are not simulated. The RTL's assertions on
   the hold bank count its turns, not its contents, which only the testbench's map and register
   checks compare.
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
@@ -112,7 +112,7 @@ Weaknesses found and not mended:
 
 The test command is `make ci`. It runs the model's checks and the tests of the project's layout
 scripts, `signoff run` for lock, design, bench,
-coverage and mutants, the mode-switch and four-state simulations, the testbench at `PAIRS` = 1, the
+coverage and mutants, the mode-switch and four-state simulations, the testbench at `PAIRS` = 1 to 5, the
 flow at full size through detailed routing, the eco stage, fill and GDS, the floorplan check, `signoff run --early` on the
 placed design, equivalence of the placed and final netlists, and on the routed layout sign-off's
 placement, macros, grid, routing, antenna, parasitics, slack, sdc, constrained and exceptions
