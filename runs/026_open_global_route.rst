@@ -171,5 +171,17 @@ to the end (exit 0, 31 minutes on six threads) and rebuilt run 026's routed DEF,
 OpenROAD's guides byte for byte (md5 50e68666..., e51e8f5c..., ac745e49...), so the final global route
 repeats on another thread count.
 
+A fresh clone at commit 8dda931 (documents only after e79024b) ran ``make signoff`` on eight threads
+to the end (exit 0, 53 minutes): the layout again byte for byte, then a whole sign-off run without
+``--record``, whose record check compared the 16 figures of ``runs/signoff.csv`` and found them
+unchanged, and every check of the project's own:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2916 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS wimble_cli: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   every check passed
+
 Not done: the scan chains stay 10.6% apart against 10%, as on every run since the chains were
 stitched.

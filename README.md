@@ -125,7 +125,10 @@ for byte (run 026 itself was built on ten threads); later commits change documen
 
 `make signoff` builds the level from a clean checkout to GDS, then runs a whole
 `signoff run signoff/wimble_cli.toml` and every check of the project's own, and fails at the end
-if any of them failed. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+if any of them failed. A fresh clone at commit 8dda931 ran `make signoff` on eight threads to the
+end (53 minutes): it rebuilt run 026 byte for byte, the whole sign-off run ended SIGNOFF PASS with
+30 checks passed, its record check finding the 16 figures of `runs/signoff.csv` unchanged, and
+every check of the project's own passed (`make pairs` then ran `PAIRS` = 1 only). Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make image`, `make check-floorplan`, `make clock-check`,
 `make check-utilization`, `make check-scan`,
 `make function`, `make mode-switch`, `make xcheck`, `make pairs`, `make scan-shift`,
