@@ -121,7 +121,9 @@ mode-switch simulation. A miss passes only while `signoff/pending` lists it.
 
 At commit e79024b a fresh clone ran `.ci/run` with an empty HOME to the end (exit 0, 31 minutes on
 six threads) and rebuilt run 026's routed DEF and netlist and the final global route's guides byte
-for byte (run 026 itself was built on ten threads); later commits change documents only.
+for byte (run 026 itself was built on ten threads). At commit 50907fa, with `make pairs` at every
+`PAIRS` from 1 to 5, a second fresh clone ran `.ci/run` with an empty HOME to the end (exit 0) and
+rebuilt the same DEF and netlist; later commits change documents only.
 
 `make signoff` builds the level from a clean checkout to GDS, then runs a whole
 `signoff run signoff/wimble_cli.toml` and every check of the project's own, and fails at the end
