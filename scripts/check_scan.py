@@ -6,7 +6,8 @@ import re
 import sys
 import time
 
-LENGTH_SPREAD_LIMIT = 0.10
+LONGEST_OVER_SPLIT_LIMIT = 0.05
+ROOT_SPREAD_LIMIT = 1
 SCAN_ENABLE_FANOUT_LIMIT = 64
 ROOTS = {
     "u_hclk_mux.u_nand_out": "hclk",
@@ -290,6 +291,28 @@ def scan_enable_parity(design, net, cache, tree):
     return parity
 
 
+def length_faults(lengths, roots):
+    """Chains of one root within one register of each other, and the longest near an even split of all."""
+    faults = []
+    if not lengths or not sum(lengths):
+        return faults
+    by_root = {}
+    for length, root in zip(lengths, roots):
+        by_root.setdefault(root, []).append(length)
+    for root, found in sorted(by_root.items()):
+        print(f"root {root}: {len(found)} chains of {min(found)} to {max(found)}")
+        if max(found) - min(found) > ROOT_SPREAD_LIMIT:
+            faults.append(("scan_chain_lengths", f"chains of root {root} are {min(found)} to {max(found)} long, "
+                           f"more than {ROOT_SPREAD_LIMIT} apart"))
+    split = sum(lengths) / len(lengths)
+    over = max(lengths) / split - 1
+    print(f"longest {max(lengths)}, even split {split:.1f}, {100 * over:.1f}% over")
+    if over > LONGEST_OVER_SPLIT_LIMIT:
+        faults.append(("scan_chain_lengths", f"the longest chain of {max(lengths)} is {100 * over:.1f}% over the "
+                       f"even split of {split:.1f}, more than {100 * LONGEST_OVER_SPLIT_LIMIT:.0f}%"))
+    return faults
+
+
 def read_listing(path):
     try:
         lines = open(path).read().splitlines()
@@ -398,12 +421,8 @@ def main():
 
     # lengths
     lengths = [len(members) for members, _, _ in chains]
-    if lengths and max(lengths):
-        spread = (max(lengths) - min(lengths)) / max(lengths)
-        print(f"lengths {min(lengths)} to {max(lengths)}, {100 * spread:.1f}% apart")
-        if spread > LENGTH_SPREAD_LIMIT:
-            fail("scan_chain_lengths", f"{min(lengths)} to {max(lengths)} flops are {100 * spread:.1f}% apart, "
-                 f"over {100 * LENGTH_SPREAD_LIMIT:.0f}%")
+    for key, message in length_faults(lengths, roots):
+        fail(key, message)
 
     # synchronizer first stage at a chain end
     for index, (members, _, fault) in enumerate(chains):

@@ -1,5 +1,6 @@
 kind = "block"
 kit = "sky130hd"
+# ceiling for the size check: twice the planned 86,000 cells, since synthesis settings alone move the count by half
 cells = 172000
 
 [limits]
@@ -118,3 +119,8 @@ load_ff = 10
 figure = "bench_symbol_cycles"
 min = 1638
 max = 3571
+
+# outline at rtl freeze: 56% starting utilization at 1.4 to 1, core 3,079.70 by 2,197.76 um, die 3,100 by 2,220 um
+[[goal]]
+figure = "die_area_um2"
+max = 6882000

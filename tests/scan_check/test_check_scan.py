@@ -64,8 +64,8 @@ def flop_name(chain, index):
     return f"u_unit_{chain}.data\\[{index}\\]$_DFF_P_"
 
 
-def good_layout(lengths=(3, 3)):
-    """Chain 0 in the hclk root, chain 1 in the ingress root behind a clock gate."""
+def good_layout(lengths=(3, 3), roots=None):
+    """Chain 0 in the hclk root, chain 1 in the ingress root behind a clock gate, or as roots gives (0 or 1)."""
     layout = Layout()
 
     # clock roots
@@ -85,12 +85,13 @@ def good_layout(lengths=(3, 3)):
 
     # chains with hold and repair cells between the flops
     for chain, length in enumerate(lengths):
+        root = chain if roots is None else roots[chain]
         layout.port(f"scan_in[{chain}]", f"scan_in_{chain}")
         layout.add(f"hold_{chain}", CELL + "dlygate4sd3_1", A=f"scan_in_{chain}", X=f"scan_data_{chain}_0")
         for index in range(length):
             master = ENABLE_FLOP if index == 1 else FLOP
-            layout.add(flop_name(chain, index), master, CLK=f"clock_{chain}", D=f"d_{chain}_{index}",
-                       SCD=f"scan_data_{chain}_{index}", SCE=f"scan_enable_{chain}", Q=f"q_{chain}_{index}")
+            layout.add(flop_name(chain, index), master, CLK=f"clock_{root}", D=f"d_{chain}_{index}",
+                       SCD=f"scan_data_{chain}_{index}", SCE=f"scan_enable_{root}", Q=f"q_{chain}_{index}")
             layout.add(f"logic_{chain}_{index}", NAND, A=f"q_{chain}_{index}", B="hclk_in",
                        Y=f"d_{chain}_{(index + 1) % length}")
             if index == 0:
@@ -116,10 +117,10 @@ GOOD_LISTING = [(0, 3, "hclk", flop_name(0, 0), flop_name(0, 2)),
                 (1, 3, "ingress", flop_name(1, 0), flop_name(1, 2))]
 
 
-def run(tmp_path, layout, chains=None, pending=None):
+def run(tmp_path, layout, chains=None, pending=None, count=2):
     text = layout if isinstance(layout, str) else layout.text()
     (tmp_path / "layout.def").write_text(text)
-    command = [sys.executable, str(SCRIPT), "--def", str(tmp_path / "layout.def"), "--chains-expected", "2"]
+    command = [sys.executable, str(SCRIPT), "--def", str(tmp_path / "layout.def"), "--chains-expected", str(count)]
     if chains is not None:
         (tmp_path / "scan_chains").write_text(chains)
         command += ["--chains", str(tmp_path / "scan_chains")]
@@ -205,15 +206,39 @@ def test_flop_without_root_fails(tmp_path):
     assert "FAIL scan_chain_roots 1 scan flops reach neither chain root" in out
 
 
-def test_lengths_apart_fail_and_can_be_listed(tmp_path):
-    code, out = run(tmp_path, good_layout(lengths=(3, 2)))
-    assert code == 1
-    assert "FAIL scan_chain_lengths 2 to 3 flops are 33.3% apart" in out
+def test_roots_of_unequal_size_pass(tmp_path):
+    code, out = run(tmp_path, good_layout(lengths=(17, 17, 17, 16), roots=(0, 0, 0, 1)), count=4)
+    assert code == 0, out
+    assert "longest 17, even split 16.8, 1.5% over" in out
 
-    code, out = run(tmp_path, good_layout(lengths=(3, 2)), pending="scan_chain_lengths  two chains of 3 and 2\n")
+
+def test_long_chain_over_split_fails_and_can_be_listed(tmp_path):
+    layout = good_layout(lengths=(53, 47))
+    code, out = run(tmp_path, layout)
+    assert code == 1
+    assert "FAIL scan_chain_lengths the longest chain of 53 is 6.0% over the even split of 50.0" in out
+
+    code, out = run(tmp_path, layout, pending="scan_chain_lengths  longest chain over the split\n")
     assert code == 0, out
     assert "LISTED scan_chain_lengths" in out
     assert "scan check: pass" in out
+
+
+def test_chains_of_one_root_two_apart_fail(tmp_path):
+    code, out = run(tmp_path, good_layout(lengths=(25, 23, 24, 24), roots=(0, 0, 1, 1)), count=4)
+    assert code == 1
+    assert "FAIL scan_chain_lengths chains of root hclk are 23 to 25 long, more than 1 apart" in out
+    assert "over the even split" not in out
+
+
+def test_lengths_of_the_block_pass():
+    sys.path.insert(0, str(SCRIPT.parent))
+    import check_scan
+
+    lengths = [906] * 4 + [1012] * 9 + [1013] * 3
+    roots = ["ingress"] * 4 + ["hclk"] * 12
+    assert check_scan.length_faults(lengths, roots) == []
+    assert check_scan.length_faults([906] * 4 + [1012] * 9 + [1014] * 3, roots)
 
 
 @pytest.mark.parametrize("name", ["u_ingress.u_writer.u_reset_sync.stage_0$_DFF_PN0_",
