@@ -446,6 +446,11 @@ drivers, loads, derates and the transition limit are common to all three modes. 
 driven by ``sky130_fd_sc_hd__buf_4`` and every port carries 10 fF. Cell and net delays are derated
 by 5% early and late, and the SRAMs, which have only a typical view, by 10%.
 
+The SRAMs have only a typical timing view, and no power view. Every figure that rests on them is
+an estimate: setup and hold through the SRAM pins (the read half cycle and the address, data and
+mask inputs) at the slow and fast corners, the block's power, in which each SRAM is taken at 4 mW,
+and the IR drop computed from that power.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 38 48

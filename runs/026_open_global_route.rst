@@ -164,6 +164,8 @@ Sign-off's setup slack is +0.153 ns against the flow's own +0.085 ns (run 025: +
 hold +0.232 ns (was +0.200). Coverage is 97.7% of lines and 94.9% of branches; 28 of 30 mutants and 19
 of 20 control mutants are caught, and the three survivors (two registers without reset, the group slot
 taken in every cycle) were read in the RTL but not proved to change no output. IR drop stays 0.047% with ideal supplies; power 178.51 mW at tt.
+The slacks of paths through SRAM pins, the power and the IR drop are estimates: the SRAMs have a
+typical timing view only, derated by 10% at ss and ff, and no power view, so each is taken at 4 mW.
 Wire length rose 0.1% (4.7006 to 4.7055 m).
 
 A fresh clone at commit e79024b (run 026's inputs, with this record) ran ``.ci/run`` with an empty HOME

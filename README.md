@@ -25,7 +25,7 @@ layout. Records of the runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0 | setup +0.153 ns, hold +0.232 ns (66 of 66 items); the flow's own extraction reads +0.085 / +0.262 ns | sign-off `slack`, whole run on run 026 |
+| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0 | setup +0.153 ns, hold +0.232 ns (66 of 66 items); the flow's own extraction reads +0.085 / +0.262 ns; paths through SRAM pins are estimates, since the SRAMs have a typical view only, derated by 10% | sign-off `slack`, whole run on run 026 |
 | Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, whole run on run 026 |
 | Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 edges, every group (RTL assertion) | testbench |
 | Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows | `make mode-switch`, `make mode-switch-netlist`, run 026 |
@@ -39,7 +39,7 @@ layout. Records of the runs are in `runs/`.
 | Global routing overflow | none | 0 in the final global route, by OpenROAD's global router with the flow's layer adjustments, whose guides detailed routing follows; the flow's own router, whose routes timing and antenna repair work on, still ends 7 edges one track over the 10 to 30% held back for detailed routing, none short of tracks | run 026 |
 | Router DRC / antennas | 0 | 0 / 0 | run 026; sign-off `routing`, `antenna` |
 | DRC and LVS (KLayout, Magic and Netgen decks of sign-off) | clean | clean (DRC 3 of 3, LVS 11 of 11 items) with 682,828 fill shapes on met1 to met4; the SRAMs are the kit's black boxes, and the kit's density deck has only upper bounds over the whole die | whole run on run 026 |
-| Static IR drop | 3% per rail | 0.047% (0.85 mV); power 179 mW at tt on the workload (supplies taken ideal at every met5 strap end, since no bump plan is given) | sign-off `ir`, whole run on run 026 |
+| Static IR drop | 3% per rail | 0.047% (0.85 mV); power 179 mW at tt on the workload (supplies taken ideal at every met5 strap end, since no bump plan is given); both estimates, with each SRAM taken at 4 mW since the SRAMs have no power view | sign-off `ir`, whole run on run 026 |
 | Scan chains | 16, each in one root; within a root at most one register apart; the longest at most 5% over the even split | 16, each in one root; 4 x 906 and 12 x 1,012 to 1,013; the longest 2.8% over the split of 986 | `make check-scan`, run 026 |
 
 ## Status
