@@ -1,6 +1,10 @@
 SYNTHESIZER := gatesyn
 PNR_EXE := /usr/local/bin/laypnr
 
+# a script of OpenROAD commands run by the layout tool outside the flow, one thread a session, since the
+# hand-off views run three sessions side by side
+LAYOUT_SHELL = $(PNR_EXE) -no_init -no_splash -threads 1 -exit
+
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
@@ -34,3 +38,6 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # four-state simulator for the project's own simulations, with its build held to the same four threads
 SIM := poppy sim --threads 4 --build-threads 4
+
+# random start of every register of the block, for the reset simulations; the seed is appended
+SIM_RANDOM_START := --two-state-module $(TOP) --two-state=random:
