@@ -151,8 +151,8 @@ clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # project checks and continuous integration
-.PHONY: model-test function mode-switch xcheck pairs early ci-equiv ci scan-shift mode-switch-netlist signoff-layout \
-	ci-layout signoff
+.PHONY: model-test function mode-switch xcheck resets pairs early ci-equiv ci scan-shift mode-switch-netlist \
+	signoff-layout ci-layout signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check tests/fill_views
@@ -165,6 +165,9 @@ mode-switch:
 
 xcheck:
 	SIM="$(SIM)" OUT=build/xcheck sh tests/xcheck/run_xcheck.sh
+
+resets:
+	SIM="$(SIM)" SIM_RANDOM_START="$(SIM_RANDOM_START)" OUT=build/resets sh tests/resets/run_resets.sh
 
 # the testbench on the RTL at PAIRS = 1, against cases that the model generates at that size
 # the three runs at every size below the block's: PAIRS = 1 to 5
@@ -207,14 +210,14 @@ ci-layout: final
 	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-ci: model-test function mode-switch xcheck pairs place check-floorplan early ci-equiv ci-layout
+ci: model-test function mode-switch xcheck resets pairs place check-floorplan early ci-equiv ci-layout
 
 # a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
 # target fails at the end if any of them failed
 signoff: final
 	@failed=""; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for check in model-test mode-switch xcheck pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist; do \
+	for check in model-test mode-switch xcheck resets pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \

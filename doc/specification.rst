@@ -952,9 +952,40 @@ against 8.1 ns and follows each beat by a serial number in its data. The same be
 routed netlist without delays (``make mode-switch-netlist``), with the PDK's functional cell models
 and ``test_mode``, ``scan_en`` and ``scan_in`` held at 0. There the muxed clock is observed at the
 output NAND of the ingress root mux, the stream at the reader's output registers, and the array's
-ready is formed again from the array's registers, so the netlist run checks neither the real ready
-net nor any delay. The four-state simulation checks that no control output is unknown once reset
-has acted.
+ready at its own net. Synthesis renames that net, so the run script finds it by its function: every
+net whose cone reaches only the nine array registers that form ready is evaluated over all their
+values, and the net nearest the forming gate is observed. The run fails when no net matches, as it
+did on a copy of the netlist with that gate changed. The netlist run checks no delay. The four-state
+simulation checks that no control output is unknown once reset has acted.
+
+The reset simulations (``make resets``) run on the RTL in three parts, each at the minimum reset
+lengths. In the first, each reset alone and both together are asserted 0 to 3 destination cycles
+after a source register of a crossing changes, in mid-traffic of one-group symbols of 40 beats. The
+crossings are the two FIFO pointers, the two FIFO phases, the switch token, the mux want, each gate
+enable into the other side, and the gate enables and sightings into hclk. The phases, enables and
+sightings are stepped from each of their first changes after a preceding reset of either kind, and
+the token, want and gate enables from their changes in a W to N switch. All 336 trials are judged at
+the ports. Every symbol clear of a reset gap must give one SYMBOL record, in order and with its own
+level, and no OVERFLOW record may appear, nor any change of OVERFLOW_COUNT, SHORT_SYMBOLS or
+EXTRA_BEATS. STATUS must show ingress up again, and a switch must end in W after an hclk reset and in
+N after a front-end reset. A gap runs from 12 hclk cycles before a front-end reset, or 200 before an
+hclk reset (which empties the report queue), until STATUS shows ingress up, and over a whole switch.
+GROUPS is written in the first hclk cycle after every hclk reset and read back, and a symbol starts
+in the first front-end cycle after every front-end reset (it was dropped in all 345 cases, as beats
+before ingress up are). In the second part every register of the block starts from a random two-state
+value (seeds 1 to 4). The bench holds the RTL's assertions off with ``$assertoff`` until 300 ns after
+both resets have been released together, because without that 4 of 8 seeds fired the latency or the
+hold-bank assertion at the first hclk edge. Each reset is then applied alone, STATUS, THRESH and the
+counters are checked, and the ``reset`` case is played: its 13 SYMBOL records, 2 ALIGN records and 6
+map words must match the model. In the third part the mode-switch bench (``+reset_steps``) applies
+each reset kind in five steps of a switch in both directions (MODE written, mux moving, window open
+before CONFIRM, close armed and window closed), 30 trials. There every phase of the muxed clock must
+be at least 8.1 ns, no beat may be lost outside the windows and reset gaps or delivered twice, and
+the mode after the trial must be the new one after a front-end reset and W after an hclk reset.
+Planted faults in copies of the RTL were seen to fail. A FIFO side that no longer stops when the
+other stops fails the first part, and a write completed while the core is in reset fails the first
+and the second. The mode register left without reset fails the second at seed 3 only. An ingress gate
+output cut by either reset fails the third, while the mode-switch run without resets passes on it.
 
 The scan shift simulation runs the routed netlist with the PDK's functional cell models, without
 delays, and the SRAM models. It holds ``test_mode`` and ``scan_en`` at 1, both resets released, the

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Runs the mode-switch simulation on the RTL, or on a netlist given as NETLIST=path or as the first argument.
 # SIM is the simulator command, set by the make include in tools/.
-# Further arguments go to the simulation, for example +bound_ns=20 or +glitch_at=20000.
+# Further arguments go to the simulation, for example +bound_ns=20, +glitch_at=20000 or +reset_steps (RTL only).
 set -u
 : "${SIM:?SIM must name the simulator command}"
 
@@ -25,6 +25,8 @@ else
   out=${OUT:-build/mode_switch}
 fi
 mkdir -p "$out"
+# RTL_DIR names another source, for example a copy with a planted fault
+rtl=${RTL_DIR:-rtl}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # netlist probes: the flip-flop behind each register that the bench reads
@@ -37,13 +39,6 @@ if [ -n "$netlist" ]; then
     while [ "$bit" -lt 192 ]; do
       echo "u_ingress.u_reader.beat_data[$bit] stream_data[$bit]"
       bit=$((bit + 1))
-    done
-    echo "u_covariance.running array_running"
-    echo "u_covariance.bank_full array_bank_full"
-    echo "u_covariance.grp_valid array_group_valid"
-    for stage in 2 3 4; do
-      echo "u_covariance.stage${stage}_valid array_stage_valid[$stage]"
-      echo "u_covariance.stage${stage}_close array_stage_close[$stage]"
     done
   } > "$out/probes.txt"
 
@@ -68,6 +63,17 @@ if [ -n "$netlist" ]; then
     echo "netlist probes not found in $netlist"
     exit 1
   }
+
+  # the array's ready is a net between gates, renamed by synthesis, so it is found by its function
+  ready=$(${PYTHON:-python3} tests/mode_switch/ready_net.py --netlist "$netlist" \
+    --liberty "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" 2> "$out/ready_net.log")
+  if [ $? -ne 0 ] || [ -z "$ready" ]; then
+    cat "$out/ready_net.log"
+    echo "the array's ready net was not found in $netlist"
+    exit 1
+  fi
+  echo "array ready observed at net $ready"
+  echo "  assign stream_ready = dut.$ready ;" >> "$out/wimble_mode_switch_probes.svh"
 fi
 
 {
@@ -78,8 +84,8 @@ fi
     echo "-I$out"
     echo "$netlist"
   else
-    echo "rtl/wimble_pkg.sv"
-    ls rtl/*.sv | grep -v '^rtl/wimble_pkg.sv$'
+    echo "$rtl/wimble_pkg.sv"
+    ls "$rtl"/*.sv | grep -v "/wimble_pkg.sv$"
   fi
   ls tests/models/*.v
   echo "$cells/primitives.v"

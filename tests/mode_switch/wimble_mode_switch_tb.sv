@@ -3,7 +3,7 @@ module wimble_mode_switch_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int BEATS_MAX = 8192;
+  localparam int BEATS_MAX = 32768;
 
   logic         hclk = 1'b0;
   logic         clk_w = 1'b0;
@@ -73,25 +73,9 @@ module wimble_mode_switch_tb;
   `define INGRESS_CLOCK dut.\u_ingress.u_root_mux.u_nand_out .Y
 
   // the netlist keeps the names of registers and named cells, not of the nets between them, so the
-  // muxed clock is read at the root mux's output nand and the stream at the output register's
-  // flip-flops, which carry the same values in the same cycle as the RTL signals
-  wire       array_running;
-  wire       array_bank_full;
-  wire       array_group_valid;
-  wire [4:2] array_stage_valid;
-  wire [4:2] array_stage_close;
-  wire [1:0] closes_in_flight;
-
+  // muxed clock is read at the root mux's output nand, the stream at the output register's
+  // flip-flops, and the array's ready at the net that the run script finds by its function
 `include "wimble_mode_switch_probes.svh"
-
-  // the array's ready is a gate output with a new name, so it is formed again from the array's
-  // registers as the RTL forms it. a formed ready that is high in error shows as a beat taken twice,
-  // and one that is low in error fails the hold check below
-  assign closes_in_flight = 2'(array_stage_valid[2] & array_stage_close[2])
-                          + 2'(array_stage_valid[3] & array_stage_close[3])
-                          + 2'(array_stage_valid[4] & array_stage_close[4]);
-  assign stream_ready = array_running & !array_bank_full & !(closes_in_flight != 2'd0 && array_group_valid)
-                      & !(closes_in_flight > 2'd1);
 `else
   `define INGRESS_CLOCK dut.u_ingress.ingress_clk
 
@@ -226,7 +210,7 @@ module wimble_mode_switch_tb;
     end
 
 `ifdef NETLIST
-  // a beat refused by the formed ready stays in the output register
+  // a beat refused by ready stays in the output register
   bit           refused = 1'b0;
   logic [192:0] refused_beat;
 
@@ -499,6 +483,7 @@ module wimble_mode_switch_tb;
     $display("ingress clock: %0d edges, shortest phase %0.3f ns against %0.1f ns", clock_edges, shortest,
              pulse_bound);
     $display("beats: %0d sent, %0d delivered", sent, count_delivered());
+    if ($test$plusargs("reset_steps")) run_reset_steps();
     if (errors == 0) begin
       $display("MODE SWITCH PASS");
     end else begin
@@ -506,6 +491,156 @@ module wimble_mode_switch_tb;
     end
     $finish;
   end
+
+`ifndef NETLIST
+  // resets in each step of a switch: kind 0 fe_rst_n, 1 ahb_hresetn, 2 both, at their minimum lengths
+  localparam int SWITCH_STEPS = 5;
+
+  real excused_from [$];
+  real excused_to [$];
+  bit  trial_over = 0;
+
+  function automatic string step_name(input int step);
+    case (step)
+      0: return "MODE written";
+      1: return "mux moving";
+      2: return "window open before CONFIRM";
+      3: return "close armed";
+      default: return "window closing";
+    endcase
+  endfunction
+
+  task automatic pulse_reset(input int kind);
+    @(posedge hclk);
+    #1;
+    if (kind != 1) fe_rst_n = 1'b0;
+    if (kind != 0) ahb_hresetn = 1'b0;
+    fork
+      if (kind != 1) begin
+        #21.701;
+        fe_rst_n = 1'b1;
+      end
+      if (kind != 0) begin
+        repeat (3) @(posedge hclk);
+        #1;
+        ahb_hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_settled(input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 600; i++) begin
+      read_register(16'h000C, status);
+      if (status[7] && !status[1] && !status[3]) return;
+    end
+    fail($sformatf("%s: STATUS %h, the switch or the ingress did not settle", what, status));
+  endtask
+
+  task automatic reset_step_trial(input int step, input int kind);
+    string what;
+    bit target;
+    real from;
+    real reset_time;
+    logic [31:0] status;
+    target = !front_on_n;
+    what = $sformatf("%s reset at %s, %s to %s", kind == 0 ? "fe_rst_n" : kind == 1 ? "ahb_hresetn" : "both",
+                     step_name(step), target ? "W" : "N", target ? "N" : "W");
+    from = $realtime;
+    reset_time = 0.0;
+    trial_over = 0;
+    fork
+      while (!trial_over) send_symbols(1, 108);
+      begin
+        #(500.0 + real'($urandom_range(300)));
+        from = $realtime;
+        fork
+          begin
+            add(1, 16'h0004, 32'(target));
+            ahb_sequence();
+          end
+          begin
+            case (step)
+              0: begin
+                @(posedge dut.u_ingress.u_control.window_open);
+                #1;
+              end
+              1: begin
+                if (target) @(negedge dut.u_ingress.enable_w);
+                else @(negedge dut.u_ingress.enable_n);
+                repeat ($urandom_range(2)) @(posedge hclk);
+              end
+              2: begin
+                if (target) @(posedge dut.u_ingress.enable_n);
+                else @(posedge dut.u_ingress.enable_w);
+                #600;
+              end
+              3: begin
+                @(dut.u_ingress.window_token);
+              end
+              default: begin
+                @(posedge dut.u_ingress.mode_switched);
+              end
+            endcase
+            reset_time = $realtime;
+            // the host returns the front end to clk_w with an hclk reset, because the block restarts in W
+            if (kind != 0) front_on_n = 1'b0;
+            pulse_reset(kind);
+          end
+          begin
+            #1500;
+            if (kind == 0 || reset_time == 0.0) front_on_n = target;
+            if (step == 2) wait (reset_time > 0.0);
+            add(1, 16'h0008, 32'h1);
+            ahb_sequence();
+          end
+        join
+        wait_settled(what);
+        read_register(16'h000C, status);
+        if (status[0] !== (kind == 0 ? target : 1'b0))
+          fail($sformatf("%s: mode %b in force afterwards, %b expected", what, status[0], kind == 0 ? target : 1'b0));
+        if (status[0] != front_on_n) fail($sformatf("%s: mode %b with the front end on %s", what, status[0],
+                                                     front_on_n ? "clk_n" : "clk_w"));
+        add(1, 16'h0010, 32'h0000_2402);
+        ahb_sequence();
+        #2000;
+        trial_over = 1;
+      end
+    join
+    // beats from the write or the reset until the block settled are excused
+    excused_from.push_back((reset_time < from ? reset_time : from) - 400.0);
+    excused_to.push_back($realtime - 2000.0);
+    $display("%s: reset at %0.1f ns", what, reset_time);
+  endtask
+
+  task automatic run_reset_steps();
+    int first;
+    int lost;
+    bit excused;
+    first = sent;
+    for (int step = 0; step < SWITCH_STEPS; step++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int direction = 0; direction < 2; direction++)
+          reset_step_trial(step, kind);
+    idle_front(2000.0);
+    lost = 0;
+    for (int i = first; i < sent; i++) begin
+      if (delivered[i]) continue;
+      excused = 0;
+      foreach (excused_from[t]) if (sent_time[i] >= excused_from[t] && sent_time[i] <= excused_to[t]) excused = 1;
+      if (!excused) fail($sformatf("beat %0d (pins at %0.3f ns) lost outside the switch and reset gaps", i,
+                                   sent_time[i]));
+      else lost++;
+    end
+    $display("reset steps: %0d trials, %0d beats sent, %0d lost inside the gaps, shortest phase %0.3f ns",
+             excused_from.size(), sent - first, lost, shortest);
+  endtask
+`else
+  // the steps are found at the RTL's own signals
+  task automatic run_reset_steps();
+    fail("the reset steps run on the RTL only");
+  endtask
+`endif
 
   function automatic int count_delivered();
     int total;

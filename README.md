@@ -97,15 +97,18 @@ Weaknesses found and not mended:
 - The pin-to-FIFO-read latency of 4 to 8 cycles is derived, not measured in mode N.
 - The RTL's latency assertion covers only groups that close into a free hold bank, away from another
   close, and the RTL's assertions can fire before the first reset when the simulation starts from
-  random register values.
-- The netlist mode-switch run forms the array's ready again from registers, so the real ready net
-  is not observed; the scan shift simulation covers neither capture nor shift timing.
+  random register values. The random-start reset simulation holds them off until the first reset has
+  acted; other benches that start from random values would need the same.
+- The netlist mode-switch run observes the array's ready net, found by its function, but no delay;
+  the scan shift simulation covers neither capture nor shift timing.
+- The reset simulations judge lost and duplicated beats per symbol at the ports, and a reset gap
+  excuses whole symbols (about half of those sent in the crossing run).
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model's checks and the tests of the project's layout
 scripts, `signoff run` for lock, design, bench,
-coverage and mutants, the mode-switch and four-state simulations, the testbench at `PAIRS` = 1 to 5, the
+coverage and mutants, the mode-switch, reset and four-state simulations, the testbench at `PAIRS` = 1 to 5, the
 flow at full size through detailed routing, the eco stage, fill and GDS, the floorplan check, `signoff run --early` on the
 placed design, equivalence of the placed and final netlists, and on the routed layout sign-off's
 placement, macros, grid, routing, antenna, parasitics, slack, sdc, constrained and exceptions
@@ -126,7 +129,7 @@ end (53 minutes): it rebuilt run 026 byte for byte, the whole sign-off run ended
 every check of the project's own passed (`make pairs` then ran `PAIRS` = 1 only). Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make image`, `make check-floorplan`, `make clock-check`,
 `make check-utilization`, `make check-scan`,
-`make function`, `make mode-switch`, `make xcheck`, `make pairs`, `make scan-shift`,
+`make function`, `make mode-switch`, `make xcheck`, `make resets`, `make pairs`, `make scan-shift`,
 `make mode-switch-netlist`, `make early`, `make equiv`. `build/` holds every result and can be emptied.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
