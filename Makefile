@@ -48,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: all views synth floorplan place cts clock-insertion route eco final image check-floorplan check-utilization check-scan clean
+.PHONY: all views synth floorplan place cts clock-insertion clock-check-signoff path-classes route eco final image check-floorplan check-utilization check-scan clean
 
 all: place
 
@@ -105,6 +105,44 @@ clock-check: final
 		echo "clock check: limits missed, listed in signoff/pending as clock_insertion"; \
 	fi
 
+# the same limits on a whole sign-off run's layout and its slow-corner parasitics; reads SIGNOFF_OUT and builds nothing
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+CLOSURE_DIR ?= build/closure
+
+clock-check-signoff:
+	@test -s $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || { echo "clock check: no slow-corner parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	@test -s $(SIGNOFF_OUT)/layout/final.def || { echo "clock check: no layout in $(SIGNOFF_OUT)"; exit 1; }
+	mkdir -p $(CLOSURE_DIR)
+	rm -f $(CLOSURE_DIR)/clock_insertion_signoff.rpt
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl DEF_FILE=$(CURDIR)/$(SIGNOFF_OUT)/layout/final.def \
+		PARASITICS=spef SPEF_FILE=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+		REPORT_FILE=$(CURDIR)/$(CLOSURE_DIR)/clock_insertion_signoff.rpt LOG_DIR=$(CURDIR)/$(CLOSURE_DIR) \
+		RUN_LOG_NAME_STEM=clock_insertion_signoff
+	@report=$(CLOSURE_DIR)/clock_insertion_signoff.rpt; \
+	if ! test -s $$report || ! grep -q '^not measured: 0$$' $$report; then \
+		echo "clock check: the insertion script did not measure every sink"; exit 1; \
+	fi; \
+	if ! grep -q '^failures: 0$$' $$report; then \
+		grep -q '^clock_insertion ' signoff/pending || { echo "clock check: limits missed and not listed"; exit 1; }; \
+		echo "clock check: limits missed, listed in signoff/pending as clock_insertion"; \
+	fi
+
+# the worst path of each path class in every mode, from a whole sign-off run's slacks, each traced by the timer on
+# that run's layout and parasitics; a class without a path fails
+path-classes:
+	$(PYTHON) scripts/path_classes.py $(SIGNOFF_OUT) --select $(CLOSURE_DIR)/paths
+	@for mode in func_w func_n scan_shift; do \
+		for corner in ss ff; do \
+			rm -f $(CLOSURE_DIR)/paths/$${mode}_$${corner}.rpt; \
+			echo "path classes: $$mode at $$corner"; \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl MODE=$$mode CORNER=$$corner \
+				SIGNOFF_OUT=$(CURDIR)/$(SIGNOFF_OUT) SELECTION_FILE=$(CURDIR)/$(CLOSURE_DIR)/paths/$${mode}_$${corner}.tsv \
+				REPORT_FILE=$(CURDIR)/$(CLOSURE_DIR)/paths/$${mode}_$${corner}.rpt LOG_DIR=$(CURDIR)/$(CLOSURE_DIR)/paths \
+				RUN_LOG_NAME_STEM=path_classes_$${mode}_$${corner} >/dev/null; \
+		done; \
+	done
+	$(PYTHON) scripts/path_classes.py $(SIGNOFF_OUT) --details $(CLOSURE_DIR)/paths --table $(CLOSURE_DIR)/path_classes.txt
+
 route: cts
 	$(call stage,route,cts,flow/route_setup.tcl flow/route_repair.tcl flow/route_open.tcl flow/global_route_open.tcl flow/modes.tcl,$(config_head); $(config_route), \
 		$(ORFS) do-5_1_grt do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb)
@@ -155,7 +193,7 @@ clean:
 	signoff-layout ci-layout signoff
 
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check tests/fill_views
+	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check tests/fill_views tests/path_classes
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function

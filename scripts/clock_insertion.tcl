@@ -1,13 +1,29 @@
 # clock insertion delay and skew of a layout, by mode and clock, at the slow corner with the sign-off derates
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(STAGE_DB)
+if {[env_var_exists_and_non_empty DEF_FILE]} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(DEF_FILE)
+} else {
+    read_db $::env(RESULTS_DIR)/$::env(STAGE_DB)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. flow modes.tcl]
 load_modes
 if {[env_var_equals PARASITICS extract]} {
     source $::env(LAYOUT_HOOKS)
     extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {[env_var_equals PARASITICS spef]} {
+    # one slow-corner spef annotates every scene, so only the slow scenes are measured
+    if {![file readable $::env(SPEF_FILE)]} {
+        puts stderr "clock insertion: no parasitics file $::env(SPEF_FILE)"
+        exit 1
+    }
+    read_spef $::env(SPEF_FILE)
 } elseif {[env_var_equals PARASITICS global_route]} {
     estimate_parasitics -global_routing
 } else {
@@ -16,7 +32,11 @@ if {[env_var_equals PARASITICS extract]} {
 
 set insertion_limit [expr {[env_var_exists_and_non_empty INSERTION_LIMIT_NS] ? $::env(INSERTION_LIMIT_NS) : 4.0}]
 set skew_limit [expr {[env_var_exists_and_non_empty SKEW_LIMIT_NS] ? $::env(SKEW_LIMIT_NS) : 0.6}]
-set report_file [file join $::env(REPORTS_DIR) [file rootname $::env(STAGE_DB)]_clock_insertion.rpt]
+if {[env_var_exists_and_non_empty REPORT_FILE]} {
+    set report_file $::env(REPORT_FILE)
+} else {
+    set report_file [file join $::env(REPORTS_DIR) [file rootname $::env(STAGE_DB)]_clock_insertion.rpt]
+}
 
 # registers and sram clock pins; clock gates and the latches inside them are no sinks
 proc sinks {} {
@@ -100,7 +120,11 @@ set phases {}
 foreach {mode clock} {func_w clk_w func_n clk_n} {
     set_mode $mode
     set period [get_property [get_clocks $clock] period]
-    foreach scene [dict get $::mode_scenes $mode] {
+    set scenes [dict get $::mode_scenes $mode]
+    if {[env_var_equals PARASITICS spef]} {
+        set scenes [lrange $scenes 0 0]
+    }
+    foreach scene $scenes {
         set high_least 1e9
         set low_least 1e9
         foreach pin $pins {
@@ -133,6 +157,9 @@ foreach phase $phases {
 }
 puts $out ""
 puts $out "limits: insertion $insertion_limit ns, skew $skew_limit ns (slow corner, late arrivals, derates of the constraints)"
+if {[env_var_equals PARASITICS spef]} {
+    puts $out "parasitics: $::env(SPEF_FILE)"
+}
 puts $out "not measured: [llength $unmeasured]"
 foreach item $unmeasured {
     puts $out "  $item"
