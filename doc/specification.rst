@@ -734,6 +734,60 @@ block's supply pins, and chip assembly fills met5 together with the top's own st
 density rules are part of sign-off's DRC (``[decks] density``). ``scripts/fill_views.py`` writes the
 run-time copies of the fill rules and of the stream settings that this needs.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates are spread over the logic so that a metal-only ECO finds one within a short wire of any
+point. They are added by ``flow/spare_cells.tcl`` after global placement and the design repair that
+follows it, and before detailed placement legalizes them. Each group contains one tie cell and seven gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Instance
+     - Cell
+     - Count
+   * - ``spare_<row>_<column>_tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - 1
+   * - ``spare_<row>_<column>_nand2_<n>``
+     - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+   * - ``spare_<row>_<column>_nor2_<n>``
+     - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+   * - ``spare_<row>_<column>_inv_<n>``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2
+   * - ``spare_<row>_<column>_mux2``
+     - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+
+Every gate input is on the tie cell's low output (net ``spare_<row>_<column>_tie_lo``), and every
+gate output is left open. The cells and the tie net are dont_touch, so that the repairs after the
+tree, at global routing and in the eco stage neither resize, buffer nor remove them. The tie cell
+is padded by one site on each side like every other ``conb_1``, because it breaks npc.2 beside some
+cells.
+
+The groups stand on a square grid of 240 um pitch, centred on the core (12 columns by 9 rows).
+Row and column count from the south-west, and each group stands in one cell row, centred on its
+grid point. A grid point takes a group when it lies at least 20 um inside the core, outside the box
+around the tracker row and the box around the map block, each grown by 25 um (the 10 um keep-out
+and 15 um more), and at least 10 um from every soft placement blockage. The channels, the SRAM halos and the channel mouths therefore stay free, and 48 points
+remain: 42 in the west part and 6 in the map's south strip. Sized at about 0.5% of the 74,599
+synthesized cells (373 cells, 47 groups of eight), the grid gives 48 groups and 384 cells, 336 of
+them gates. The grid point and the instance names are enough to find a group in the layout.
+
+There are no spare flip-flops. A spare register would be a timing endpoint that no clock reaches,
+and a dont_touch register stops the tree builder. An ECO that needs a new register is therefore
+not metal-only.
+
+``make check-floorplan`` holds the spare cells on the placed DEF: a group on every one of the 48
+grid points and no other, the cell mix above, every cell placed with its centre within 25 um of its
+grid point in x and in y, every gate input on its own group's tie net, no other cell on that net,
+and no output with a load. The DEF does not show the dont_touch flag.
+
 Clock tree and scan
 -------------------
 

@@ -50,7 +50,9 @@ export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 export PRE_RESIZE_TCL = $(FLOW_ROOT)/flow/resize_setup.tcl
 export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/resize_finish.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/tie_padding.tcl
+# spare cells go in after repair, which never sees them, and before legalization; the hook pads the tie cells
+# itself, its own ties included
+export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_report.tcl
 
 # clock tree

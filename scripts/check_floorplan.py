@@ -29,6 +29,21 @@ SIDES = [
     ("S", r"(hclk|ahb_.*|ssb_.*|rpt_.*)"),
     ("E", r"(scan_.*|test_mode)"),
 ]
+SPARE_PITCH, SPARE_CLEARANCE, SPARE_EDGE, SPARE_BLOCKAGE_MARGIN = 240.0, 25.0, 20.0, 10.0
+SPARE_GROUPS, SPARE_TOLERANCE = 48, 25.0
+SPARE_MIX = {
+    "tie": "sky130_fd_sc_hd__conb_1",
+    "nand2_0": "sky130_fd_sc_hd__nand2_2",
+    "nand2_1": "sky130_fd_sc_hd__nand2_2",
+    "nor2_0": "sky130_fd_sc_hd__nor2_2",
+    "nor2_1": "sky130_fd_sc_hd__nor2_2",
+    "inv_0": "sky130_fd_sc_hd__inv_2",
+    "inv_1": "sky130_fd_sc_hd__inv_2",
+    "mux2": "sky130_fd_sc_hd__mux2_2",
+}
+SPARE_OUTPUTS = {"LO", "HI", "Y", "X"}
+SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB"}
+
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 SUPPLY_LAYER = "met5"
 
@@ -81,7 +96,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "supply_pins": []}
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "supply_pins": [], "soft_blockages": []}
     section = None
     text = []
     for line in open(path):
@@ -94,7 +109,7 @@ def read_def(path):
         elif stripped.startswith("ROW "):
             words = stripped.split()
             design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
-        elif re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS) ", stripped):
+        elif re.match(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES) ", stripped):
             section = stripped.split()[0]
             text = []
         elif stripped.startswith("END ") and section and stripped.split()[1] == section:
@@ -126,6 +141,95 @@ def parse_section(design, section, text):
                 design["pins"][words[1]] = entry
         elif section == "NETS":
             design["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
+        elif section == "BLOCKAGES" and words[1] == "PLACEMENT" and "+ SOFT" in item:
+            rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+            if rect:
+                design["soft_blockages"].append(tuple(map(int, rect.groups())))
+
+
+def spare_points(core, macros, blockages):
+    keep_outs = []
+    for master in sorted({master for master, _, _, _ in macros.values()}):
+        boxes = [box for other, _, box, _ in macros.values() if other == master]
+        keep_outs.append((min(b[0] for b in boxes) - SPARE_CLEARANCE, min(b[1] for b in boxes) - SPARE_CLEARANCE,
+                          max(b[2] for b in boxes) + SPARE_CLEARANCE, max(b[3] for b in boxes) + SPARE_CLEARANCE))
+    for box in blockages:
+        keep_outs.append((box[0] - SPARE_BLOCKAGE_MARGIN, box[1] - SPARE_BLOCKAGE_MARGIN,
+                          box[2] + SPARE_BLOCKAGE_MARGIN, box[3] + SPARE_BLOCKAGE_MARGIN))
+    width, height = core[2] - core[0], core[3] - core[1]
+    columns, rows = int(width // SPARE_PITCH), int(height // SPARE_PITCH)
+    x_origin = core[0] + (width - columns * SPARE_PITCH) / 2
+    y_origin = core[1] + (height - rows * SPARE_PITCH) / 2
+    points = {}
+    for row in range(rows):
+        for column in range(columns):
+            x = x_origin + (column + 0.5) * SPARE_PITCH
+            y = y_origin + (row + 0.5) * SPARE_PITCH
+            if not (core[0] + SPARE_EDGE <= x <= core[2] - SPARE_EDGE and core[1] + SPARE_EDGE <= y <= core[3] - SPARE_EDGE):
+                continue
+            if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in keep_outs):
+                continue
+            points[(row, column)] = (x, y)
+    return points
+
+
+def check_spares(design, macros, core, sizes, lef_pins, um):
+    points = spare_points(core, macros, [tuple(map(um, box)) for box in design["soft_blockages"]])
+    if len(points) != SPARE_GROUPS:
+        fail(f"the spare grid has {len(points)} points in the logic area, not {SPARE_GROUPS}")
+    groups = {}
+    for name, (master, place) in design["components"].items():
+        match = re.fullmatch(r"spare_(\d+)_(\d+)_(\w+)", name)
+        if match:
+            groups.setdefault((int(match.group(1)), int(match.group(2))), {})[match.group(3)] = (name, master, place)
+    for key in sorted(set(points) - set(groups)):
+        fail(f"no spare group at grid point {key[0]}_{key[1]}")
+    for key in sorted(set(groups) - set(points)):
+        fail(f"spare group {key[0]}_{key[1]} is not on a grid point of the logic area")
+
+    # a routed DEF lists wire points among the connections, so only component pins count
+    pins, loads = {}, {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst.startswith("spare_") and inst in design["components"]:
+                pins.setdefault(inst, {})[pin] = net
+                loads[net] = [(other, other_pin) for other, other_pin in connections
+                              if other in design["components"] or other == "PIN"]
+    worst = 0.0
+    for key, cells in sorted(groups.items()):
+        label = f"spare group {key[0]}_{key[1]}"
+        if set(cells) != set(SPARE_MIX):
+            fail(f"{label} has cells {sorted(cells)}, not {sorted(SPARE_MIX)}")
+        tie_net = pins.get(cells["tie"][0], {}).get("LO") if "tie" in cells else None
+        if tie_net is None:
+            fail(f"{label}: tie cell drives no net")
+        elif any(not inst.startswith(f"spare_{key[0]}_{key[1]}_") for inst, _ in loads[tie_net]):
+            fail(f"{label}: tie net {tie_net} reaches a cell outside the group")
+        for suffix, (name, master, place) in sorted(cells.items()):
+            if SPARE_MIX.get(suffix, master) != master:
+                fail(f"{name} is {master}, not {SPARE_MIX[suffix]}")
+            if place is None or place[0] not in ("PLACED", "FIXED"):
+                fail(f"{name} is not placed")
+                continue
+            if key in points and master in sizes:
+                x = um(int(place[1])) + sizes[master][0] / 2
+                y = um(int(place[2])) + sizes[master][1] / 2
+                offset = max(abs(x - points[key][0]), abs(y - points[key][1]))
+                worst = max(worst, offset)
+                if offset > SPARE_TOLERANCE:
+                    fail(f"{name} stands {offset:.1f} um from its grid point, over {SPARE_TOLERANCE} um")
+            for pin, net in sorted(pins.get(name, {}).items()):
+                if pin in SPARE_OUTPUTS:
+                    if (suffix, pin) != ("tie", "LO") and len(loads[net]) > 1:
+                        fail(f"{name}/{pin} drives {net}, which has loads")
+                elif net != tie_net:
+                    fail(f"{name}/{pin} is on {net}, not on the group's tie net")
+            inputs = set(lef_pins.get(master, {})) - SPARE_OUTPUTS - SUPPLY_PINS
+            for pin in sorted(inputs - set(pins.get(name, {}))):
+                fail(f"{name}/{pin} is left open, not tied")
+    cells = sum(len(group) for group in groups.values())
+    print(f"spare cells: {len(groups)} groups of {len(SPARE_MIX)}, {cells} cells on a {SPARE_PITCH:.0f} um grid, "
+          f"the farthest {worst:.1f} um from its grid point")
 
 
 def transform(point, size, orientation):
@@ -367,6 +471,9 @@ def main():
     print(f"sram read data: {captured} capture flops, the farthest {worst:.0f} um from its pin")
     if not captured:
         fail("no sram read data reaches a capture flop")
+
+    # spare cells
+    check_spares(design, macros, core, sizes, lef_pins, um)
 
     return report()
 
