@@ -185,6 +185,66 @@ check-scan: final
 	$(PYTHON) scripts/check_scan.py --def $(RESULTS)/6_final.def --chains $(RESULTS)/handoff/$(TOP).scan_chains \
 		--pending signoff/pending
 
+# hand-off views of the routed layout; the timing views come from handoff-timing
+HANDOFF := build/handoff
+HANDOFF_ABSTRACT := $(FLOW_DIR)/objects/sky130hd/$(TOP)/$(VARIANT)/$(TOP).abstract.lef
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+.PHONY: handoff handoff-layout handoff-views handoff-check
+
+handoff: handoff-layout handoff-timing
+
+handoff-layout: final
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/pins $(HANDOFF)/verilog
+	rm -f $(HANDOFF_ABSTRACT) $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/pins/$(TOP).pins.csv $(HANDOFF)/verilog/$(TOP)*.v
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/gds/$(TOP).gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl HANDOFF_DIR=$(CURDIR)/$(HANDOFF) \
+		ABSTRACT_LEF=$(CURDIR)/$(HANDOFF_ABSTRACT) RUN_LOG_NAME_STEM=handoff_views >/dev/null
+	@for view in $(HANDOFF_ABSTRACT) $(HANDOFF)/pins/$(TOP).pins.csv $(HANDOFF)/verilog/$(TOP).v $(HANDOFF)/verilog/$(TOP).pwr.v; do \
+		test -s $$view || { echo "handoff: $$view was not written"; exit 1; }; \
+	done
+	$(PYTHON) scripts/handoff_lef.py --abstract $(HANDOFF_ABSTRACT) --def $(RESULTS)/6_final.def --tech-lef $(TECH_LEF) \
+		--out $(HANDOFF)/lef/$(TOP).lef
+
+# the committed copies, which sign-off's rebuilt check holds equal to the build
+handoff-views: handoff
+	mkdir -p views/lef views/pins
+	cp $(HANDOFF)/lef/$(TOP).lef views/lef/$(TOP).lef
+	cp $(HANDOFF)/pins/$(TOP).pins.csv views/pins/$(TOP).pins.csv
+
+handoff-check: handoff handoff-timing-check
+	$(PYTHON) scripts/check_lef.py --def $(RESULTS)/6_final.def --lef $(HANDOFF)/lef/$(TOP).lef
+	$(PYTHON) scripts/check_pin_order.py --def $(RESULTS)/6_final.def --pins $(HANDOFF)/pins/$(TOP).pins.csv
+
+# timing views of the routed layout: spef at each corner, a model and stand-alone constraints for each mode
+# and corner; the check reads each model in a top and compares it with flat timing of the routed block
+HANDOFF_TIMING_MODELS := func_w.ss_100C_1v60 func_w.tt_025C_1v80 func_w.ff_n40C_1v95 func_n.ss_100C_1v60 \
+	func_n.tt_025C_1v80 func_n.ff_n40C_1v95 scan_shift.ss_100C_1v60 scan_shift.ff_n40C_1v95
+HANDOFF_LIB_DIR ?= $(HANDOFF)/lib
+HANDOFF_CHECK_DIR ?= $(HANDOFF)/timing_check
+handoff_timing = LAYOUT=$(RESULTS)/6_final.odb LAYOUT_SHELL="$(LAYOUT_SHELL)" TIMER="sta -no_init -exit" \
+	KIT_LIB_DIR=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib SRAM_LIBS="$(SRAM_LIBS)" \
+	RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane OUT=$(HANDOFF) LIB_DIR=$(HANDOFF_LIB_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) \
+	MODELS="$(HANDOFF_TIMING_MODELS)" bash scripts/handoff_timing.sh
+
+.PHONY: handoff-timing handoff-timing-check handoff-timing-views
+
+handoff-timing: final views
+	rm -rf $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/sdc
+	$(handoff_timing) views
+
+handoff-timing-check: handoff-timing
+	rm -rf $(HANDOFF_CHECK_DIR)/flat $(HANDOFF_CHECK_DIR)/top $(HANDOFF_CHECK_DIR)/summary.txt
+	$(handoff_timing) check
+	$(PYTHON) scripts/check_handoff_timing.py --check-dir $(HANDOFF_CHECK_DIR) --models $(HANDOFF_TIMING_MODELS) \
+		--clock-report $(REPORTS)/6_final_clock_insertion.rpt
+
+handoff-timing-views: handoff-timing
+	rm -rf views/lib views/sdc
+	mkdir -p views/lib views/sdc
+	cp $(HANDOFF)/lib/*.lib views/lib/
+	cp $(HANDOFF)/sdc/*.sdc views/sdc/
+
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
@@ -254,8 +314,9 @@ ci: model-test function mode-switch xcheck resets pairs place check-floorplan ea
 # target fails at the end if any of them failed
 signoff: final
 	@failed=""; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for check in model-test mode-switch xcheck resets pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist; do \
+	for check in model-test mode-switch xcheck resets pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist handoff-check; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \

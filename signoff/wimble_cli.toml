@@ -100,6 +100,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after synthesis, and the RTL ties scan_out low"
 
+# hand-off views, committed under views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/lef/wimble_cli.lef"
+built = "build/handoff/lef/wimble_cli.lef"
+
+[[rebuilt]]
+committed = "views/pins/wimble_cli.pins.csv"
+built = "build/handoff/pins/wimble_cli.pins.csv"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/handoff/sdc/*.sdc"
+
 # the block carries its own metal fill on met1 to met4, so the kit's density rules are run on it
 [decks]
 density = true
