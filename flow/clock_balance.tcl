@@ -58,7 +58,11 @@ proc group_window {sinks scene} {
 # overshoot the gap, so that the centres meet from below. With the aim "latest" the windows' latest sinks meet
 # instead, so that no group ends later than the latest one already does; a cell's delay is taken from the cells already placed,
 # or else from the first guess with a margin, since an overshoot raises the target of every other group. The
-# guesses are the delays measured at the slow corner on placement estimates, one load each
+# guesses are the delays measured at the slow corner on placement estimates, one load each.
+# The aim "bounded" moves the centres up as "centre" does, but no further than brings a group's latest sink level
+# with the latest sink of all groups. Centres alone raised wide groups by their half width, and on sign-off's
+# parasitics an sram clock pin behind such a group came 0.13 ns after every other hclk sink (run 026). With
+# either latest bound, a cell may not overshoot the gap at all
 set ::delay_guess {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.89
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
@@ -83,10 +87,15 @@ proc balance_groups {label groups scene tolerance {aim centre}} {
             set centres [lmap window $windows {expr {([lindex $window 0] + [lindex $window 1]) / 2.0}}]
         }
         set target [tcl::mathfunc::max {*}$centres]
+        set latest [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 1}]]
+        set overshoot [expr {$aim eq "centre" ? $tolerance / 2 : 0}]
         set added 0
-        foreach group $groups centre $centres {
+        foreach group $groups centre $centres window $windows {
             lassign $group name pin sinks
             set deficit [expr {$target - $centre}]
+            if {$aim eq "bounded"} {
+                set deficit [expr {min($deficit, $latest - [lindex $window 1])}]
+            }
             set count 0
             while {$deficit >= $tolerance && $count < 3} {
                 set master ""
@@ -94,7 +103,7 @@ proc balance_groups {label groups scene tolerance {aim centre}} {
                     if {![dict exists $::delay_measured $cell]} {
                         set delay [expr {1.05 * $delay}]
                     }
-                    if {$delay <= $deficit + $tolerance / 2} {
+                    if {$delay <= $deficit + $overshoot} {
                         set master $cell
                         break
                     }

@@ -97,6 +97,26 @@ foreach pin $::sram_clock_pins {
     }
 }
 
+# the root buffer of each fifo entry tree moves beside its gate. The tree builder left it up to 185 um away, and
+# the gate cell drives that wire itself: on sign-off's parasitics entry 8's gate took 0.53 ns in shift against 0.44 ns
+# where the buffer stood 28 um off, and its registers were the latest in shift (run 026)
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match u_ingress.u_fifo.g_entry* [$inst getName]] || ![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match *clkbuf* [[[lindex $loads 0] getMaster] getName]]} continue
+    set box [$inst getBBox]
+    [lindex $loads 0] setLocation [$box xMax] [$box yMin]
+    incr moved
+}
+detailed_placement
+utl::info FLW 990 "$moved fifo entry root buffers beside their gates"
+
 # constraints of every mode, with the tree's latencies
 source [file join [file dirname [info script]] modes.tcl]
 load_modes

@@ -75,6 +75,9 @@ export SCAN_WEST_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 export SCAN_WEST_DELAY_CELLS = 0
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.3
+# the clock balance on the routed database and the clock check extract as sign-off does at the slow corner
+export CLOCK_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export CLOCK_CUT_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # routing
 # the flow's own repair after global routing times mode W alone, so the hook repairs all three modes

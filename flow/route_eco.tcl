@@ -107,8 +107,16 @@ proc track_cells {} {
     set ::eco_cells [concat $::eco_cells $::delay_cells]
 }
 
-# round 1: clock balance on the extracted trees, hclk trunk chains in mode W and the roots in shift
-extract
+# round 1: clock balance on the extracted trees, hclk trunk chains in mode W and the roots in shift. The trees are
+# extracted as sign-off extracts them, with the kit's slow-corner rules and its resistance per via cut, because the
+# platform's rules read the shift insertion 0.19 ns short (run 026). The cuts get their own values back for round 2
+set tech [ord::get_db_tech]
+set cut_ohms {}
+foreach {layer ohms} $::env(CLOCK_CUT_OHMS) {
+    lappend cut_ohms $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+}
+extract_for_timing $::env(CLOCK_RC_RULES)
 global_route -start_incremental
 set groups {}
 foreach inst [$block getInsts] {
@@ -118,15 +126,65 @@ foreach inst [$block getInsts] {
     }
 }
 set ::balance_refresh {place_new_cells}
-balance_groups hclk_eco $groups slow $::env(CTS_BALANCE_TOLERANCE)
+balance_groups hclk_eco $groups slow $::env(CTS_BALANCE_TOLERANCE) bounded
 set_mode scan_shift
 set groups {}
 foreach {name mux} {hclk u_hclk_mux ingress u_ingress.u_root_mux raw_w raw_w_copy raw_n raw_n_copy} {
     set pin [scan_input $mux]
     lappend groups [list $name $pin [sinks_below $pin]]
 }
+
+# shift trim: the tree stage sizes the shift delay cells on placement estimates, and on extracted wires the raw
+# roots then ended as the latest in shift (a trial build before run 027). A root behind delay cells whose latest
+# sink lies past the latest sink of the roots without them, or within the tolerance of it, has its last delay
+# cell swapped for the next faster kind, up to three times; the balance below adds back what a swap took too much
+proc shift_delay_driver {pin} {
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^shift_} [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set delay_masters [dict keys $::delay_guess]
+set faster {}
+foreach slower [lrange $delay_masters 0 end-1] master [lrange $delay_masters 1 end] {
+    dict set faster $slower $master
+}
+set plain_latest 0
+foreach group $groups {
+    lassign $group name pin sinks
+    if {[shift_delay_driver $pin] eq "NULL"} {
+        set plain_latest [expr {max($plain_latest, [lindex [group_window $sinks scan_shift_slow] 1])}]
+    }
+}
+set swapped 0
+foreach group $groups {
+    lassign $group name pin sinks
+    for {set step 0} {$step < 3} {incr step} {
+        set cell [shift_delay_driver $pin]
+        if {$cell eq "NULL"} break
+        set master [[$cell getMaster] getName]
+        set latest [lindex [group_window $sinks scan_shift_slow] 1]
+        if {![dict exists $faster $master] || $latest < $plain_latest - $::env(CTS_BALANCE_TOLERANCE)} break
+        $cell setDoNotTouch 0
+        $cell swapMaster [[ord::get_db] findMaster [dict get $faster $master]]
+        $cell setDoNotTouch 1
+        lappend ::eco_cells [$cell getName]
+        utl::info FLW 996 [format "shift trim: %s latest %.3f ns against %.3f ns, %s now %s" $name $latest \
+            $plain_latest [$cell getName] [dict get $faster $master]]
+        incr swapped
+    }
+}
+if {$swapped} {
+    place_new_cells
+}
+
 balance_groups shift_eco $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE) latest
 set_mode func_w
+foreach {layer ohms} $cut_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+}
 track_cells
 utl::info FLW 986 "clock eco: [llength $::eco_cells] delay cells, [release_wires] nets to route again"
 eco_route balance

@@ -21,12 +21,14 @@ def read_report(path):
 
 
 def read_clock_check(path):
-    """Late arrivals of the first and last sink, by mode and clock, at the slow corner."""
+    """Late arrivals of the first and last sink and their mean over all sinks, by mode and clock, at the slow corner."""
     found = {}
     for line in path.read_text().splitlines():
         fields = line.split()
-        if len(fields) >= 8 and fields[0] in ("func_w", "func_n", "scan_shift") and fields[2].isdigit():
-            found[(fields[0], fields[1])] = (float(fields[4]), float(fields[5]))
+        if fields and fields[0] in ("func_w", "func_n", "scan_shift") and len(fields) > 2 and fields[2].isdigit():
+            if len(fields) < 10:
+                raise ValueError(f"unparsed clock check row: {line.strip()}")
+            found[(fields[0], fields[1])] = (float(fields[4]), float(fields[5]), float(fields[8]))
     return found
 
 
@@ -45,7 +47,11 @@ def main():
         failures.append(f"no clock check report {args.clock_report}")
         clock_check = {}
     else:
-        clock_check = read_clock_check(args.clock_report)
+        try:
+            clock_check = read_clock_check(args.clock_report)
+        except ValueError as error:
+            failures.append(str(error))
+            clock_check = {}
 
     lines.append("port slacks, model in a top against the flat routed block (ns)")
     lines.append(f"{'mode':<11} {'corner':<13} {'ports':>5} {'setup':>8} {'hold':>8}  worst port")
@@ -109,8 +115,11 @@ def main():
                 if (mode, clock) not in clock_check:
                     failures.append(f"{model}: clock check has no row for {clock}")
                 else:
-                    first, last = clock_check[(mode, clock)]
-                    row += f" {first:>7.3f} {last:>7.3f} {top_times[1] - first:>+7.3f} {top_times[1] - last:>+7.3f}"
+                    first, last, mean = clock_check[(mode, clock)]
+                    row += f" {first:>7.3f} {last:>7.3f} {mean:>7.3f} {top_times[1] - mean:>+7.3f}"
+                    if abs(top_times[1] - mean) > args.limit_ns:
+                        failures.append(f"{model}: {clock} late insertion {top_times[1]:.3f} ns, clock check mean "
+                                        f"{mean:.3f} ns")
             insertion_lines.append(row)
 
     lines.append("")
@@ -118,12 +127,11 @@ def main():
     lines.append("")
     lines.append("insertion at the register nearest the mean arrival, early and late (ns)")
     lines.append(f"{'mode':<11} {'corner':<13} {'clock':<9} {'model':>7} {'':>7} {'flat':>7} {'':>7} "
-                 f"{'diff':>7} {'':>7} {'clock check':>15} {'late diff':>15}")
+                 f"{'diff':>7} {'':>7} {'check first':>7} {'last':>7} {'mean':>7} {'diff':>7}")
     lines.extend(insertion_lines)
     lines.append("")
-    lines.append("The clock check gives the late arrival at the first and last sink with the flow's own extraction rules,")
-    lines.append("and the late insertion of the model is set against both; that comparison is not judged, because the")
-    lines.append("views rest on the kit's extraction rules for each corner.")
+    lines.append("At the slow corner the model's late insertion is held to the clock check's mean late arrival over all")
+    lines.append("sinks, which the clock check measures with the same slow-corner rules and via resistances.")
     lines.append("")
     lines.append("worst slack of the flat routed block on these parasitics (ns)")
     lines.append(f"{'mode':<11} {'corner':<13} {'setup':>8} {'hold':>8}")

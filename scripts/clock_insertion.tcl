@@ -15,8 +15,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] .. flow modes.tcl]
 load_modes
 if {[env_var_equals PARASITICS extract]} {
+    # the kit's slow-corner rules and resistance per via cut, as sign-off extracts
+    foreach {layer ohms} $::env(CLOCK_CUT_OHMS) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     source $::env(LAYOUT_HOOKS)
-    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing $::env(CLOCK_RC_RULES)
 } elseif {[env_var_equals PARASITICS spef]} {
     # one slow-corner spef annotates every scene, so only the slow scenes are measured
     if {![file readable $::env(SPEF_FILE)]} {
@@ -103,7 +107,8 @@ dict for {mode scenes} $::mode_scenes {
         set spread [expr {$last_late - $earliest}]
         set first_name [get_full_name $first_pin]
         set last_name [get_full_name $last_pin]
-        lappend rows [list $mode $clock [llength $entries] $macros $first_late $last_late $skew $spread $first_name $last_name]
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+        lappend rows [list $mode $clock [llength $entries] $macros $first_late $last_late $skew $spread $mean $first_name $last_name]
         if {$last_late > $insertion_limit} {
             lappend failures [format "%s %s: insertion %.3f ns over %.1f ns at %s" $mode $clock $last_late $insertion_limit $last_name]
         }
@@ -144,11 +149,11 @@ foreach {mode clock} {func_w clk_w func_n clk_n} {
 }
 
 set out [open $report_file w]
-puts $out [format "%-11s %-9s %7s %7s %9s %9s %8s %8s  %s" mode clock sinks srams first_ns last_ns skew_ns ocv_ns "first and last sink"]
+puts $out [format "%-11s %-9s %7s %7s %9s %9s %8s %8s %8s  %s" mode clock sinks srams first_ns last_ns skew_ns ocv_ns mean_ns "first and last sink"]
 foreach row $rows {
-    lassign $row mode clock measured macros first last skew spread first_pin last_pin
-    puts $out [format "%-11s %-9s %7d %7d %9.3f %9.3f %8.3f %8.3f  %s" $mode $clock $measured $macros $first $last $skew $spread $first_pin]
-    puts $out [format "%-75s  %s" "" $last_pin]
+    lassign $row mode clock measured macros first last skew spread mean first_pin last_pin
+    puts $out [format "%-11s %-9s %7d %7d %9.3f %9.3f %8.3f %8.3f %8.3f  %s" $mode $clock $measured $macros $first $last $skew $spread $mean $first_pin]
+    puts $out [format "%-84s  %s" "" $last_pin]
 }
 puts $out ""
 puts $out [format "%-11s %-9s %-16s %8s %8s" mode clock scene high_ns low_ns]
