@@ -70,7 +70,7 @@ floorplan: synth
 		$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call stage,place,floorplan,flow/place_setup.tcl flow/resize_setup.tcl flow/resize_finish.tcl flow/clock_cells.tcl flow/place_release.tcl flow/scan_stitch.tcl \
+	$(call stage,place,floorplan,flow/place_setup.tcl flow/resize_setup.tcl flow/resize_finish.tcl flow/clock_cells.tcl flow/place_release.tcl flow/port_buffers.tcl flow/scan_stitch.tcl \
 		flow/spare_cells.tcl flow/tie_padding.tcl flow/place_report.tcl \
 		flow/clock_report.tcl flow/mode_timing.tcl,$(config_head); $(config_placement), \
 		$(ORFS) do-place && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl MODE=func_n \

@@ -8,5 +8,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 944 "$released held cells released"
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # scan chains by location, now that every flop has its place
 source [file join [file dirname [info script]] scan_stitch.tcl]
