@@ -89,6 +89,7 @@
       "+test=reset_alone",
       "+test=reset_min",
       "+test=reset_min +seed=2",
+      "+test=restart",
       "+test=ssb_sweep",
       "+test=interferer",
       "+test=report_drops",

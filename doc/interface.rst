@@ -328,10 +328,13 @@ SSB link
 ``ssb_valid`` and ``ssb_ready`` follow the usual valid/ready rule: the searcher holds valid and the
 payload until the cycle in which ready is high. A transfer gives the position (frame, slot,
 symbol) of the first symbol start read from the FIFO after the cycle of acceptance. A symbol start
-reaches the FIFO read 4 to 8 hclk cycles after the ingress clock edge that captured it at the pins,
-so a transfer accepted 9 or more cycles before a symbol's first beat is at the pins applies to that
-symbol, and one accepted after the symbol's first beat has been read applies to the next. The
-searcher should send in the middle of the symbol before the one it names.
+is read on the 5th or 6th hclk edge after the ingress clock edge that captured it at the pins in
+mode W, and on the 6th or 7th in mode N. These ranges were measured by the testbench run
+``restart`` without delays, over 100 symbol starts in each mode, and a synchronizer stage that
+resolves late in silicon adds one edge. So a transfer accepted 9 or more cycles before a symbol's
+first beat is at the pins applies to that symbol, and one accepted after the symbol's first beat
+has been read applies to the next. The searcher should send in the middle of the symbol before the
+one it names.
 
 ``ssb_ready`` is low during reset, while a transfer waits for its symbol start, and while its ALIGN
 record waits. The following transfers are accepted, discarded and counted in SSB_DISCARDS:

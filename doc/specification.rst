@@ -139,6 +139,15 @@ enable within a cycle. Beats that arrive while either side is in reset or restar
 and not counted as overflow. Either reset also stops both gates of the glitch-free mux, which then
 restarts on the mode in force.
 
+After ``fe_rst_n`` alone, the first beat taken is the one captured on the 16th edge of ``clk_w``
+after the release in mode W, and on the 15th or 16th edge of ``clk_n`` in mode N, counted at the
+pins in simulation without delays. Five edges restart the glitch-free mux (its reset synchronizer,
+its request synchronizer and the gate enable), three release the writer (its reset synchronizer and
+reset register), and four take the writer through CLEAR to READY. The reader's move to READY then
+comes back through its hclk synchronizer and the writer's synchronizer, which takes four edges of
+``clk_w``, or three or four of ``clk_n`` depending on the phase of hclk. Beats on earlier edges are
+dropped. A synchronizer stage that resolves late in silicon adds an edge.
+
 .. list-table:: Minimum reset lengths
    :header-rows: 1
    :widths: 18 22 60
@@ -974,6 +983,10 @@ wait states.
    * - ``reset_min``
      - both resets at their minimum lengths, alone and together, in both release orders, started
        at offsets across an ingress clock period; no false overflow, no stale beat (two seeds)
+   * - ``restart``
+     - ``fe_rst_n`` alone at its minimum length with a beat on every ingress edge, released at 24
+       phases of the ingress clock in W and in N: the first beat taken. SSB transfers accepted on the
+       hclk edges around the pin-to-read latency, 100 in each mode: the latency, printed as a range
    * - ``ssb_sweep``
      - SSB transfers accepted on both sides of the pin-to-read latency, an out-of-range transfer
    * - ``interferer``

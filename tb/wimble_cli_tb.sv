@@ -102,6 +102,14 @@ module wimble_cli_tb;
   // pin-to-read latency bounds and reset lengths
   int    pin_read_least = 4;
   int    pin_read_greatest = 8;
+  int    pin_read_least_w = 5;
+  int    pin_read_greatest_w = 6;
+  int    pin_read_least_n = 6;
+  int    pin_read_greatest_n = 7;
+  int    restart_least_w = 16;
+  int    restart_greatest_w = 16;
+  int    restart_least_n = 15;
+  int    restart_greatest_n = 16;
   real   fe_reset_min_ns = 21.701;
   int    ahb_reset_min_cycles = 3;
   int    restart_cycles = 40;
@@ -523,6 +531,8 @@ module wimble_cli_tb;
   int     ignored_records = 0;
   int     overflow_records = 0;
   int     overflow_lost = 0;
+  int     aligns_seen = 0;
+  longint align_cycle = 0;
   logic [63:0] window_records [$];
   logic [63:0] filler_records [$];
   bit     held_valid = 0;
@@ -591,6 +601,8 @@ module wimble_cli_tb;
         end
       end
       REC_ALIGN: begin
+        aligns_seen++;
+        align_cycle = cycle;
         if (record_check_on) begin
           k = got_aligns;
           while (skip_mode && k < align_required_from && (record & ~DROP_FIELD) != (case_aligns[k] & ~DROP_FIELD)) k++;
@@ -1571,6 +1583,176 @@ module wimble_cli_tb;
     end
   endtask
 
+  // run: restart after fe_rst_n alone and the pin-to-read latency, in W and in N
+  localparam int RESTART_EDGES = 48;
+  localparam int RESTART_BEATS = 8;
+  localparam int RESTART_TRIALS = 24;
+  localparam int SWEEP_BEATS = 40;
+  localparam int SWEEP_TRANSFERS = 100;
+  localparam int EDGE_MAX = 31;
+
+  // Beats come at every ingress edge from the reset on, each a symbol start that the next one cuts short, so the
+  // growth of SHORT_SYMBOLS gives the first edge after the release whose beat was taken.
+  task automatic restart_trial(input real phase, output int first_edge);
+    longint released_at;
+    int index;
+    int short_before;
+    int short_after;
+    int extra_before;
+    int extra_after;
+    int records_before;
+    read_counter(REG_SHORT_SYMBOLS, short_before);
+    read_counter(REG_EXTRA_BEATS, extra_before);
+    records_before = filler_records.size();
+
+    @(posedge fe_clk);
+    #(phase + 2.0 * fe_period() - fe_reset_min_ns);
+    fe_rst_n = 1'b0;
+    ing_valid = 1'b1;
+    ing_sym_start = 1'b1;
+    ing_data = filler_data(filler_amplitude(0));
+    #(fe_reset_min_ns);
+    fe_rst_n = 1'b1;
+    released_at = fe_cycle;
+
+    // one whole symbol after the last short one closes it
+    index = 0;
+    while (index < RESTART_EDGES + RESTART_BEATS) begin
+      @(posedge fe_clk);
+      #(drive_delay);
+      index = int'(fe_cycle - released_at);
+      if (index >= RESTART_EDGES && index < RESTART_EDGES + RESTART_BEATS) begin
+        ing_sym_start = index == RESTART_EDGES;
+        ing_data = filler_data(filler_amplitude(1));
+      end
+    end
+    drive_idle();
+    hclk_wait(200);
+
+    read_counter(REG_SHORT_SYMBOLS, short_after);
+    read_counter(REG_EXTRA_BEATS, extra_after);
+    if (extra_after != extra_before) fail($sformatf("EXTRA_BEATS grew by %0d in a restart", extra_after - extra_before));
+    if (filler_records.size() != records_before + 1
+        || filler_records[records_before][25:18] != filler_level(1, RESTART_BEATS))
+      fail("the whole symbol after a restart was not reported once at its level");
+    first_edge = RESTART_EDGES + 1 - (short_after - short_before);
+  endtask
+
+  task automatic restart_trials(input string mode_name, input int least, input int greatest);
+    int first_edge;
+    int lowest;
+    int highest;
+    ahb_write(REG_GROUPS, 32'(1 | (RESTART_BEATS << 8)));
+    groups = 1;
+    last_beats = RESTART_BEATS;
+    lowest = RESTART_EDGES;
+    highest = 0;
+    for (int t = 0; t < RESTART_TRIALS; t++) begin
+      restart_trial(0.3 + (fe_period() - 0.6) * real'(t) / real'(RESTART_TRIALS), first_edge);
+      if (first_edge < least || first_edge > greatest)
+        fail($sformatf("%s restart %0d: first beat taken on edge %0d after the release of fe_rst_n, expected %0d to %0d",
+                       mode_name, t, first_edge, least, greatest));
+      if (first_edge < lowest) lowest = first_edge;
+      if (first_edge > highest) highest = first_edge;
+    end
+    $display("restart %s: first beat taken on edge %0d to %0d after the release of fe_rst_n, %0d trials", mode_name,
+             lowest, highest, RESTART_TRIALS);
+  endtask
+
+  // A transfer accepted on hclk edge d after a symbol's pin edge goes to that symbol only if its start is read from
+  // the FIFO on a later edge, and otherwise to the next symbol, whose ALIGN record comes after its own pin edge.
+  // Edges from two before the least to one past the greatest are aimed at in turn, and with symbols 60 ingress
+  // edges apart each edge is tried at pin phases about 0.6 ns apart across the hclk period.
+  task automatic pin_read_sweep(input string mode_name, input int least, input int greatest);
+    int symbols;
+    int k;
+    int aligns_before;
+    longint accepted;
+    longint edges;
+    int took [0:EDGE_MAX];
+    int passed [0:EDGE_MAX];
+    int earliest;
+    int latest;
+    for (int d = 0; d <= EDGE_MAX; d++) begin
+      took[d] = 0;
+      passed[d] = 0;
+    end
+    ahb_write(REG_GROUPS, 32'(1 | (SWEEP_BEATS << 8)));
+    groups = 1;
+    last_beats = SWEEP_BEATS;
+    symbols = 2 * SWEEP_TRANSFERS + 2;
+    stim_count = 0;
+    stim_add_filler(symbols, SWEEP_BEATS, 0);
+    build_schedule(SWEEP_BEATS + 20, 0.0, 1, SWEEP_BEATS, fe_period());
+    reset_record_counts();
+    record_check_on = 0;
+    pin_monitor_on = 1;
+    fork
+      drive_stim(0, stim_count - 1);
+      begin
+        wait (drive_started);
+        for (int i = 0; i < SWEEP_TRANSFERS; i++) begin
+          k = 2 * i + 1;
+          aligns_before = aligns_seen;
+          ssb_send_at(symbol_pin_predict(k) + real'(least - 3 + i % 5) * hclk_period, 19'd0);
+          accepted = hcycle;
+          wait (pin_symbols > k + 1 && aligns_seen > aligns_before);
+          edges = accepted - sym_pin_hcycle[k];
+          if (edges < 1 || edges > EDGE_MAX) fail($sformatf("transfer accepted %0d edges after the pin edge", edges));
+          if (align_cycle < sym_pin_hcycle[k + 1]) took[edges]++;
+          else passed[edges]++;
+        end
+      end
+    join
+    pin_monitor_on = 0;
+    hclk_wait(200);
+
+    earliest = EDGE_MAX + 1;
+    latest = 0;
+    for (int d = 1; d <= EDGE_MAX; d++) begin
+      if (took[d] + passed[d] > 0)
+        $display("pin to read %s: accepted on edge %0d, %0d taken by that symbol, %0d by the next", mode_name, d,
+                 took[d], passed[d]);
+      if (passed[d] > 0 && d < earliest) earliest = d;
+      if (took[d] > 0 && d + 1 > latest) latest = d + 1;
+      if (d < least && passed[d] > 0)
+        fail($sformatf("%s: a symbol start was read by hclk edge %0d after its pin edge, the least is %0d", mode_name,
+                       d, least));
+      if (d >= greatest && took[d] > 0)
+        fail($sformatf("%s: a symbol start was read after hclk edge %0d after its pin edge, the greatest is %0d",
+                       mode_name, d, greatest));
+    end
+    if (earliest > EDGE_MAX || latest == 0) fail($sformatf("%s: the sweep found no bound of the latency", mode_name));
+    $display("pin to read %s: symbol starts read on hclk edge %0d to %0d after the pin edge, %0d transfers", mode_name,
+             earliest, latest, SWEEP_TRANSFERS);
+  endtask
+
+  task automatic run_restart();
+    int value;
+    watchdog_ns = 3.0e6;
+    reset_all();
+    filler_records.delete();
+    pin_read_sweep("W", pin_read_least_w, pin_read_greatest_w);
+    restart_trials("W", restart_least_w, restart_greatest_w);
+
+    // to N, with the window closed by a symbol start after CONFIRM
+    ahb_write(REG_MODE, 32'h1);
+    hclk_wait(100);
+    fe_sel = 1;
+    ahb_write(REG_CONFIRM, 32'h1);
+    hclk_wait(100);
+    drive_window_beats(5, 1);
+    hclk_wait(100);
+    check_status(9'h00F, 9'h001, "mode N in force");
+
+    filler_records.delete();
+    pin_read_sweep("N", pin_read_least_n, pin_read_greatest_n);
+    restart_trials("N", restart_least_n, restart_greatest_n);
+
+    read_counter(REG_OVERFLOW_COUNT, value);
+    if (value != 0 || overflow_records != 0) fail($sformatf("FIFO overflow in the restarts (count %0d)", value));
+  endtask
+
   // run: report queue full while rpt_ready is held low
   task automatic run_report_drops();
     int sent;
@@ -2121,6 +2303,7 @@ module wimble_cli_tb;
       "mode_n":       run_mode_n();
       "reset_alone":  run_reset_alone();
       "reset_min":    run_reset_min();
+      "restart":      run_restart();
       "report_drops": run_report_drops();
       default:        fail($sformatf("no run named %s", test_name));
     endcase

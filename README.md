@@ -46,11 +46,12 @@ layout. Records of the runs are in `runs/`.
 
 Closed:
 - RTL of every unit at full size (`PAIRS` = 6), the reference model and its generated cases.
-- The testbench: all eleven runs pass, `registers` now with back-to-back AHB transfers and their wait
+- The testbench: all twelve runs pass, `registers` now with back-to-back AHB transfers and their wait
   states, and with transfers held while another slave on the bus holds `ahb_hready` low (32 held
   transfers, each taken once in the first cycle with `ahb_hready` high). Sign-off's bench (17 of 17
-  items), coverage (97.7% of lines, 94.9% of branches), mutants (28 of 30 and 19 of 20) and gatesim
-  on the synthesized and final netlists (22 of 22) pass.
+  items), coverage (97.7% of lines, 94.9% of branches) and mutants (29 of 30 and 19 of 20) pass
+  with the `restart` run. Gatesim on the synthesized and final netlists (22 of 22) passed with the
+  eleven runs before it and was not run again.
 - Equivalence: the final routed netlist is proved equal to the RTL with scan enable and test mode at
   0 (`make equiv EQUIV_STAGE=final`); sign-off's equiv and rtl checks pass (sign-off's rtl check
   rests 2,266 of 48,079 compare points on 20,000 random cycles rather than a proof).
@@ -74,13 +75,13 @@ Open:
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
 
 Weaknesses found and not mended:
-- Three mutants survive and no better test was written for them. They were read in the RTL, not
-  proved equivalent: the tracker queue's frame field without reset is read only in a step, which
-  starts from a valid entry, after it was written; the ingress writer's first reset synchronizer
-  stage without reset lets the ingress restart one clock earlier, which moves only the FIFO
-  handshake, whose timing the interface leaves free, and no RTL simulation can see the lost
-  metastability stage; the estimator's group slot taken in every cycle differs only if its input
-  changes while a group is held, which was not traced.
+- Two mutants survive. The tracker queue's frame field without reset is read only in a step, which
+  starts from a valid entry, after it was written. The estimator's group slot taken in every cycle
+  differs only if the hold bank's context changes while a group is held, which only a clock gate's
+  test enable allows. Both were read in the RTL and not proved: the equivalence checker gave no
+  answer for either within 750 s, and it takes a named reset only with a single clock. The mutant
+  that drops the reset of the ingress writer's first reset synchronizer stage is caught by the
+  `restart` run, which checks the first beat taken after `fe_rst_n` against the specification.
 - Timing and antenna repair work on the flow's own global routes, which end 7 edges over the
   adjusted capacity on run 026; the final global route is OpenROAD's, made without timing weights,
   and only the eco stage after detailed routing times the wires that follow it.
@@ -94,7 +95,6 @@ Weaknesses found and not mended:
 - The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
-- The pin-to-FIFO-read latency of 4 to 8 cycles is derived, not measured in mode N.
 - The RTL's latency assertion covers only groups that close into a free hold bank, away from another
   close, and the RTL's assertions can fire before the first reset when the simulation starts from
   random register values. The random-start reset simulation holds them off until the first reset has
