@@ -101,7 +101,7 @@ proc balance_groups {label groups scene tolerance {aim centre}} {
                 set master ""
                 foreach {cell delay} $::delay_guess {
                     if {![dict exists $::delay_measured $cell]} {
-                        set delay [expr {1.05 * $delay}]
+                        set delay [expr {$::guess_scale * $delay}]
                     }
                     if {$delay <= $deficit + $overshoot} {
                         set master $cell
@@ -153,10 +153,21 @@ proc update_delay_guess {scene} {
         lappend guess $master $delay
     }
     set ::delay_guess $guess
+
+    # a kind not yet placed is scaled like the slowest measured kind against its first guess. On extracted
+    # wires a clkdlybuf4s18_1 took 0.57 ns against its guess of 0.42, and a clkdlybuf4s15_1 chosen at 0.41
+    # took 0.55 ns (a trial build before run 027)
+    foreach {master delay} $guess {
+        if {[dict exists $::delay_measured $master]} {
+            set ::guess_scale [expr {max($::guess_scale, $delay / [dict get $::delay_initial $master])}]
+        }
+    }
     utl::info FLW 989 "delay cells as measured: $guess"
 }
 set ::delay_cells {}
 set ::delay_measured {}
+set ::delay_initial $::delay_guess
+set ::guess_scale 1.05
 set ::balance_refresh {detailed_placement; estimate_parasitics -placement}
 
 # the ingress root's groups, each at its input on the root mux's output: the tap of the ungated registers and

@@ -126,6 +126,17 @@ foreach inst [$block getInsts] {
     }
 }
 set ::balance_refresh {place_new_cells}
+
+# delay guesses from the tree stage's own delay cells on these wires. The placement guesses had put a
+# clkdlybuf4s15_1 at 0.41 ns where it took 0.55 ns, and the sram pin behind it became the latest hclk sink
+# in every mode (a trial build before run 027)
+foreach inst [$block getInsts] {
+    if {[regexp {^(hclk|ingress|shift)_delay_} [$inst getName]]} {
+        lappend ::delay_cells [$inst getName]
+    }
+}
+update_delay_guess slow
+set ::delay_cells {}
 balance_groups hclk_eco $groups slow $::env(CTS_BALANCE_TOLERANCE) bounded
 set_mode scan_shift
 set groups {}
