@@ -21,7 +21,7 @@ def read_report(path):
 
 
 def read_clock_check(path):
-    """Late arrivals of the first and last sink and their mean over all sinks, by mode and clock, at the slow corner."""
+    """Late arrivals of the first and last sink and of the sink nearest their mean, by mode and clock, at the slow corner."""
     found = {}
     for line in path.read_text().splitlines():
         fields = line.split()
@@ -115,11 +115,11 @@ def main():
                 if (mode, clock) not in clock_check:
                     failures.append(f"{model}: clock check has no row for {clock}")
                 else:
-                    first, last, mean = clock_check[(mode, clock)]
-                    row += f" {first:>7.3f} {last:>7.3f} {mean:>7.3f} {top_times[1] - mean:>+7.3f}"
-                    if abs(top_times[1] - mean) > args.limit_ns:
-                        failures.append(f"{model}: {clock} late insertion {top_times[1]:.3f} ns, clock check mean "
-                                        f"{mean:.3f} ns")
+                    first, last, middle = clock_check[(mode, clock)]
+                    row += f" {first:>7.3f} {last:>7.3f} {middle:>7.3f} {top_times[1] - middle:>+7.3f}"
+                    if abs(top_times[1] - middle) > args.limit_ns:
+                        failures.append(f"{model}: {clock} late insertion {top_times[1]:.3f} ns, clock check "
+                                        f"{middle:.3f} ns")
             insertion_lines.append(row)
 
     lines.append("")
@@ -127,11 +127,11 @@ def main():
     lines.append("")
     lines.append("insertion at the register nearest the mean arrival, early and late (ns)")
     lines.append(f"{'mode':<11} {'corner':<13} {'clock':<9} {'model':>7} {'':>7} {'flat':>7} {'':>7} "
-                 f"{'diff':>7} {'':>7} {'check first':>7} {'last':>7} {'mean':>7} {'diff':>7}")
+                 f"{'diff':>7} {'':>7} {'check first':>7} {'last':>7} {'mid':>7} {'diff':>7}")
     lines.extend(insertion_lines)
     lines.append("")
-    lines.append("At the slow corner the model's late insertion is held to the clock check's mean late arrival over all")
-    lines.append("sinks, which the clock check measures with the same slow-corner rules and via resistances.")
+    lines.append("At the slow corner the model's late insertion is held to the clock check's late arrival at the sink")
+    lines.append("nearest the mean, which the clock check measures with the same slow-corner rules and via resistances.")
     lines.append("")
     lines.append("worst slack of the flat routed block on these parasitics (ns)")
     lines.append(f"{'mode':<11} {'corner':<13} {'setup':>8} {'hold':>8}")

@@ -107,8 +107,10 @@ dict for {mode scenes} $::mode_scenes {
         set spread [expr {$last_late - $earliest}]
         set first_name [get_full_name $first_pin]
         set last_name [get_full_name $last_pin]
+        # the sink nearest the mean arrival, the point that a block model gives as the clock's insertion
         set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
-        lappend rows [list $mode $clock [llength $entries] $macros $first_late $last_late $skew $spread $mean $first_name $last_name]
+        set nearest [lindex [lsort -real -index 0 [lmap entry $entries {list [expr {abs([lindex $entry 2] - $mean)}] [lindex $entry 2]}]] 0 1]
+        lappend rows [list $mode $clock [llength $entries] $macros $first_late $last_late $skew $spread $nearest $first_name $last_name]
         if {$last_late > $insertion_limit} {
             lappend failures [format "%s %s: insertion %.3f ns over %.1f ns at %s" $mode $clock $last_late $insertion_limit $last_name]
         }
@@ -149,10 +151,10 @@ foreach {mode clock} {func_w clk_w func_n clk_n} {
 }
 
 set out [open $report_file w]
-puts $out [format "%-11s %-9s %7s %7s %9s %9s %8s %8s %8s  %s" mode clock sinks srams first_ns last_ns skew_ns ocv_ns mean_ns "first and last sink"]
+puts $out [format "%-11s %-9s %7s %7s %9s %9s %8s %8s %8s  %s" mode clock sinks srams first_ns last_ns skew_ns ocv_ns mid_ns "first and last sink"]
 foreach row $rows {
-    lassign $row mode clock measured macros first last skew spread mean first_pin last_pin
-    puts $out [format "%-11s %-9s %7d %7d %9.3f %9.3f %8.3f %8.3f %8.3f  %s" $mode $clock $measured $macros $first $last $skew $spread $mean $first_pin]
+    lassign $row mode clock measured macros first last skew spread nearest first_pin last_pin
+    puts $out [format "%-11s %-9s %7d %7d %9.3f %9.3f %8.3f %8.3f %8.3f  %s" $mode $clock $measured $macros $first $last $skew $spread $nearest $first_pin]
     puts $out [format "%-84s  %s" "" $last_pin]
 }
 puts $out ""
