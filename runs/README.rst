@@ -39,7 +39,7 @@ Standard cells exclude the 11 SRAMs; the last columns leave out buffers and tie 
      - 45,085
      - 518,569
 
-At ``PAIRS`` = 6 the block stays below the planned 86,000 cells, and ``PAIRS`` = 1 is 39% smaller.
+At ``PAIRS`` = 6 the block stays below the first plan of 86,000 cells (about 76,000 after the first synthesis), and ``PAIRS`` = 1 is 39% smaller.
 
 Layout
 ------
@@ -253,6 +253,14 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 0 (the flow's own routes, which repair works on: 8 tracks, 7 edges)
      - 0
      - 4,019,211 (59%)
+   * - `027 <027_release_layout.rst>`_
+     - GDS with metal fill, spare cells, input port buffers at the pins, clock balance on the kit's extraction
+     - 0.099 (hclk, extracted)
+     - 0
+     - 0.242 (extracted)
+     - 0 (the flow's own routes, which repair works on: 2 edges)
+     - 0
+     - 4,011,653 (59%)
 
 Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
 routed figures carry the extracted wires.
