@@ -20,6 +20,28 @@ and the clock check of runs 024 and 025 called for. Targets that sign-off does n
 the project's own checks. One of them is missed: shift insertion delay is 4.001 ns on sign-off's
 slow-corner parasitics and 4.053 ns on the flow's, against 4.0 ns (see Status).
 
+## Release 1.0
+
+Release 1.0 is commit 3ba9e6a (tag `v1.0`), the layout of run 027. What is signed off, on that
+layout: a whole `signoff run signoff/wimble_cli.toml --record` ended SIGNOFF PASS with 30 checks
+passed, and `signoff run signoff/wimble_cli.toml --release` ended SIGNOFF PASS with 31 checks
+passed, its record check finding the 16 figures of `runs/signoff.csv` unchanged (release run 027,
+42 minutes on six threads, beside the fresh-clone CI run below). Every figure in the table below
+comes from run 027, built from commit 9c7a5e4, whose layout inputs 3ba9e6a keeps unchanged; the
+run record is `runs/027_release_layout.rst`. Open: the project's own shift insertion target (4.001
+ns on sign-off's parasitics against 4.0 ns), listed in `signoff/pending` as `clock_insertion`, which
+sign-off's release bars do not judge; met5 fill and the supply entry, left to chip assembly. The
+hand-off views are committed under `views/` and built by `make handoff`; the integration notes are
+`doc/integration.rst`.
+
+A fresh clone of commit 55c2d82, which differs from 3ba9e6a only in `doc/integration.rst`, ran
+`.ci/run` with an empty HOME to its end on five threads (36 minutes; no make target reported a
+failure, and the exit status was not captured) and rebuilt run 027's routed DEF and netlist byte
+for byte. A fresh clone of 3ba9e6a ran `make signoff` on eight threads to the end (56 minutes,
+exit 0): it rebuilt run 027 byte for byte, `make handoff` rebuilt every committed view unchanged,
+the whole sign-off run ended SIGNOFF PASS with 31 checks passed and the record unchanged, and every
+check of the project's own passed, the clock check with the shift insertion listed.
+
 ## Targets and results
 
 Layout figures are those of run 027, built from commit 9c7a5e4 (record in
