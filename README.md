@@ -34,10 +34,9 @@ sign-off's release bars do not judge; met5 fill and the supply entry, left to ch
 hand-off views are committed under `views/` and built by `make handoff`; the integration notes are
 `doc/integration.rst`.
 
-A fresh clone of commit 55c2d82, which differs from 3ba9e6a only in `doc/integration.rst`, ran
-`.ci/run` with an empty HOME to its end on five threads (36 minutes; no make target reported a
-failure, and the exit status was not captured) and rebuilt run 027's routed DEF and netlist byte
-for byte. A fresh clone of 3ba9e6a ran `make signoff` on eight threads to the end (56 minutes,
+A fresh clone of the release commit 3ba9e6a ran `.ci/run` with an empty HOME to the end on twelve
+threads (exit 0, 30 minutes) and rebuilt run 027's routed DEF and netlist byte for byte, as a
+fresh clone of 55c2d82, which differs only in `doc/integration.rst`, had done on five threads. A fresh clone of 3ba9e6a ran `make signoff` on eight threads to the end (56 minutes,
 exit 0): it rebuilt run 027 byte for byte, `make handoff` rebuilt every committed view unchanged,
 the whole sign-off run ended SIGNOFF PASS with 31 checks passed and the record unchanged, and every
 check of the project's own passed, the clock check with the shift insertion listed.
