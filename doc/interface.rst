@@ -149,7 +149,8 @@ code 0 to 5, SSB positions 0 to 139.
    * - 0x000
      - ID
      - RO
-     - 0x5743_0100
+     - [31:16] 0x5743, [15:8] version, [7:0] revision: 0x5743_0102 in release 1.2, 0x5743_0100 in
+       releases 1.0 and 1.1
    * - 0x004
      - MODE
      - RW
@@ -163,7 +164,8 @@ code 0 to 5, SSB positions 0 to 139.
      - RO, W1C
      - [0] mode in force, [1] switch busy, [2] switch pending, [3] window open, [4] aligned,
        [5] FIFO overflow (sticky, write 1 to clear), [6] tracker busy, [7] ingress up,
-       [8] report drop (sticky, write 1 to clear)
+       [8] report drop (sticky, write 1 to clear), set by a record dropped at the report queue
+       and, from release 1.2, by a tracker slot lost
    * - 0x010
      - GROUPS
      - RW
@@ -229,7 +231,8 @@ code 0 to 5, SSB positions 0 to 139.
    * - 0x054
      - REPORT_DROPS
      - RO
-     - [15:0] report records dropped, saturating
+     - [15:0] report records dropped and, from release 1.2, tracker slots lost, one count a cycle,
+       saturating
    * - 0x400 to 0x5FC
      - HYP
      - RW
@@ -291,6 +294,14 @@ sent (saturating at 255), [51:0] payload. ``rpt_data`` is held while ``rpt_valid
 ``rpt_ready`` is low. The queue holds 8 records, the one on the port included. A record that finds
 it full is dropped and counted in REPORT_DROPS and STATUS. The drop count goes into the next record
 that enters the port register, so the record already waiting keeps its own field.
+
+The tracker keeps up to two closed slots (see the specification's Pattern tracker section). From
+release 1.2, a slot that closes while both places are taken is counted as a dropped record, since
+its SLOT record will never be sent. REPORT_DROPS, STATUS[8] and the drop field of the next record
+that enters the port register count it as they count a record dropped at the queue. A cycle counts
+once, however many records it loses: a dropped record and a lost slot in one cycle, or two slots
+lost in one cycle (symbol 13 of a new slot while another slot is open), add one. In releases 1.0
+and 1.1 a lost slot leaves no trace.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +428,17 @@ Requests that meet
      - The write takes precedence over the mode's defaults.
    * - Record offered while the report queue is full
      - Dropped and counted. The next record sent carries the count.
+   * - Record dropped at the report queue and tracker slot lost in the same cycle (release 1.2)
+     - Counted once, in REPORT_DROPS and in the drop field. Two slots lost in one cycle also count
+       once.
+   * - Record dropped or slot lost in the cycle a record enters the port register
+     - The entering record carries the count before this cycle, and the loss is counted in the
+       field of the record after it. REPORT_DROPS counts it at once.
+   * - Record dropped or slot lost while REPORT_DROPS is 0xFFFF or the pending field is 255
+     - The count stays saturated. STATUS[8] is set.
+   * - Write of 1 to STATUS[8] and a record dropped or slot lost
+     - The clear takes effect in the cycle after the write's data phase. A loss in that cycle or
+       later leaves the bit set, and a loss in an earlier cycle is cleared with it.
    * - First AHB access after either reset
      - After ``ahb_hresetn``, waited until the core is out of reset, then completed. After
        ``fe_rst_n`` alone, served at once.

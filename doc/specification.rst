@@ -354,7 +354,11 @@ differs from a class other than 3.
 
 Symbols that are not aligned are ignored. A slot closes at its symbol 13, or when an aligned
 symbol of another slot arrives, and its step runs then. Closed slots wait in a queue of two, and a
-slot that closes while both places are taken is lost. PEN and DEPTH are taken when a step starts.
+slot that closes while both places are taken is lost. Two slots close in one cycle when symbol 13
+of a new slot arrives while another slot is open. In releases 1.0 and 1.1 a lost slot leaves no
+trace. From release 1.2 the tracker raises ``slot_lost`` in each cycle that loses one or two slots,
+and the report unit counts that cycle as a dropped record (see the interface description's Report
+stream section). PEN and DEPTH are taken when a step starts.
 For every h, with d = old(h) - min(old):
 
 * if d <= PEN the path stays (survivor bit 0), else it comes from the best old hypothesis
