@@ -173,7 +173,7 @@ def spare_points(core, macros, blockages):
     return points
 
 
-def check_spares(design, macros, core, sizes, lef_pins, um):
+def check_spares(design, macros, core, sizes, lef_pins, um, used):
     points = spare_points(core, macros, [tuple(map(um, box)) for box in design["soft_blockages"]])
     if len(points) != SPARE_GROUPS:
         fail(f"the spare grid has {len(points)} points in the logic area, not {SPARE_GROUPS}")
@@ -201,8 +201,10 @@ def check_spares(design, macros, core, sizes, lef_pins, um):
         if set(cells) != set(SPARE_MIX):
             fail(f"{label} has cells {sorted(cells)}, not {sorted(SPARE_MIX)}")
         tie_net = pins.get(cells["tie"][0], {}).get("LO") if "tie" in cells else None
+        free = [name for suffix, (name, _, _) in cells.items() if suffix != "tie" and name not in used]
         if tie_net is None:
-            fail(f"{label}: tie cell drives no net")
+            if free:
+                fail(f"{label}: tie cell drives no net")
         elif any(not inst.startswith(f"spare_{key[0]}_{key[1]}_") for inst, _ in loads[tie_net]):
             fail(f"{label}: tie net {tie_net} reaches a cell outside the group")
         for suffix, (name, master, place) in sorted(cells.items()):
@@ -218,18 +220,28 @@ def check_spares(design, macros, core, sizes, lef_pins, um):
                 worst = max(worst, offset)
                 if offset > SPARE_TOLERANCE:
                     fail(f"{name} stands {offset:.1f} um from its grid point, over {SPARE_TOLERANCE} um")
+            # a spare in use by an eco drives a load from inputs off the tie net; the others stay tied and open
             for pin, net in sorted(pins.get(name, {}).items()):
                 if pin in SPARE_OUTPUTS:
-                    if (suffix, pin) != ("tie", "LO") and len(loads[net]) > 1:
+                    if name in used and suffix != "tie" and len(loads[net]) < 2:
+                        fail(f"{name} is in use, but {name}/{pin} drives no load")
+                    elif name not in used and (suffix, pin) != ("tie", "LO") and len(loads[net]) > 1:
                         fail(f"{name}/{pin} drives {net}, which has loads")
+                elif name in used:
+                    if net == tie_net:
+                        fail(f"{name} is in use, but {name}/{pin} is still on the group's tie net")
                 elif net != tie_net:
                     fail(f"{name}/{pin} is on {net}, not on the group's tie net")
+            if name in used and suffix != "tie" and not any(pin in SPARE_OUTPUTS for pin in pins.get(name, {})):
+                fail(f"{name} is in use, but its output is open")
             inputs = set(lef_pins.get(master, {})) - SPARE_OUTPUTS - SUPPLY_PINS
             for pin in sorted(inputs - set(pins.get(name, {}))):
                 fail(f"{name}/{pin} is left open, not tied")
     cells = sum(len(group) for group in groups.values())
+    for name in sorted(used - {name for group in groups.values() for name, _, _ in group.values()}):
+        fail(f"{name} is listed in use, but is no spare cell")
     print(f"spare cells: {len(groups)} groups of {len(SPARE_MIX)}, {cells} cells on a {SPARE_PITCH:.0f} um grid, "
-          f"the farthest {worst:.1f} um from its grid point")
+          f"the farthest {worst:.1f} um from its grid point, {len(used)} in use")
 
 
 def transform(point, size, orientation):
@@ -249,6 +261,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares-used", help="file that lists the spare cells an eco has put in use, one a line")
     args = parser.parse_args()
 
     for path in [args.def_file, args.config] + args.lef:
@@ -312,7 +325,8 @@ def main():
             macros[name] = (master, orientation, box, status)
             if int(x) % 5 or int(y) % 5:
                 fail(f"{name} is off the manufacturing grid")
-        else:
+        elif not re.fullmatch(r"sky130_fd_sc_hd__fill_\d+", master):
+            # filler cells of a routed layout are no part of the utilization
             cells.append(box)
     if len(macros) != 11:
         fail(f"{len(macros)} srams, not 11")
@@ -473,7 +487,14 @@ def main():
         fail("no sram read data reaches a capture flop")
 
     # spare cells
-    check_spares(design, macros, core, sizes, lef_pins, um)
+    used = set()
+    if args.spares_used:
+        if not os.path.isfile(args.spares_used):
+            print(f"FAIL cannot read {args.spares_used}")
+            return 1
+        with open(args.spares_used) as listing:
+            used = {line.strip() for line in listing if line.strip() and not line.startswith("#")}
+    check_spares(design, macros, core, sizes, lef_pins, um, used)
 
     return report()
 
