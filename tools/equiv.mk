@@ -9,6 +9,10 @@ equiv_def_route := 5_route
 equiv_def_final := 6_final
 EQUIV_DEF ?= $(RESULTS)/$(equiv_def_$(EQUIV_STAGE)).def
 
+# the sources and synthesized netlist proved against; the eco proves its own
+EQUIV_RTL ?= $(RTL)
+EQUIV_NETLIST ?= $(NETLIST)
+
 # scan chains drive these after layout, while the rtl ties them low
 EQUIV_PORTS := scan_out
 
@@ -37,6 +41,9 @@ endef
 .PHONY: equiv equiv-inputs
 
 equiv-inputs: $(EQUIV_STAGE)
+	$(equiv_inputs)
+
+define equiv_inputs
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp $(EQUIV_LIBS) $(EQUIV_DIR)/in/
@@ -44,7 +51,7 @@ equiv-inputs: $(EQUIV_STAGE)
 # reference
 	gatesyn ref --top $(TOP) -G PAIRS=$(PAIRS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 		$(foreach port,$(EQUIV_PORTS),--remove-port $(port)) \
-		--findings $(EQUIV_DIR)/ref_findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) \
+		--findings $(EQUIV_DIR)/ref_findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) \
 		>$(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
 # synthesis stages as hints
@@ -57,23 +64,36 @@ equiv-inputs: $(EQUIV_STAGE)
 	SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
 	SYNTH_TOP=$(TOP) \
 	SYNTH_PAIRS=$(PAIRS) \
-	SYNTH_RTL="$(RTL)" \
+	SYNTH_RTL="$(EQUIV_RTL)" \
 	SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_STAT=$(EQUIV_DIR)/cells.txt \
 	SYNTH_NETLIST=$(EQUIV_DIR)/stages_netlist.v \
 	gatesyn tools/equiv_synth.tcl >$(EQUIV_DIR)/stages.log 2>&1 || { tail -20 $(EQUIV_DIR)/stages.log; exit 1; }
-	cmp -s $(EQUIV_DIR)/stages_netlist.v $(NETLIST) || echo "note: the hints come from a netlist other than $(NETLIST)"
+	cmp -s $(EQUIV_DIR)/stages_netlist.v $(EQUIV_NETLIST) || echo "note: the hints come from a netlist other than $(EQUIV_NETLIST)"
 
 # candidates without the scan outputs
 	$(PYTHON) tools/equiv_ports.py --top $(TOP) $(foreach port,$(EQUIV_PORTS),--remove-port $(port)) \
-		$(NETLIST) $(EQUIV_DIR)/in/synth.v
+		$(EQUIV_NETLIST) $(EQUIV_DIR)/in/synth.v
 	EQUIV_LEFS="$(EQUIV_LEFS)" EQUIV_DEF=$(EQUIV_DEF) EQUIV_VERILOG=$(EQUIV_DIR)/layout_full.v \
 		openroad -no_init -no_splash -threads $(THREADS) -exit tools/equiv_netlist.tcl >$(EQUIV_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	$(PYTHON) tools/equiv_ports.py --top $(TOP) $(foreach port,$(EQUIV_PORTS),--remove-port $(port)) \
 		$(EQUIV_DIR)/layout_full.v $(EQUIV_DIR)/in/layout.v
+endef
 
 equiv: equiv-inputs
+	$(call equiv_prove,synth,synth.v)
+	$(call equiv_prove,layout,layout.v)
+
+# release 1.2: the eco netlist and the patched netlist against the patched sources
+.PHONY: eco-equiv
+
+eco-equiv: eco-layout eco-synth
+	$(MAKE) --no-print-directory equiv-proofs EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_RTL="$(ECO_RTL)" \
+		EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DEF=$(ECO_RESULTS)/6_final.def
+
+equiv-proofs:
+	$(equiv_inputs)
 	$(call equiv_prove,synth,synth.v)
 	$(call equiv_prove,layout,layout.v)

@@ -15,14 +15,24 @@ mutant_9_unit := wimble_tracker
 mutant_9_parameters :=
 mutant_9_sources :=
 
-# 109: group_slot is loaded in every cycle; the estimator's own ports let grp_slot change while a group
-# is held, so the proof takes the estimator behind the hold bank that drives it
+# 109: group_slot is loaded in every cycle, which matters only if grp_slot changes while a group is held;
+# the covariance array holds it then, as the group slot check asserts in every testbench run, so the
+# proof takes the estimator behind a register that holds grp_slot over the same window. eqcheck takes
+# no assumption on an input, and where grp_slot holds the register passes it through unchanged.
 mutant_109_file := wimble_estimator.sv
 mutant_109_edits := "      group_slot <= grp_slot;\n" "" \
 	"  // power byte and symbol level\n" "  always_ff @(posedge clk) begin\n    group_slot <= grp_slot;\n  end\n\n  // power byte and symbol level\n"
-mutant_109_unit := wimble_group_path
+mutant_109_unit := wimble_estimator_held_slot
 mutant_109_parameters := PAIRS=$(PAIRS)
-mutant_109_sources := tests/mutant_proofs/wimble_group_path.sv
+mutant_109_sources := tests/mutant_proofs/wimble_estimator_held_slot.sv
+
+# the same edit on group_symbol, which the register does not hold, is not equivalent; the proof must fail
+mutant_109_symbol_file := wimble_estimator.sv
+mutant_109_symbol_edits := "      group_symbol <= grp_symbol;\n" "" \
+	"  // power byte and symbol level\n" "  always_ff @(posedge clk) begin\n    group_symbol <= grp_symbol;\n  end\n\n  // power byte and symbol level\n"
+mutant_109_symbol_unit := wimble_estimator_held_slot
+mutant_109_symbol_parameters := PAIRS=$(PAIRS)
+mutant_109_symbol_sources := tests/mutant_proofs/wimble_estimator_held_slot.sv
 
 # 107, caught by the ssb_sweep run, is not equivalent; the proof must fail on it
 mutant_107_file := wimble_tracker_slots.sv
@@ -34,11 +44,17 @@ mutant_107_sources :=
 MUTANT_LIBS := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 mutant_liberty = $(subst ' ','$(comma) ',$(foreach lib,$(MUTANT_LIBS),'in/$(notdir $(lib))'))
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs group-slot-check
 
 # the proofs run side by side, each on its own threads
 mutant-proofs: views
 	$(MAKE) --no-print-directory -j $(words $(MUTANT_PROOFS)) --output-sync=target $(MUTANT_PROOFS:%=mutant-proof-%)
+
+# the proof of 109 holds only while every testbench run keeps grp_slot as taken
+mutant-proof-109: group-slot-check
+
+group-slot-check:
+	SIM="$(SIM)" PYTHON=$(PYTHON) OUT=$(MUTANT_DIR)/group_slot_check sh tests/mutant_proofs/run_group_slot_check.sh
 
 mutant-proof-%: views
 	rm -rf $(MUTANT_DIR)/$*
