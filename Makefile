@@ -48,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: all views synth floorplan place cts clock-insertion clock-check-signoff clock-breakdown path-classes route eco final image check-floorplan check-utilization check-scan clean
+.PHONY: all views synth floorplan place cts clock-insertion clock-check-signoff clock-breakdown path-classes route eco final eco-layout eco-synth synth-netlist eco-floorplan eco-checks eco-handoff eco-handoff-check eco-handoff-views eco-handoff-timing-views image check-floorplan check-utilization check-scan clean
 
 all: place
 
@@ -81,11 +81,18 @@ cts: place
 		$(CONSTRAINTS),$(config_head); $(config_cts), \
 		$(ORFS) do-cts)
 
+# the checks of a routed layout make it first; an eco's checks take its own layout with LAYOUT_STAGE=layout-ready
+LAYOUT_STAGE ?= final
+CHECK_DIR ?= build
+
+.PHONY: layout-ready
+layout-ready:
+
 # insertion delay and skew after the tree, or with CLOCK_STAGE=final on the routed layout with extracted wires
 CLOCK_STAGE ?= cts
 clock_stage_args = $(if $(filter final,$(CLOCK_STAGE)),STAGE_DB=6_final.odb PARASITICS=extract,STAGE_DB=4_cts.odb)
 
-clock-insertion: $(CLOCK_STAGE)
+clock-insertion: $(if $(filter final,$(CLOCK_STAGE)),$(LAYOUT_STAGE),$(CLOCK_STAGE))
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl $(clock_stage_args) \
 		RUN_LOG_NAME_STEM=clock_insertion_$(CLOCK_STAGE)
 
@@ -93,7 +100,7 @@ REPORTS := $(FLOW_DIR)/reports/sky130hd/$(TOP)/$(VARIANT)
 
 # the clock limits on the routed layout: a report that is missing or leaves a sink unmeasured fails, and missed
 # limits pass only while signoff/pending lists them
-clock-check: final
+clock-check: $(LAYOUT_STAGE)
 	rm -f $(REPORTS)/6_final_clock_insertion.rpt
 	-$(MAKE) --no-print-directory clock-insertion CLOCK_STAGE=final
 	@report=$(REPORTS)/6_final_clock_insertion.rpt; \
@@ -176,6 +183,72 @@ final: eco
 	$(call stage,final,eco,scripts/gds_pins.py flow/mode_timing.tcl flow/clock_report.tcl $(FILL_VIEWS),$(config_head); $(config_final), \
 		$(ORFS) do-finish && $(ORFS) do-gds && $(PYTHON) scripts/gds_pins.py $(RESULTS)/6_final.gds && $(final_timing))
 
+# release 1.2: a metal-only eco on the routed database of release 1.1 (the base variant), with the spare gates;
+# the plan finds the nets by their function in the routed netlist
+ECO_VARIANT := release_1_2
+ECO_RESULTS := $(FLOW_DIR)/results/sky130hd/$(TOP)/$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_LIBERTY := $(KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib
+ECO_DIR := build/eco
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
+
+eco_final_timing = for mode in func_w func_n scan_shift; do \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl STAGE_DB=6_final.odb PARASITICS=extract \
+			MODE=$$mode RUN_LOG_NAME_STEM=6_final_$$mode >/dev/null || exit 1; \
+	done
+
+eco-layout: final
+	@mkdir -p $(STAMPS)
+	@key=$$( { cat $(STAMPS)/final; cat scripts/eco_plan.py scripts/netlist_sim.py flow/eco_release_1_2.tcl \
+		scripts/gds_pins.py flow/mode_timing.tcl $(FILL_VIEWS); } | sha256sum | cut -c1-16); \
+	if [ "$$key" = "$$(cat $(STAMPS)/eco-layout 2>/dev/null)" ]; then \
+		echo "eco-layout: inputs unchanged, kept"; \
+	else \
+		rm -rf $(STAMPS)/eco-layout $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+		cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release_1_1.odb && \
+		cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_release_1_1.sdc && \
+		cp -R $(RESULTS)/handoff $(ECO_RESULTS)/handoff && \
+		$(PYTHON) scripts/eco_plan.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def \
+			--liberty $(ECO_LIBERTY) --plan $(ECO_RESULTS)/eco_plan.tcl --spares-used $(ECO_RESULTS)/spares_used.txt && \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_release_1_2.tcl ECO_PLAN=$(CURDIR)/$(ECO_RESULTS)/eco_plan.tcl \
+			RUN_LOG_NAME_STEM=6_eco >/dev/null && \
+		test -s $(ECO_RESULTS)/6_1_fill.odb && \
+		cp $(ECO_RESULTS)/6_0_release_1_1.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+		cp $(ECO_RESULTS)/6_0_release_1_1.sdc $(ECO_RESULTS)/6_final.sdc && \
+		$(ECO_ORFS) do-6_report && $(ECO_ORFS) do-gds && \
+		$(PYTHON) scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds && $(eco_final_timing) && \
+		echo $$key >$(STAMPS)/eco-layout; \
+	fi
+
+# the project's checks on the eco's layout; the floorplan check learns the spares in use. Each check runs,
+# and the target fails at the end if any failed
+ECO_CHECK_VARS = VARIANT=$(ECO_VARIANT) LAYOUT_STAGE=layout-ready HANDOFF=build/handoff_$(ECO_VARIANT) \
+	HANDOFF_VIEWS=views/$(ECO_VARIANT) CHECK_DIR=$(ECO_DIR)/checks UTILIZATION_FLOORPLAN=$(RESULTS)/2_floorplan.def
+
+eco-floorplan: eco-layout
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --config flow/config.mk \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+		--spares-used $(ECO_RESULTS)/spares_used.txt
+
+eco-handoff eco-handoff-check eco-handoff-views eco-handoff-timing-views: eco-layout
+	$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_CHECK_VARS)
+
+eco-checks: eco-layout
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-floorplan || failed="$$failed eco-floorplan"; \
+	for check in clock-check check-utilization check-scan scan-shift mode-switch-netlist; do \
+		$(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; echo "eco checks passed"
+
+# the patched sources synthesized, for the equivalence checks; this netlist is never placed
+eco-synth: eco-source views
+	$(MAKE) --no-print-directory synth-netlist RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth NETLIST=$(ECO_NETLIST)
+
+synth-netlist:
+	mkdir -p $(SYNTH_DIR) && $(run_synthesis)
+
 image: final
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl
@@ -186,13 +259,14 @@ check-floorplan: place
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # starting and final utilization against the outline
-check-utilization: final
-	$(PYTHON) scripts/check_utilization.py --floorplan $(RESULTS)/2_floorplan.def --final $(RESULTS)/6_final.def \
+UTILIZATION_FLOORPLAN ?= $(RESULTS)/2_floorplan.def
+check-utilization: $(LAYOUT_STAGE)
+	$(PYTHON) scripts/check_utilization.py --floorplan $(UTILIZATION_FLOORPLAN) --final $(RESULTS)/6_final.def \
 		--config flow/config.mk --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		$(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # the scan chains traced from the routed layout; a miss passes only while signoff/pending lists it
-check-scan: final
+check-scan: $(LAYOUT_STAGE)
 	$(PYTHON) scripts/check_scan.py --def $(RESULTS)/6_final.def --chains $(RESULTS)/handoff/$(TOP).scan_chains \
 		--pending signoff/pending
 
@@ -205,7 +279,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 handoff: handoff-layout handoff-timing
 
-handoff-layout: final
+handoff-layout: $(LAYOUT_STAGE)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/pins $(HANDOFF)/verilog
 	rm -f $(HANDOFF_ABSTRACT) $(HANDOFF)/lef/$(TOP).lef $(HANDOFF)/pins/$(TOP).pins.csv $(HANDOFF)/verilog/$(TOP)*.v
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/gds/$(TOP).gds
@@ -218,10 +292,11 @@ handoff-layout: final
 		--out $(HANDOFF)/lef/$(TOP).lef
 
 # the committed copies, which sign-off's rebuilt check holds equal to the build
+HANDOFF_VIEWS ?= views
 handoff-views: handoff
-	mkdir -p views/lef views/pins
-	cp $(HANDOFF)/lef/$(TOP).lef views/lef/$(TOP).lef
-	cp $(HANDOFF)/pins/$(TOP).pins.csv views/pins/$(TOP).pins.csv
+	mkdir -p $(HANDOFF_VIEWS)/lef $(HANDOFF_VIEWS)/pins
+	cp $(HANDOFF)/lef/$(TOP).lef $(HANDOFF_VIEWS)/lef/$(TOP).lef
+	cp $(HANDOFF)/pins/$(TOP).pins.csv $(HANDOFF_VIEWS)/pins/$(TOP).pins.csv
 
 handoff-check: handoff handoff-timing-check
 	$(PYTHON) scripts/check_lef.py --def $(RESULTS)/6_final.def --lef $(HANDOFF)/lef/$(TOP).lef
@@ -242,7 +317,7 @@ handoff_timing = LAYOUT=$(RESULTS)/6_final.odb LAYOUT_SHELL="$(LAYOUT_SHELL)" TI
 
 .PHONY: handoff-timing handoff-timing-check handoff-timing-views
 
-handoff-timing: final views
+handoff-timing: $(LAYOUT_STAGE) views
 	rm -rf $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/sdc
 	$(handoff_timing) views
 
@@ -253,17 +328,17 @@ handoff-timing-check: handoff-timing
 		--clock-report $(REPORTS)/6_final_clock_insertion.rpt
 
 handoff-timing-views: handoff-timing
-	rm -rf views/lib views/sdc
-	mkdir -p views/lib views/sdc
-	cp $(HANDOFF)/lib/*.lib views/lib/
-	cp $(HANDOFF)/sdc/*.sdc views/sdc/
+	rm -rf $(HANDOFF_VIEWS)/lib $(HANDOFF_VIEWS)/sdc
+	mkdir -p $(HANDOFF_VIEWS)/lib $(HANDOFF_VIEWS)/sdc
+	cp $(HANDOFF)/lib/*.lib $(HANDOFF_VIEWS)/lib/
+	cp $(HANDOFF)/sdc/*.sdc $(HANDOFF_VIEWS)/sdc/
 
 clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # project checks and continuous integration
 .PHONY: model-test function mode-switch xcheck resets pairs early ci-equiv ci scan-shift mode-switch-netlist \
-	signoff-layout ci-layout signoff
+	signoff-layout ci-layout ci-eco signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check tests/fill_views tests/path_classes
@@ -298,12 +373,12 @@ ci-equiv: place
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=place
 
 # the project's own simulations of the routed netlist
-scan-shift: final
-	SIM="$(SIM)" NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/handoff/$(TOP).scan_chains OUT=build/scan_shift \
+scan-shift: $(LAYOUT_STAGE)
+	SIM="$(SIM)" NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/handoff/$(TOP).scan_chains OUT=$(CHECK_DIR)/scan_shift \
 		sh tests/scan_shift/run_scan_shift.sh
 
-mode-switch-netlist: final
-	SIM="$(SIM)" NETLIST=$(RESULTS)/6_final.v OUT=build/mode_switch_netlist sh tests/mode_switch/run_mode_switch.sh
+mode-switch-netlist: $(LAYOUT_STAGE)
+	SIM="$(SIM)" NETLIST=$(RESULTS)/6_final.v OUT=$(CHECK_DIR)/mode_switch_netlist sh tests/mode_switch/run_mode_switch.sh
 
 # sign-off's layout and timing checks on the routed layout; an item fails unless signoff/pending lists it
 signoff-layout: final
@@ -321,7 +396,13 @@ ci-layout: final
 	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-ci: model-test function mode-switch xcheck resets pairs place check-floorplan early ci-equiv ci-layout
+# release 1.2 in CI: the patched bench, the eco on the routed layout that CI built, its frozen check and
+# goals, and the proofs of the eco netlist against the patched sources
+ci-eco: eco-layout eco-synth
+	signoff run $(ECO_CONFIG) --only lock,design,bench,frozen,goals -j $(THREADS) --out build/signoff/ci_eco
+	$(MAKE) --no-print-directory eco-equiv
+
+ci: model-test function mode-switch xcheck resets pairs group-slot-check place check-floorplan early ci-equiv ci-layout ci-eco
 
 # a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
 # target fails at the end if any of them failed
@@ -333,7 +414,14 @@ signoff: final
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \
+	$(MAKE) --no-print-directory group-slot-check || failed="$$failed group-slot-check"; \
+	$(MAKE) --no-print-directory eco-layout eco-synth eco-handoff || failed="$$failed eco-build"; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)_eco || failed="$$failed eco-signoff"; \
+	for check in eco-checks eco-handoff-check eco-equiv; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every check passed"
 
 include tools/equiv.mk
 include tools/mutant_proofs.mk
+include eco/eco.mk

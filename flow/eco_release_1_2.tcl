@@ -78,9 +78,88 @@ utl::info FLW 964 "eco: [llength $fills] fill shapes taken out"
 
 global_route -start_incremental
 
-# gates and moved loads
+# new buffers, each in the filler run nearest its driver: the fillers that its width covers go, and
+# new fillers take what is left of them
+proc place_in_fill {name master_name driver_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set master [[ord::get_db] findMaster $master_name]
+    set width [$master getWidth]
+    set box [[find_inst $driver_name] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [$box yMin]
+    set reach [expr {40 * $dbu}]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        set cell [[$inst getMaster] getName]
+        if {![string match sky130_fd_sc_hd__fill_* $cell]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $dx) > $reach || abs($y - $dy) > $reach} continue
+        dict lappend rows $y [list $x [[$inst getMaster] getWidth] $inst]
+    }
+    set best {}
+    dict for {y fillers} $rows {
+        set fillers [lsort -integer -index 0 $fillers]
+        for {set first 0} {$first < [llength $fillers]} {incr first} {
+            set start [lindex $fillers $first 0]
+            set end $start
+            set covered {}
+            for {set next $first} {$next < [llength $fillers]} {incr next} {
+                lassign [lindex $fillers $next] x w inst
+                if {$x != $end} break
+                lappend covered $inst
+                set end [expr {$x + $w}]
+                if {$end - $start >= $width} break
+            }
+            if {$end - $start < $width} continue
+            set cost [expr {abs($start + $width / 2 - $dx) + abs($y - $dy)}]
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $start $y $end $covered]
+            }
+        }
+    }
+    if {$best eq {}} {
+        utl::error FLW 971 "eco: no filler run within 40 um of $driver_name takes $master_name"
+    }
+    lassign $best cost x y end covered
+    set orient [[lindex $covered 0] getOrient]
+    foreach filler $covered {
+        odb::dbInst_destroy $filler
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    # the rest of the covered run takes fillers again, widest first
+    set left [expr {$end - $x - $width}]
+    set at [expr {$x + $width}]
+    foreach size {8 4 2 1} {
+        set filler_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_$size]
+        while {$left >= [$filler_master getWidth]} {
+            set filler [odb::dbInst_create $block $filler_master ${name}_fill_[incr ::eco_fillers]]
+            $filler setOrient $orient
+            $filler setLocation $at $y
+            $filler setPlacementStatus PLACED
+            incr at [$filler_master getWidth]
+            incr left -[$filler_master getWidth]
+        }
+    }
+    utl::info FLW 972 "eco: $name at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um, [llength $covered] fillers taken"
+    return $inst
+}
+
+set ::eco_fillers 0
 set ::touched [dict create]
 set ::lost_pins [dict create]
+foreach buffer $eco_buffers {
+    lassign $buffer name master net_in net_out driver
+    set inst [place_in_fill $name $master $driver]
+    reconnect [find_iterm $inst A] [eco_net $net_in]
+    reconnect [find_iterm $inst X] [eco_net $net_out]
+}
+global_connect
+
+# gates and moved loads
 foreach {name pins} $eco_gates {
     set inst [find_inst $name]
     foreach {pin net_name} $pins {
@@ -90,6 +169,23 @@ foreach {name pins} $eco_gates {
 foreach move $eco_moves {
     lassign $move name pin net_name
     reconnect [find_iterm [find_inst $name] $pin] [eco_net $net_name]
+}
+
+# outputs left open once every load has moved; the emptied net goes
+foreach open $eco_opens {
+    lassign $open name pin
+    set iterm [find_iterm [find_inst $name] $pin]
+    set net [$iterm getNet]
+    touch $net
+    dict set ::lost_pins [$net getName] 1
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict unset ::touched [$net getName]
+        odb::dbNet_destroy $net
+    }
 }
 
 set touched_nets {}
