@@ -349,3 +349,127 @@ counts. The section was revised after the review.
      - minor
      - The design comes first, the results are a table and the history follows them.
      - this section
+
+Release 1.2 function and eco
+----------------------------
+
+The release 1.2 change was reviewed by one reviewer who had only the requirements and the sections
+that define it (the interface description's Registers, Report stream and Requests that meet, and the
+specification's Pattern tracker, Spare cells and Release 1.2 eco), before its sign-off run. The
+reviewer worked both queues full in one cycle, a loss at counter saturation, a loss in the cycle a
+record leaves the port register, a loss during and after a core reset, the ID read, the timing of
+the new wires and scan shift over the touched cells. Found sound: one count for both queues full
+with one or two slots closing, saturation with STATUS[8] set, the count carried when a record enters
+the port register in the same cycle, the ID value and its single changed bit, at most two closings
+a cycle, and the shift argument for mux-scan registers. The sections were revised after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The queue was not defined far enough to predict a loss: when the head is released, whether two
+       closings enter in one cycle, and which slot is lost with one place free.
+     - serious
+     - The Pattern tracker section now says that the first place holds the slot being stepped until
+       its SLOT record is issued, that the open slot takes a place before a new symbol-13 slot, and
+       when a cycle loses a slot.
+     - ``slot_loss`` run (one and two slots lost in a cycle), the reference model's queue
+   * - RR-2
+     - close_open, close_merged, taken_0 and taken_1 were used in the eco section and defined nowhere.
+     - moderate
+     - Defined in the Pattern tracker section, with the loss rule of three or more of the four.
+     - this section
+   * - RR-3
+     - The spare-gate table could not be built from the gates listed, since two of its inputs come
+       from existing nets that it did not name.
+     - moderate
+     - The table says which inputs are existing nets and their polarity; the run record names them.
+     - run record 029, equivalence of the eco netlist
+   * - RR-4
+     - REPORT_DROPS and the drop field count cycles with a loss but were described as counting
+       records; how many records can be dropped a cycle was not stated; "since the previous record
+       sent" contradicted "the next record that enters the port register".
+     - moderate
+     - Reworded: cycles with a loss, a lower bound; one record offered a cycle, so at most one dropped;
+       "entered the port register"; the field does not show where the gap lies.
+     - ``slot_loss`` run (REPORT_DROPS 20 where counting twice gives 22)
+   * - RR-5
+     - "Its SLOT record will never be sent" was inexact: a lost slot removes a step, and the later
+       records are named by arithmetic.
+     - moderate
+     - Reworded in the Report stream section.
+     - ``slot_loss`` run (every SLOT record against the model)
+   * - RR-6
+     - A full queue while a record leaves the port, and a slot lost while the queue is empty, had no
+       stated outcome.
+     - moderate
+     - The queue counts as full in a cycle in which it holds 8; a new row holds the count in the
+       pending field until the next record.
+     - ``report_drops`` rounds within ``slot_loss``
+   * - RR-7
+     - A read of REPORT_DROPS or STATUS in the cycle of a loss had no row in Requests that meet.
+     - moderate
+     - Row added: the read data is taken at the end of the wait state, and a loss in that cycle shows
+       in the next read.
+     - not tested by a run of its own; listed as a weakness
+   * - RR-8
+     - A loss in the data phase of a STATUS[8] clear is erased before software can see the bit.
+     - minor
+     - Behaviour kept (it is release 1.0's for a record dropped at the queue) and stated, with
+       REPORT_DROPS keeping the loss.
+     - ``slot_loss`` run (losses 1 cycle before to 2 cycles after the data phase)
+   * - RR-9
+     - Reset values and domains of the counts, steps during the bank clear after reset, and losses
+       under ``fe_rst_n`` alone were not stated.
+     - moderate
+     - REPORT_DROPS gives its reset value; the Pattern tracker section says that steps wait and slots
+       queue during the clear and that no slot closes after ``fe_rst_n`` alone until alignment
+       returns.
+     - ``reset_alone`` and ``reset_min`` runs of the patched testbench; losses during the clear are
+       not simulated (a weakness)
+   * - RR-10
+     - Step 1 read the bank of its parity, which was not the bank cleared (existing text).
+     - moderate
+     - The parity counts from 0 for step 1, as the RTL has it; text only.
+     - ``tracker`` run
+   * - RR-11
+     - No slack for the new paths in any mode or corner, the loads added to late tracker nets, the
+       claim that a spare lies within a short wire of any point, and whether the port timing changed.
+     - moderate
+     - The Spare cells section gives the distance from the tracker; the eco section says the ports
+       are those of release 1.1 and the views are rebuilt; the slacks by mode and corner, on the
+       eco's parasitics, are in the run record.
+     - sign-off run of the eco configuration; ``make eco-handoff-check``
+   * - RR-12
+     - Antenna risk on the new long nets, with no diode allowed.
+     - moderate
+     - The router's antenna repair runs on the routed nets (metal jumpers only); the result is in the
+       run record.
+     - sign-off antenna check of the eco configuration
+   * - RR-13
+     - The scan argument depended on an unstated scan style, and the shift simulation was not said
+       to be repeated.
+     - minor
+     - The eco section names the ``sdfrtp`` mux-scan registers and ``make eco-checks``.
+     - ``make eco-checks`` (scan trace and 16 chains shifted on the eco netlist)
+   * - RR-14
+     - Software cannot tell release 1.0 from 1.1.
+     - minor
+     - Stated: they are the same to software.
+     - ``registers`` and ``slot_loss`` runs (ID)
+   * - RR-15
+     - The saturation row did not say which count or whether the other still counts.
+     - minor
+     - Reworded.
+     - not tested with lost slots; listed as a weakness
+   * - RR-16
+     - The drop net's polarity, the grid's first index and a misleading parenthesis on two lost slots.
+     - minor
+     - Reworded.
+     - this section

@@ -150,7 +150,7 @@ code 0 to 5, SSB positions 0 to 139.
      - ID
      - RO
      - [31:16] 0x5743, [15:8] version, [7:0] revision: 0x5743_0102 in release 1.2, 0x5743_0100 in
-       releases 1.0 and 1.1
+       releases 1.0 and 1.1, which are the same to software (1.1 changed only the layout)
    * - 0x004
      - MODE
      - RW
@@ -231,8 +231,8 @@ code 0 to 5, SSB positions 0 to 139.
    * - 0x054
      - REPORT_DROPS
      - RO
-     - [15:0] report records dropped and, from release 1.2, tracker slots lost, one count a cycle,
-       saturating
+     - [15:0] cycles in which a report record was dropped or, from release 1.2, a tracker slot was
+       lost, saturating (0)
    * - 0x400 to 0x5FC
      - HYP
      - RW
@@ -289,19 +289,25 @@ last frame's values. Their content after power-up is undefined.
 Report stream
 -------------
 
-Records are 64 bits: [63:60] type, [59:52] the number of records dropped since the previous record
-sent (saturating at 255), [51:0] payload. ``rpt_data`` is held while ``rpt_valid`` is high and
+Records are 64 bits: [63:60] type, [59:52] the count of drops since the previous record entered the
+port register (saturating at 255, see below), [51:0] payload. ``rpt_data`` is held while ``rpt_valid`` is high and
 ``rpt_ready`` is low. The queue holds 8 records, the one on the port included. A record that finds
-it full is dropped and counted in REPORT_DROPS and STATUS. The drop count goes into the next record
-that enters the port register, so the record already waiting keeps its own field.
+it full is dropped and counted in REPORT_DROPS and STATUS. The queue counts as full in any cycle in
+which it holds 8 records, even if the record on the port leaves in that cycle. The sources offer
+one record a cycle in the order given below, and a source that does not get the queue holds its
+record, so at most one record is dropped a cycle. The drop count goes into the next record that
+enters the port register, so the record already waiting keeps its own field. The count does not
+show where in the stream the gap lies.
 
-The tracker keeps up to two closed slots (see the specification's Pattern tracker section). From
-release 1.2, a slot that closes while both places are taken is counted as a dropped record, since
-its SLOT record will never be sent. REPORT_DROPS, STATUS[8] and the drop field of the next record
-that enters the port register count it as they count a record dropped at the queue. A cycle counts
-once, however many records it loses: a dropped record and a lost slot in one cycle, or two slots
-lost in one cycle (symbol 13 of a new slot while another slot is open), add one. In releases 1.0
-and 1.1 a lost slot leaves no trace.
+The tracker keeps up to two closed slots: the slot being stepped, until its SLOT record is issued,
+and the next one (see the specification's Pattern tracker section). From release 1.2, a slot that
+closes and finds no place is counted as a drop. Its step is never run, so one SLOT record fewer is
+sent, and the next records are named by arithmetic as after a jump in position. REPORT_DROPS,
+STATUS[8] and the drop field count a lost slot as they count a record dropped at the queue. A cycle
+counts once, however much it loses: a dropped record and a lost slot in one cycle, or two slots
+lost in one cycle (symbol 13 of a new slot while another slot is open and no place is free), add
+one. REPORT_DROPS and the drop field therefore count cycles with a loss, a lower bound on the
+records lost. Each count saturates on its own. In releases 1.0 and 1.1 a lost slot leaves no trace.
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +440,17 @@ Requests that meet
    * - Record dropped or slot lost in the cycle a record enters the port register
      - The entering record carries the count before this cycle, and the loss is counted in the
        field of the record after it. REPORT_DROPS counts it at once.
+   * - Slot lost while the report queue is empty
+     - The count waits in the pending field until the next record enters the port register.
    * - Record dropped or slot lost while REPORT_DROPS is 0xFFFF or the pending field is 255
-     - The count stays saturated. STATUS[8] is set.
+     - The saturated count stays; the other count still counts. STATUS[8] is set.
    * - Write of 1 to STATUS[8] and a record dropped or slot lost
      - The clear takes effect in the cycle after the write's data phase. A loss in that cycle or
-       later leaves the bit set, and a loss in an earlier cycle is cleared with it.
+       later leaves the bit set. A loss in an earlier cycle, the data phase included, is cleared
+       with it, although REPORT_DROPS keeps it.
+   * - Read of REPORT_DROPS or STATUS in the cycle of a loss
+     - The read data is taken at the end of the data phase's wait state. A loss in that cycle shows
+       in the next read.
    * - First AHB access after either reset
      - After ``ahb_hresetn``, waited until the core is out of reset, then completed. After
        ``fe_rst_n`` alone, served at once.

@@ -353,12 +353,20 @@ FMT[PAT[pattern][(n + offset) mod 20]], and its branch metric is the number of s
 differs from a class other than 3.
 
 Symbols that are not aligned are ignored. A slot closes at its symbol 13, or when an aligned
-symbol of another slot arrives, and its step runs then. Closed slots wait in a queue of two, and a
-slot that closes while both places are taken is lost. Two slots close in one cycle when symbol 13
-of a new slot arrives while another slot is open. In releases 1.0 and 1.1 a lost slot leaves no
-trace. From release 1.2 the tracker raises ``slot_lost`` in each cycle that loses one or two slots,
-and the report unit counts that cycle as a dropped record (see the interface description's Report
-stream section). PEN and DEPTH are taken when a step starts.
+symbol of another slot arrives, and its step runs then. Closed slots wait in a queue of two places.
+The first holds the slot being stepped until its SLOT record is issued, when the second moves up in
+the same cycle (taken_0 and taken_1 are the places taken after that move), and a closing takes the
+first free place. close_open is the closing of the open slot by an aligned symbol of another slot,
+and close_merged the closing of a slot at its symbol 13. Both come in one cycle when symbol 13 of a
+new slot arrives while another slot is open: the open slot takes a place first, so with one place
+free the new slot is lost. A cycle loses a slot when three or more of close_open, close_merged,
+taken_0 and taken_1 hold. In releases 1.0 and 1.1 a lost slot leaves no trace. From release 1.2 the
+tracker raises ``slot_lost`` in each cycle that loses one or two slots, and the report unit counts
+that cycle as a drop (see the interface description's Report stream section). The estimator offers
+a SYMBOL record in the cycle in which it hands that symbol to the tracker. While the tracker clears
+metric bank 0 after reset, steps wait and closed slots queue, and a loss is counted as at any other
+time. After ``fe_rst_n`` alone, no slot closes until alignment returns. PEN and DEPTH are taken
+when a step starts.
 For every h, with d = old(h) - min(old):
 
 * if d <= PEN the path stays (survivor bit 0), else it comes from the best old hypothesis
@@ -374,7 +382,7 @@ a jump in position this names the slot by arithmetic, not the slot that was step
 
 The 128 hypotheses are taken one a cycle through a five-stage pipeline that reads the three tables
 and counts mismatches. Old metrics are read from port 1 of the metrics memory in the bank of the
-step's parity and registered. The add, compare, select and running minimum take one cycle, using a
+step's parity, counted from 0 for step 1, and registered. The add, compare, select and running minimum take one cycle, using a
 carry-save compare and one 18-bit carry chain, and the new metric goes to port 0 of the other bank
 through a pipeline register. The traceback takes three cycles a step, so a step lasts
 145 + 3 Dd cycles. After reset the tracker clears metric bank 0 in 128 cycles, and STATUS shows it
@@ -920,8 +928,9 @@ run-time copies of the fill rules and of the stream settings that this needs.
 Spare cells
 ~~~~~~~~~~~
 
-Spare gates are spread over the logic so that a metal-only ECO finds one within a short wire of any
-point. They are added by ``flow/spare_cells.tcl`` after global placement and the design repair that
+Spare gates are spread over the logic so that a metal-only ECO finds one within a few hundred um of
+any point. The tracker row and the map block hold none, so a gate for the tracker's own logic lies
+about 100 um or more from it. They are added by ``flow/spare_cells.tcl`` after global placement and the design repair that
 follows it, and before detailed placement legalizes them. Each group contains one tie cell and seven gates:
 
 .. list-table::
@@ -954,7 +963,7 @@ is padded by one site on each side like every other ``conb_1``, because it break
 cells.
 
 The groups stand on a square grid of 240 um pitch, centred on the core (12 columns by 9 rows).
-Row and column count from the south-west, and each group stands in one cell row, centred on its
+Row and column count from 0 at the south-west, and each group stands in one cell row, centred on its
 grid point. A grid point takes a group when it lies at least 20 um inside the core, outside the box
 around the tracker row and the box around the map block, each grown by 25 um (the 10 um keep-out
 and 15 um more), and at least 10 um from every soft placement blockage. The channels, the SRAM halos and the channel mouths therefore stay free, and 48 points
@@ -969,7 +978,99 @@ not metal-only.
 ``make check-floorplan`` holds the spare cells on the placed DEF: a group on every one of the 48
 grid points and no other, the cell mix above, every cell placed with its centre within 25 um of its
 grid point in x and in y, every gate input on its own group's tie net, no other cell on that net,
-and no output with a load. The DEF does not show the dont_touch flag.
+and no output with a load. On an eco's layout it reads the list of spares in use: their inputs must
+be off the tie net and their outputs loaded. The DEF does not show the dont_touch flag.
+
+Release 1.2 eco
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds the lost-slot count and the ID revision of the Pattern tracker section and the
+interface description to the routed layout of release 1.1 with spare gates and one new buffer. It
+is therefore not a metal-only change: the buffer takes two filler cells' sites, and the base layers
+change there and nowhere else. The sources of release 1.1 stay frozen, and the change is a patch
+(``eco/release_1_2.patch``) that ``make eco-source`` applies to a copy. ``make eco-layout`` starts
+from the routed database of ``make final``.
+
+``scripts/eco_plan.py`` finds the nets that the change reads by their function. It simulates the
+routed netlist with random values on every register, port and macro output, biased where a target
+is rare, and takes the first net in logic order whose values equal a target function of registers
+or its complement. Where the net and the target depend on 20 inputs or fewer, the match is then
+checked over every input pattern. The equivalence check of the eco netlist against the patched
+RTL proves the whole change. The plan takes the nearest whole spare group for the lost slot and
+the nearest other groups for the ID read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Cell
+     - Output
+     - Function
+   * - ``spare_1_3_nor2_0``
+     - F
+     - close_merged and taken_1, from the complement nets of both
+   * - ``spare_1_3_nand2_0``
+     - G
+     - close_merged or taken_1, from the same two complement nets
+   * - ``spare_1_3_nand2_1``, ``spare_1_3_inv_0``
+     - T
+     - close_open and taken_0 (one existing net) and G
+   * - ``eco_buffer_open_or_taken_0`` (new ``buf_4``)
+     - O
+     - close_open or taken_0 (one existing net), buffered beside its driver
+   * - ``spare_1_3_mux2``
+     - ``slot_lost``
+     - O where F holds, T otherwise
+   * - ``spare_1_3_inv_1``, ``spare_1_3_nor2_1``
+     - drop complement
+     - complement of (record offered to a full queue or ``slot_lost``), in place of the report
+       unit's drop complement net at its only load
+   * - ``spare_2_4_inv_0``
+     - word 0
+     - from the complement of the word address decode, beside its driver
+   * - ``spare_2_5_nand2_0``
+     - ID read complement
+     - complement of (register read data load and word 0)
+   * - ``spare_2_5_mux2``, ``spare_2_5_tie`` HI
+     - read data bit 1
+     - the old data while the ID read complement holds, 1 otherwise, at the D pin of the
+       ``sdfrtp_1`` register ``ahb_hrdata[1]``
+
+The four tracker terms are those of the Pattern tracker section, and ``slot_lost`` holds when three
+or more of them hold. The nets that the run record names carry exactly these functions: the plan
+checks every net of 20 inputs or fewer over all their patterns, and the equivalence check covers
+the two nets of 44 inputs. The word decode's own driver is a small NAND, so an inverter of the
+group beside it drives the long wire to the register.
+
+The lost slot is one of the deepest paths into the report unit's counters, since the head's release
+and the slot compare come late (about 8.5 ns into the 10 ns period at the slow corner). The tracker
+row holds no spare group, so group 1_3 stands about 100 um from the late nets and 110 um from the
+drop's root, and the late nets come from a NAND2 and a NOR2 of the smallest size. With that wire on
+them, every arrangement of the group's seven gates that was tried missed setup at the slow corner,
+by 0.076 ns at best, because one late net must enter the ``mux2_2``, whose data input takes 0.8 ns
+behind a slow edge. With ``eco_buffer_open_or_taken_0`` beside that net's driver, in the filler run
+nearest it, the mux's input is sharp, and the path meets setup. A buffer on the second late net as
+well gave 4 ps more and was not kept.
+
+The stage places the buffer, reconnects the gates and the moved loads, releases the used inputs
+from their tie nets, and routes again only the nets whose pins changed, the new ones included (the
+run record gives the count). A net that only gains a load keeps its wires, and the router adds the
+branch. While it routes, every other net is made special, so that no wire of theirs moves, and the
+metal fill is taken out. Fill is put back wherever it keeps its 3 um from the new wires. The routes
+use met1 to met3, because two of the nets read already run on met3, and a trial on met1 and met2
+alone left one pin walled in. No start cell other than the two fillers is moved, resized or
+removed, and the clock tree is untouched. The scan chains take no part: every changed pin is the D
+input of a mux-scan register (``sdfrtp``, whose scan input is its own SCD pin) or a gate input, and
+in shift mode the scan flip-flops take SCD. ``make eco-checks`` repeats the scan trace and the
+shift simulation on the eco netlist. Capture responses change with the function; the project keeps
+no stored test patterns. The block's ports, their timing and the clock tree are those of release
+1.1, so the hand-off views change only where the eco's parasitics move a port path, and they are
+rebuilt from the eco layout under ``views/release_1_2``. Timing, antennas and the rest of sign-off
+on the eco layout are in the run record.
+
+A cycle counts once in REPORT_DROPS and the drop field, whatever it loses. A count of two or three
+in one cycle needs an adder on every bit of both counters, which the spare gates within reach of
+the report unit cannot give.
 
 Clock tree and scan
 -------------------
@@ -1211,7 +1312,11 @@ wait states.
      - an interferer outside the SSB's groups and in half frames without an SSB; map reads that
        meet map writes on one word
    * - ``report_drops``
-     - ``rpt_ready`` held low past the queue's depth
+     - ``rpt_ready`` held low past the queue's depth. In release 1.2's patched testbench the run
+       ``slot_loss`` takes its place (sign-off takes at most 12 runs): the same rounds, then short
+       symbols that fill the tracker's queue, with one and two slots lost in a cycle, losses while
+       the report queue is full (counted once) and around a write of 1 to STATUS[8] on both sides
+       of the rule; it checks ID, every drop field, REPORT_DROPS and STATUS[8] against the model
    * - ``stress``
      - one beat per hclk cycle, no loss
    * - ``tracker``
