@@ -93,6 +93,3 @@ reason = "scan chains are stitched by the layout flow after synthesis, and the R
 # the block carries its own metal fill on met1 to met4, so the kit's density rules are run on it
 [decks]
 density = true
-
-[power]
-workload = "test=workload"

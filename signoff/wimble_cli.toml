@@ -26,3 +26,6 @@ built = "build/handoff/lib/*.lib"
 [[rebuilt]]
 committed = "views/sdc/*.sdc"
 built = "build/handoff/sdc/*.sdc"
+
+[power]
+workload = "test=workload"

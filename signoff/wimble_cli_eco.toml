@@ -18,6 +18,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
 reason = "the release 1.2 function is made with spare gates of release 1.1's routed layout and one new buffer, and only the nets that they touch are routed again, on met1 to met3"
 
+# the patched testbench names each run with the copy's cases
+[power]
+workload = "test=workload,cases=cases"
+
 # the one buffer, and the nets whose pins changed, as the run record lists them
 [[goal]]
 figure = "cells_added"
