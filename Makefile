@@ -396,10 +396,11 @@ ci-layout: final
 	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-# release 1.2 in CI: the patched bench, the eco on the routed layout that CI built, its frozen check and
-# goals, and the proofs of the eco netlist against the patched sources
+# release 1.2 in CI: the patched bench, the eco on the routed layout that CI built, its placement (the
+# die area goal of the limits reads it), frozen check and goals, and the proofs of the eco netlist
+# against the patched sources
 ci-eco: eco-layout eco-synth
-	signoff run $(ECO_CONFIG) --only lock,design,bench,frozen,goals -j $(THREADS) --out build/signoff/ci_eco
+	signoff run $(ECO_CONFIG) --only lock,design,bench,placement,frozen,goals -j $(THREADS) --out build/signoff/ci_eco
 	$(MAKE) --no-print-directory eco-equiv
 
 ci: model-test function mode-switch xcheck resets pairs group-slot-check place check-floorplan early ci-equiv ci-layout ci-eco
