@@ -48,7 +48,7 @@ define stage
 	fi
 endef
 
-.PHONY: all views synth floorplan place cts clock-insertion clock-check-signoff clock-breakdown path-classes route eco final eco-layout eco-synth synth-netlist eco-floorplan eco-checks eco-handoff eco-handoff-check eco-handoff-views eco-handoff-timing-views image check-floorplan check-utilization check-scan clean
+.PHONY: all views synth floorplan place cts clock-insertion clock-check-signoff clock-breakdown path-classes route eco final eco-layout eco-synth synth-netlist eco-floorplan eco-checks eco-handoff eco-handoff-check eco-handoff-views eco-handoff-timing-views eco-paths eco-image image check-floorplan check-utilization check-scan clean
 
 all: place
 
@@ -231,6 +231,26 @@ eco-floorplan: eco-layout
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
 		--spares-used $(ECO_RESULTS)/spares_used.txt
 
+# the worst setup and hold paths through the outputs of the cells that the eco connected (the spares in
+# use and the cells it added), on the eco's whole sign-off run (ECO_SIGNOFF_OUT), in each mode at both corners
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
+eco-paths:
+	@test -s $(ECO_SIGNOFF_OUT)/layout/final.def || { echo "eco paths: no layout in $(ECO_SIGNOFF_OUT)"; exit 1; }
+	mkdir -p $(ECO_DIR)/paths
+	{ cat $(ECO_RESULTS)/spares_used.txt; sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(eco_[^ ]*\) .*/\1/p' $(ECO_SIGNOFF_OUT)/layout/final.def; } \
+		>$(ECO_DIR)/paths/cells.txt
+	@for mode in func_w func_n scan_shift; do \
+		for corner in ss ff; do \
+			rm -f $(ECO_DIR)/paths/$${mode}_$${corner}.tsv; \
+			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_paths.tcl MODE=$$mode CORNER=$$corner \
+				SIGNOFF_OUT=$(CURDIR)/$(ECO_SIGNOFF_OUT) ECO_CELLS=$(CURDIR)/$(ECO_DIR)/paths/cells.txt \
+				REPORT_FILE=$(CURDIR)/$(ECO_DIR)/paths/$${mode}_$${corner}.tsv LOG_DIR=$(CURDIR)/$(ECO_DIR)/paths \
+				RUN_LOG_NAME_STEM=eco_paths_$${mode}_$${corner} >/dev/null; \
+			test -s $(ECO_DIR)/paths/$${mode}_$${corner}.tsv || { echo "eco paths: $$mode at $$corner failed"; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) scripts/eco_paths.py $(ECO_DIR)/paths
+
 eco-handoff eco-handoff-check eco-handoff-views eco-handoff-timing-views: eco-layout
 	$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_CHECK_VARS)
 
@@ -253,6 +273,18 @@ image: final
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_image.tcl
 	convert doc/layout.png -resize 800x -colors 64 doc/layout.png
+
+# the eco's region of the release 1.2 layout, its cells and rerouted nets highlighted (the layout viewer
+# draws highlights only with its window, here offscreen)
+eco-image: eco-layout
+	mkdir -p $(ECO_DIR)/paths
+	{ cat $(ECO_RESULTS)/spares_used.txt; sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(eco_[^ ]*\) .*/\1/p' $(ECO_RESULTS)/6_final.def; } \
+		>$(ECO_DIR)/paths/image_cells.txt
+	rm -f $(ECO_DIR)/eco.png
+	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(ECO_DIR)/eco.png ECO_CELLS=$(ECO_DIR)/paths/image_cells.txt \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) scripts/eco_image.tcl -exit
+	test -s $(ECO_DIR)/eco.png
+	convert $(ECO_DIR)/eco.png -resize 800x -colors 64 doc/eco_release_1_2.png
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
@@ -341,7 +373,7 @@ clean:
 	signoff-layout ci-layout ci-eco signoff
 
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check tests/fill_views tests/path_classes
+	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check tests/fill_views tests/path_classes tests/eco_paths
 
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
@@ -418,7 +450,7 @@ signoff: final
 	$(MAKE) --no-print-directory group-slot-check || failed="$$failed group-slot-check"; \
 	$(MAKE) --no-print-directory eco-layout eco-synth eco-handoff || failed="$$failed eco-build"; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/$(TOP)_eco || failed="$$failed eco-signoff"; \
-	for check in eco-checks eco-handoff-check eco-equiv; do \
+	for check in eco-checks eco-handoff-check eco-equiv eco-paths; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every check passed"
