@@ -18,7 +18,10 @@ interface.
 
 The figures in these notes are those of run 028 (commit 3a28e14), the layout of release 1.1, on
 which a whole sign-off run ended SIGNOFF PASS. Every clock is within the specification's 4.0 ns of
-insertion on it (see Insertion delay).
+insertion on it (see Insertion delay). Release 1.2 (run 029) is an eco on that layout: it changes
+the function as the interface description gives it, uses eleven spare cells and adds one buffer in
+a filler run, and keeps the outline, pins, pin order, placement of every other cell and the clock
+tree. Its views are under ``views/release_1_2/`` (see Hand-off views).
 
 .. list-table:: Block summary
    :header-rows: 1
@@ -834,6 +837,12 @@ Every gate input is tied low on the group's net ``spare_<row>_<column>_tie_lo``,
 is left open. The cells and the tie nets are dont_touch. There are no spare flip-flops, so an ECO
 that needs a new register is not metal-only.
 
+Release 1.2 uses the whole of group 1_3, ``spare_2_4_inv_0``, and ``spare_2_5_nand2_0``,
+``spare_2_5_mux2`` and the HI output of ``spare_2_5_tie``, and adds ``eco_buffer_open_or_taken_0``
+(a ``buf_4``) at 990.38, 456.96 um in place of two fillers. ``make eco-floorplan`` holds the rest of
+the groups as above and the used cells as connected. The tracker row holds no group, so logic of
+the tracker lies about 100 um from the nearest spare.
+
 Hand-off views
 --------------
 
@@ -885,6 +894,12 @@ so a top must apply the design-wide derates to the block's cell as it does to it
 budgets that the constraints give as a maximum delay regardless of clock latency cannot be
 expressed relative to a clock in the models and are not compared by the check (33 port checks in
 each functional model and 378 in each shift model, on run 028).
+
+Release 1.2's views are built the same way from its layout by ``make eco-handoff`` into
+``build/handoff_release_1_2/`` and committed under ``views/release_1_2/``. Its LEF and pin table
+equal release 1.1's byte for byte. Its timing models and constraints differ from release 1.1's by
+the buffer's area and by up to about 1 ps in some arcs, and ``make eco-handoff-check`` passes on
+them: port slacks within 11.4 ps of flat timing (``scan_in[1]`` setup in shift at ss_100C_1v60), insertion within 2 ps.
 
 Every input port is buffered by a cell placed beside its pin. The 272 buffers are moved there after
 global placement, so the pin capacitance in the models is one cell input and a short wire.

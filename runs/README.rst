@@ -269,6 +269,14 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 0 (the flow's own routes, which repair works on: 2 edges)
      - 0
      - 4,008,849 (59%)
+   * - `029 <029_release_1_2_eco.rst>`_
+     - release 1.2 eco on run 028: spare gates and one buffer, 23 nets routed again
+     - 0.052 (hclk, extracted)
+     - 0
+     - 0.213 (extracted)
+     - no global route of its own
+     - 0
+     - 4,008,857 (59%)
 
 Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
 routed figures carry the extracted wires.

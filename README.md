@@ -17,11 +17,87 @@ frozen at commit dbc3290 and changed twice since: at commit d4443b3, where a ben
 wait-state miss, and at commit 6d73cbe, where the hold bank turns under the estimator's reads and the
 product stages take a clock gate for each word, as the congestion reports and the clock check of runs
 024 and 025 called for. Targets that sign-off does not judge are held by the project's own checks,
-and every one of them is met on run 028 (see Status).
+and every one of them is met on run 028 (see Status). Release 1.2, the layout of run 029, is an eco
+on run 028 that counts lost tracker slots as dropped records; a whole sign-off run of its own
+configuration ended SIGNOFF PASS as well (see Release 1.2).
+
+## Release 1.2
+
+Release 1.2 is the commit tagged `v1.2`, the layout of run 029. It changes the function on
+release 1.1's routed layout, as the interface description and the specification give it (Report
+stream, Requests that meet, Pattern tracker, Release 1.2 eco):
+
+- a tracker slot that closes while both places of the tracker's queue are taken is counted as a
+  dropped record in REPORT_DROPS, STATUS[8] and the drop field of the next record, once a cycle
+  (a port drop and a lost slot in one cycle, or two slots lost in one cycle, count one);
+- ID reads 0x5743_0102 (0x5743_0100 in releases 1.0 and 1.1).
+
+**It is not a metal-only ECO.** It uses eleven spare cells (group 1_3 whole, one inverter of group
+2_4, a NAND, the mux and the tie of group 2_5) and adds one `buf_4` in the sites of two fillers.
+Every arrangement of the spare gates alone missed setup at the slow corner, by 0.076 ns at best:
+the tracker's late nets come from the smallest NAND2 and NOR2, the nearest spare group lies 100 um
+away because the tracker row holds none, and one of those nets must enter the spare `mux2_2`. The
+buffer beside that net's driver takes the wire (the reasons and the trials are in
+`runs/029_release_1_2_eco.rst`). No other start cell is moved, resized or removed, the clock tree,
+ports, pins, pin order and outline are unchanged, and via3, met4, via4 and met5 are unchanged; the
+eco's wires are on met1 to met3. The frozen table therefore does not keep the base layers, which
+change at the buffer and the two fillers it replaces.
+
+![release 1.2 eco region](doc/eco_release_1_2.png)
+
+The picture (`make eco-image`, run 029) shows the eco's region, 620 by 440 um: group 1_3 at the
+lower left, the buffer above it, groups 2_4 and 2_5 at the top, and the rerouted nets highlighted.
+
+The sources of release 1.1 stay frozen, and `make final` still rebuilds run 028 byte for byte. The
+change to the RTL, the model and the testbench is `eco/release_1_2.patch`, which `make eco-source`
+applies to a copy under `build/eco/src`; `make eco-layout` makes the eco from `make final`'s routed
+database with `scripts/eco_plan.py` (nets found by their function) and `flow/eco_release_1_2.tcl`.
+Sign-off's configuration of the eco is `signoff/wimble_cli_eco.toml`, with the same locked limits,
+the patched design, the patched synthesis for equivalence, and a frozen table whose start is release
+1.1's routed layout.
+
+What is signed off, on run 029 (the layout of commit c773099, rebuilt in a clean build folder from
+`make final`'s byte-for-byte copy of run 028): a whole `signoff run signoff/wimble_cli_eco.toml
+--record` at commit 3787881 ended SIGNOFF PASS with 31 checks passed (34 minutes on nine threads;
+levels, faults and record not applicable), and wrote the `wimble_cli_eco` rows of
+`runs/signoff.csv`. Its figures, all from that run:
+
+| Check | Run 029 (release 1.2) | Run 028 (release 1.1) |
+|---|---|---|
+| frozen: ports, pins, pin order, outline, placement, clock tree, via3 to met5 | 10 of 10 unchanged; cells added 1, removed 0, resized 0, moved 0; 24 nets rerouted | not applicable |
+| goals of the eco configuration | 9 of 9 | not applicable |
+| equivalence: the eco netlist against the patched synthesis (equiv), the patched RTL (rtl) | 6 of 6, 7 of 7 | equiv 6 of 6 |
+| slack, every mode and corner on the eco's parasitics | setup +0.019 ns, hold +0.196 ns (66 of 66) | +0.082 ns, +0.196 ns |
+| gatesim, bench | 24 of 24; `symbol_cycles` 2,694 | 2,694 |
+| DRC with density, LVS, antennas | 3 of 3, 11 of 11, 1 of 1 | 3 of 3, 11 of 11, antennas 0 |
+| IR drop, power | 0.047% (ideal supplies), 178.41 mW | 0.047%, 178.41 mW |
+| synthesized cells (patched RTL) | 74,649 | 74,599 |
+
+The setup loss of 63 ps is a path that release 1.1 does not have: a lost slot adds to the drop count
+in its own cycle, so the tracker's head release (9 gates, 8.25 ns at the slow corner) now runs on
+through the buffer, the spare mux and NOR and the drop counter's increment to
+`u_report.pending_drops[4]`. Run 028's worst path, in the covariance product, is unchanged at
++0.082 ns (the record lists the worst paths through every new cell, from `make eco-paths`). The
+project's checks on run 029 pass: `make eco-checks` (spare cells and floorplan with the eleven
+spares in use; the clock check with run 028's figures; utilization 59.2%; 16 scan chains; scan
+shift; netlist mode switch at 8.138 ns), `make eco-handoff-check` (port slacks within 11.4 ps,
+insertion within 2 ps) and `make eco-equiv` (the eco netlist and the patched synthesis EQUIVALENT to
+the patched RTL). The hand-off views of run 029 are under `views/release_1_2/`; their LEF and pin
+order equal release 1.1's byte for byte, and the timing models and constraints differ by the
+buffer's area and up to about 1 ps.
+
+Open for release 1.2, besides the list under Status: the count of a cycle is one, a lower bound on
+the records lost; a read of REPORT_DROPS or STATUS in the cycle of a loss, losses while the tracker
+clears its metrics after reset, and losses at saturation are not simulated; the testbench run
+`slot_loss` takes the place of `report_drops` in the patched bench (sign-off takes twelve runs),
+and its rounds repeat `report_drops`'s; two of the nets that the eco reads are matched by
+simulation only and rest on the equivalence proof; 69 fill shapes beside the new wires were left
+out and not replaced.
 
 ## Release 1.1
 
-Release 1.1 is commit a0ea0b4 (tag `v1.1`), the layout of run 028. It changes the clock
+Release 1.1 is commit a0ea0b4 (tag `v1.1`), the layout of run 028, which release 1.2 keeps as its
+base; release 1.0 is commit 3ba9e6a (tag `v1.0`), the layout of run 027. It changes the clock
 structure from a measured breakdown of run 027's insertion delay, so that every clock is within the
 specification's 4.0 ns of insertion: release 1.0's shift insertion was 4.001 ns on sign-off's
 slow-corner parasitics (4.053 ns on the flow's extraction). Changed since 1.0, with the reasons in
@@ -66,7 +142,8 @@ Release 1.0 is commit 3ba9e6a (tag `v1.0`), the layout of run 027, whose record 
 ## Targets and results
 
 Layout figures are those of run 028, built from commit 3a28e14 (record in
-`runs/028_clock_structure.rst`). Records of the runs are in `runs/`.
+`runs/028_clock_structure.rst`), the layout of release 1.1. Release 1.2's figures on run 029 are in
+its section above. Records of the runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -123,6 +200,12 @@ Closed:
   netlists, SPEF, stand-alone constraints and pin order, with the LEF, models, constraints and pin
   order committed under `views/` and held to each build by sign-off's rebuilt check; their own check
   (`make handoff-check`). The integration notes are in `doc/integration.rst`.
+- Release 1.2 on run 029: the lost-slot count and the ID revision as a patch of the frozen sources
+  with the patched testbench's `slot_loss` run, the eco on release 1.1's routed database (eleven
+  spares, one buffer, 24 nets rerouted), its own sign-off configuration (SIGNOFF PASS), the project's
+  checks, hand-off views and equivalence proofs on the eco layout, and the worst paths through every
+  new cell (`make eco-paths`, whose summary was seen to fail on a missing corner, an unparsed line and
+  a pin with no timed path).
 - The project's own checks: clock insertion and skew on the flow's extraction and on sign-off's
   (`make clock-check`, `make clock-check-signoff`), the stage-by-stage breakdown (`make
   clock-breakdown`), floorplan targets and spare cells (`make check-floorplan`), starting and final
@@ -138,11 +221,18 @@ Open:
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
 
 Weaknesses found and not mended:
-- Mutant 109 (the estimator's group slot taken in every cycle) survives without a proof. At the
-  estimator's own ports it is not equivalent, since its group slot input may change while a group is
-  held, so the proof takes the covariance array and the estimator joined at the hold bank
-  (`tests/mutant_proofs/wimble_group_path.sv`); there the equivalence checker stopped with no answer
-  after 1,589 s of a 3,600 s budget (`make mutant-proofs` fails on it). In shift both designs move the
+- Mutant 109 (the estimator's group slot taken in every cycle) survives without a proof, with two
+  answers. At the estimator's own ports it is not equivalent, since its group slot input may change
+  while a group is held. Joined with the covariance array at the hold bank, the equivalence checker
+  stopped with no answer after 1,589 s (release 1.1). The second route states the property that makes
+  the mutant harmless as a check, that the covariance array's group slot holds while the estimator
+  holds a group, bound into the estimator in every testbench run (`make group-slot-check`, which
+  fails on a planted fault that moves the slot during a hold), and proves the estimator behind a
+  register that holds the slot over the same window, since the equivalence checker takes no
+  assumption on an input (`tests/mutant_proofs/wimble_estimator_held_slot.sv`); that proof also
+  ended with no answer, after 1,045 s, while the same edit on the group symbol is found different in
+  7 s. `make mutant-proofs` fails on 109. The sign-off bench cannot carry the check, since sign-off
+  refuses a bench that reaches inside the design. In shift both designs move the
   same chain bits, but a capture cycle after a shift can load a group slot that differs from the held
   context, and the mutant then captures the context: that changes the expected test response, not
   the function. The mutant 9 proof rests on the let-offs in `tools/README.rst`.
@@ -161,13 +251,14 @@ Weaknesses found and not mended:
 - The timing models cannot express port budgets given as maximum delays regardless of clock latency
   (33 port checks in each functional model, 378 in shift), and carry no on-chip variation on the
   arcs from a clock pin to the outputs; the hand-off check does not compare those checks.
-- No metal-only ECO has been tried on the spare cells, and the floorplan check cannot see their
-  dont_touch flag in a DEF.
+- Release 1.2's eco could not be made with the spare cells alone at the timing it needs, and adds
+  one buffer; the floorplan check cannot see the spares' dont_touch flag in a DEF.
 - Below `PAIRS` = 6 only the `ssb_sweep`, `interferer` and `workload` runs are made, at each size
   from 1 to 5 (`make pairs`); the other eight runs and the netlists below 6 are not simulated. The RTL's assertions on
   the hold bank count its turns, not its contents, which only the testbench's map and register
   checks compare.
-- The tracker queues two closed slots; a third closing meanwhile is lost with no counter.
+- The tracker queues two closed slots; in releases 1.0 and 1.1 a third closing meanwhile is lost
+  with no counter, and release 1.2 counts it once a cycle.
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
 - The RTL's latency assertion covers only groups that close into a free hold bank, away from another
@@ -188,11 +279,20 @@ flow at full size through detailed routing, the eco stage, fill and GDS, the flo
 placed design, equivalence of the placed and final netlists, and on the routed layout sign-off's
 placement, macros, grid, routing, antenna, parasitics, slack, sdc, constrained and exceptions
 checks, the clock, utilization and scan chain checks, the scan shift simulation and the netlist
-mode-switch simulation. A miss passes only while `signoff/pending` lists it.
+mode-switch simulation. It also runs the group slot check on every testbench run (`make
+group-slot-check`) and, for release 1.2 (`make ci-eco`), builds the eco on the routed layout that
+it has just made, runs sign-off's lock, design, bench (the patched testbench), placement, frozen and goals
+checks of `signoff/wimble_cli_eco.toml`, and proves the patched synthesis and the eco netlist
+against the patched RTL (`make eco-equiv`). The eco configuration's other checks, its hand-off
+views and the project's checks on the eco layout run in `make signoff`, not in CI. A miss passes
+only while `signoff/pending` lists it.
 
 `make signoff` builds the level from a clean checkout to GDS, builds the hand-off views, then runs
-a whole `signoff run signoff/wimble_cli.toml` and every check of the project's own, and fails at the
-end if any of them failed. `make handoff` builds the hand-off views into `build/handoff`, `make
+a whole `signoff run signoff/wimble_cli.toml` and every check of the project's own; then it builds
+release 1.2's eco, its patched synthesis and its hand-off views, runs a whole `signoff run
+signoff/wimble_cli_eco.toml`, the project's checks on the eco layout (`make eco-checks`: spare
+cells and floorplan, clock, utilization, scan chains, scan shift and netlist mode switch), `make
+eco-handoff-check`, `make eco-equiv` and `make eco-paths`, and fails at the end if any of them failed. `make handoff` builds the hand-off views into `build/handoff`, `make
 handoff-views` and `make handoff-timing-views` copy the built LEF, pin order, models and constraints
 into `views/`, and `make
 handoff-check` checks them against the layout. `make path-classes` and `make clock-check-signoff`
@@ -200,7 +300,10 @@ read a whole sign-off run's output (`SIGNOFF_OUT`, by default `build/signoff/wim
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make
 final`, `make image`, `make check-floorplan`, `make clock-check`, `make check-utilization`, `make
 check-scan`, `make function`, `make mode-switch`, `make xcheck`, `make resets`, `make pairs`, `make
-scan-shift`, `make mode-switch-netlist`, `make early`, `make equiv`. `build/` holds every result and
+scan-shift`, `make mode-switch-netlist`, `make early`, `make equiv`, and for release 1.2 `make
+eco-source`, `make eco-function`, `make eco-layout`, `make eco-synth`, `make eco-floorplan`, `make
+eco-checks`, `make eco-handoff`, `make eco-handoff-views`, `make eco-handoff-timing-views`, `make
+eco-handoff-check`, `make eco-equiv`, `make eco-paths` and `make eco-image`. `build/` holds every result and
 can be emptied.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
