@@ -370,7 +370,7 @@ clean:
 
 # project checks and continuous integration
 .PHONY: model-test function mode-switch xcheck resets pairs early ci-equiv ci scan-shift mode-switch-netlist \
-	signoff-layout ci-layout ci-eco signoff
+	signoff-layout ci-layout ci-eco ci-routed signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model tests/utilization tests/scan_check tests/fill_views tests/path_classes tests/eco_paths
@@ -435,7 +435,19 @@ ci-eco: eco-layout eco-synth
 	signoff run $(ECO_CONFIG) --only lock,design,bench,placement,frozen,goals -j $(THREADS) --out build/signoff/ci_eco
 	$(MAKE) --no-print-directory eco-equiv
 
-ci: model-test function mode-switch xcheck resets pairs group-slot-check place check-floorplan early ci-equiv ci-layout ci-eco
+# the routed layout's CI and the eco's side by side: sign-off's layout checks wait mostly on single-threaded
+# steps, and the eco's stage, synthesis, checks and proofs fit beside them. Both run to the end, the eco's
+# output follows, and the target fails if either failed
+ci-routed: final
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-eco >build/ci_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$eco; eco_status=$$?; \
+	echo "ci-eco output:"; cat build/ci_eco.log; \
+	echo "ci-layout exit $$layout, ci-eco exit $$eco_status"; \
+	test $$layout -eq 0 && test $$eco_status -eq 0
+
+ci: model-test function mode-switch xcheck resets pairs group-slot-check place check-floorplan early ci-equiv ci-routed
 
 # a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
 # target fails at the end if any of them failed

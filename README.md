@@ -283,7 +283,9 @@ mode-switch simulation. It also runs the group slot check on every testbench run
 group-slot-check`) and, for release 1.2 (`make ci-eco`), builds the eco on the routed layout that
 it has just made, runs sign-off's lock, design, bench (the patched testbench), placement, frozen and goals
 checks of `signoff/wimble_cli_eco.toml`, and proves the patched synthesis and the eco netlist
-against the patched RTL (`make eco-equiv`). The eco configuration's other checks, its hand-off
+against the patched RTL (`make eco-equiv`); `make ci-routed` runs the eco's part beside the routed
+layout's checks, since sign-off's layout checks wait mostly on single-threaded steps. The eco
+configuration's other checks, its hand-off
 views and the project's checks on the eco layout run in `make signoff`, not in CI. A miss passes
 only while `signoff/pending` lists it.
 
