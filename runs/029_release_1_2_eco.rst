@@ -276,3 +276,21 @@ about 100 um away, since the tracker row holds no spare group. With that wire on
 edge into the ``mux2_2``'s data input had a slew of 0.53 ns and the mux took 0.81 ns; no arrangement
 of the seven gates kept both late nets off the mux without an eighth gate. The buffer beside the
 driver gives the mux a sharp edge, and the path then meets setup.
+
+Release
+-------
+
+Release 1.2 is commit 41fdcca (tag ``v1.2``). ``signoff run signoff/wimble_cli_eco.toml --release``
+at that commit ended SIGNOFF PASS with 32 checks passed, the record check finding the 16 figures of
+the ``wimble_cli_eco`` rows unchanged (43 minutes on eight threads, beside a CI run). A fresh clone
+of 41fdcca ran ``.ci/run`` with an empty HOME to the end (exit 0, 44.5 minutes on six threads beside
+that sign-off run). A fresh clone of 41fdcca ran ``make signoff`` on eight threads to the end (113
+minutes, exit 0): run 028 rebuilt byte for byte (``6_final.def`` 18ab6af1..., ``6_final.v``
+edfaecf3...), run 029 as well (9d7a0a20..., 1209dcc4...), ``signoff/wimble_cli.toml`` SIGNOFF PASS
+with 31 checks passed and ``signoff/wimble_cli_eco.toml`` SIGNOFF PASS with 32, both records
+unchanged, every check of the project's own passed on both layouts, and ``make eco-paths`` gave
+``runs/029_eco_paths.txt`` unchanged.
+With CI's eco part beside the routed layout's checks (commit 642af32, after the release), a fresh
+clone ran ``.ci/run`` alone on the machine with CI=true, an empty HOME and the default eight threads
+in 31.5 minutes (exit 0); the same CI of the release commit beside a whole sign-off run had taken
+44.5 minutes, and 39 minutes with the change beside ``make signoff``.

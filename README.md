@@ -23,7 +23,7 @@ configuration ended SIGNOFF PASS as well (see Release 1.2).
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`, the layout of run 029. It changes the function on
+Release 1.2 is commit 41fdcca (tag `v1.2`), the layout of run 029. It changes the function on
 release 1.1's routed layout, as the interface description and the specification give it (Report
 stream, Requests that meet, Pattern tracker, Release 1.2 eco):
 
@@ -85,6 +85,20 @@ insertion within 2 ps) and `make eco-equiv` (the eco netlist and the patched syn
 the patched RTL). The hand-off views of run 029 are under `views/release_1_2/`; their LEF and pin
 order equal release 1.1's byte for byte, and the timing models and constraints differ by the
 buffer's area and up to about 1 ps.
+
+`signoff run signoff/wimble_cli_eco.toml --release` at the release commit 41fdcca ended SIGNOFF
+PASS with 32 checks passed, its record check finding the 16 figures of the `wimble_cli_eco` rows
+unchanged (43 minutes on eight threads, beside a CI run). A fresh clone of 41fdcca ran `.ci/run`
+with an empty HOME to the end (exit 0, 44.5 minutes on six threads beside that sign-off run; the
+eco's part took 6 minutes after the layout checks). A fresh clone of 41fdcca ran `make signoff` on eight threads to the end (113 minutes, exit 0,
+beside CI runs for part of it): it rebuilt run 028 and run 029 byte for byte (routed DEF and
+netlist), both whole sign-off runs ended SIGNOFF PASS (the base configuration on run 028 with 31
+checks passed, the eco configuration on run 029 with 32, each record check finding its figures
+unchanged), every check of the project's own passed on both layouts, and `make eco-paths` gave the
+committed table unchanged. With the eco's part of CI beside the routed layout's checks (commit
+642af32), a fresh clone ran `.ci/run` alone on the machine with CI=true, an empty HOME and its
+default eight threads in 31.5 minutes (exit 0), within the 34 minutes of release 1.1's CI and above
+the 30-minute aim. HEAD adds these records and that CI change only.
 
 Open for release 1.2, besides the list under Status: the count of a cycle is one, a lower bound on
 the records lost; a read of REPORT_DROPS or STATUS in the cycle of a loss, losses while the tracker
