@@ -348,8 +348,10 @@ Hold uncertainty is 0.05 ns on all four clocks. ``hclk``, ``clk_w`` and ``clk_n`
 asynchronous to one another, and the constraints define no generated clocks and no clock groups.
 The ingress root carries ``clk_w`` in mode W and ``clk_n`` in mode N through a glitch-free mux. The
 other ingress clock still clocks its side of that mux (seven registers, the raw root). Both ingress
-clocks must therefore run whenever a switch is in progress. In shift, ``test_mode`` puts
-``scan_clk`` on all roots.
+clocks must therefore run whenever a switch is in progress. An ingress clock that is stopped must
+rest low: each gate of the glitch-free mux is a latch without reset that holds its enable while its
+clock is high, so a clock stopped high with its gate open holds the ingress root high through any
+reset until it toggles again. In shift, ``test_mode`` puts ``scan_clk`` on all roots.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -548,13 +550,15 @@ Resets
    * - ``ahb_hresetn``
      - AHB reset, asserted and released synchronously to hclk, timed as an AHB input
      - 3 hclk cycles
-     - hclk during the reset, ``clk_w`` after the release, ``clk_n`` before a switch
+     - hclk during the reset, ``clk_w`` after the release, ``clk_n`` before a switch; a stopped
+       ingress clock must rest low
      - All registers to their reset values and the mode to W, alignment lost, tracker cleared,
        report queue and FIFO emptied. The glitch-free mux restarts on ``clk_w``.
    * - ``fe_rst_n``
      - asynchronous, active low
      - 21.7 ns
-     - none during the reset, hclk and the ingress clock in force after the release
+     - none during the reset, hclk and the ingress clock in force after the release; a stopped
+       ingress clock must rest low
      - The ingress domain and the FIFO. The hclk side sees a stream gap, so alignment is lost and
        the open group is discarded. Registers, mode, signatures, path metrics and the map keep
        their contents.
@@ -581,7 +585,8 @@ The host switches the ingress between W and N with the front end as follows.
 1. The host writes the new mode to MODE (0x004). The switch window opens at once, a WINDOW_OPEN
    record is sent, and STATUS shows switch busy (bit 1) and window open (bit 3).
 2. The block moves its glitch-free mux to the new ingress clock. Both ingress clocks must run.
-   The host then moves the front end to the new clock.
+   The host moves the front end to the new clock at any time before CONFIRM: every entry is
+   dropped until the window closes, and a CONFIRM is held until the mux has moved.
 3. The host writes 1 to CONFIRM (0x008). The window closes at the first symbol start written on the
    new clock after the confirm reaches the ingress.
 
@@ -593,7 +598,8 @@ Every beat read from the FIFO while the window is open is dropped and counted in
 (0x044), including beats written before the MODE write. Beats presented while the muxed clock is
 stopped are not captured and not counted. A CONFIRM written before the mux has moved is held until
 it has, and one with no switch in progress is ignored. A MODE write during a switch stays pending
-(STATUS bit 2) and starts a new switch when the window closes.
+(STATUS bit 2) and starts a new switch when the window closes, unless it equals the mode then in
+force, when it does nothing; STATUS bit 2 still shows it until the close.
 
 .. list-table:: Mode switch (make mode-switch and make mode-switch-netlist, run 039)
    :header-rows: 1
@@ -622,9 +628,9 @@ the one that it names.
 
 After ``ahb_hresetn`` the position counters restart and the block is not aligned. ``ssb_ready`` is
 low during the reset. The cell searcher must raise ``ssb_valid`` for a new transfer only after the
-reset has ended. A transfer whose ``ssb_valid`` is already high in the first cycle after the reset
-ends is accepted, discarded and counted in SSB_DISCARDS, because it was prepared for a symbol that
-has passed.
+reset has ended. A transfer whose ``ssb_valid`` is high at the second hclk edge after the first
+edge that samples ``ahb_hresetn`` high is accepted, discarded and counted in SSB_DISCARDS, because it
+was prepared for a symbol that has passed. A transfer raised later waits as usual.
 
 After ``fe_rst_n`` alone, at the close of a mode-switch window and after a beat lost to overflow,
 the stream has a gap. Alignment is lost, and a transfer that waits for its symbol start is

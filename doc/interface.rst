@@ -211,15 +211,19 @@ code 0 to 5, SSB positions 0 to 139.
    * - 0x040
      - OVERFLOW_COUNT
      - RO
-     - [15:0] beats lost to FIFO overflow, saturating
+     - [15:0] beats lost to FIFO overflow, saturating. Beats lost to overflow just before
+       ``fe_rst_n`` are not counted.
    * - 0x044
      - WINDOW_DROPS
      - RO
-     - [15:0] beats dropped in switch windows, saturating
+     - [15:0] beats dropped in switch windows, saturating. It counts the entries captured while
+       the window is open, so a beat sent on the old clock after the mux has moved may count more
+       than once or not at all.
    * - 0x048
      - SHORT_SYMBOLS
      - RO
-     - [15:0] symbols cut short by the next symbol start, saturating
+     - [15:0] symbols cut short by the next symbol start, saturating. A symbol cut by a stream gap
+       is not counted.
    * - 0x04C
      - EXTRA_BEATS
      - RO
@@ -236,7 +240,8 @@ code 0 to 5, SSB positions 0 to 139.
    * - 0x400 to 0x5FC
      - HYP
      - RW
-     - hypothesis h at 0x400 + 4h: [4:0] timing offset in slots (0 to 19), [10:8] pattern (0)
+     - hypothesis h at 0x400 + 4h: [4:0] timing offset in slots (0 to 19), [10:8] pattern (0).
+       An offset of 20 to 31 is stored as written and used modulo 20.
    * - 0x600 to 0x67C
      - PAT
      - RW
@@ -274,7 +279,7 @@ Counters clear only at reset.
 
 The slave takes an address phase only in a cycle with ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` high, so a transfer held behind another slave's wait states is taken once, in the
-first cycle with ``ahb_hready`` high. Outside its own data phases, and out of reset, the slave holds
+first cycle with ``ahb_hready`` high. Outside its own data phases, in reset too, the slave holds
 ``ahb_hreadyout`` high and ``ahb_hresp`` low.
 
 Map
@@ -322,7 +327,8 @@ records lost. Each count saturates on its own. In releases 1.0 and 1.1 a lost sl
    * - 2
      - SYMBOL
      - [49:40] frame, [39:35] slot, [34:31] symbol, [30] aligned, [29] SSB symbol, [28:26] SSB
-       index, [25:18] level, [17:16] class, [4:0] groups
+       index, [25:18] level, [17:16] class (from the level and THRESH, for a symbol that is not
+       aligned too), [4:0] groups
    * - 3
      - WINDOW_OPEN
      - [1] old mode, [0] new mode
@@ -331,13 +337,15 @@ records lost. Each count saturates on its own. In releases 1.0 and 1.1 a lost sl
      - [31:16] beats dropped in the window (saturating), [0] mode now in force
    * - 5
      - OVERFLOW
-     - [15:0] beats lost since the previous OVERFLOW record (saturating)
+     - [15:0] beats lost since the previous OVERFLOW record offered, sent or dropped (saturating)
    * - 6
      - ALIGN
      - [49:40] frame, [39:35] slot, [34:31] symbol given to the symbol that took the transfer
 
 Unused payload bits are zero. When two sources offer a record in one cycle, the ingress goes first,
-then the alignment, the tracker and the estimator.
+then the alignment, the tracker and the estimator. An OVERFLOW record is sent when the beat after
+the loss is read, so it can leave ahead of the SYMBOL records of symbols whose beats came before the
+loss.
 
 SSB link
 --------
@@ -357,8 +365,9 @@ one it names.
 record waits. The following transfers are accepted, discarded and counted in SSB_DISCARDS:
 
 * a slot above 19 or a symbol above 13;
-* a transfer whose ``ssb_valid`` was already high in the first cycle after the hclk reset ended
-  (prepared for a symbol that has passed, so the searcher must send a fresh position);
+* a transfer whose ``ssb_valid`` is high at the second hclk edge after the first edge that samples
+  ``ahb_hresetn`` high (prepared for a symbol that has passed, so the searcher must send a fresh
+  position); a transfer raised later waits as usual;
 * a transfer waiting for its symbol start when the stream breaks.
 
 Mode switch
@@ -368,15 +377,16 @@ The host switches the ingress between W and N as follows.
 
 1. Write MODE with the new mode. The switch window opens at once, a WINDOW_OPEN record is sent,
    STATUS shows switch busy and window open, and beats are dropped and counted from here on.
-2. Wait until the mux has moved (both ingress clocks must run), then move the front end to the new
-   clock.
+2. Move the front end to the new clock, at any time before CONFIRM: every entry is dropped until
+   the window closes, and a CONFIRM is held until the mux has moved. Both ingress clocks must run.
 3. Write CONFIRM. The window closes at the first symbol start written on the new clock after the
    confirm reaches the ingress. A WINDOW_CLOSE record carries the number of dropped beats, the new
    mode is in force, GROUPS takes its defaults, and alignment is lost until the next SSB transfer.
 
 A CONFIRM written before the mux has moved is held until it has. A CONFIRM with no switch in
 progress is ignored. A MODE write during a switch stays pending (STATUS switch pending, the last
-write wins) and starts a new switch when the window closes. A MODE write equal to the mode in force
+write wins) and starts a new switch when the window closes, unless it equals the mode then in force,
+when it does nothing; STATUS switch pending still shows it until the close. A MODE write equal to the mode in force
 with no switch in progress does nothing.
 
 Resets
@@ -392,7 +402,8 @@ Resets
    * - ``ahb_hresetn``
      - 3 hclk cycles
      - Every register to its reset value, mode W, alignment lost, tracker cleared (busy for 128
-       cycles), report queue emptied, FIFO emptied. ``ssb_ready`` is low. Data phases are held
+       cycles), report queue emptied, FIFO emptied. The map keeps its words; a write not yet made
+       when the reset is asserted is lost. ``ssb_ready`` is low. Data phases are held
        with ``ahb_hreadyout`` low until the core is out of reset, so a transfer in the first cycle
        after the reset is waited and then completed.
    * - ``fe_rst_n``
@@ -429,7 +440,8 @@ Requests that meet
        symbol, after its first beat was read to the next, in between either.
    * - Write to GROUPS, THRESH, SSB_*, SERVING or TRACK while traffic flows
      - GROUPS and the SSB registers are taken at each symbol start, THRESH at each symbol's class,
-       SERVING at each group's removal, TRACK at the start of each step.
+       SERVING at each group's removal, TRACK at the start of each step. A write within a few
+       cycles of that moment is taken at it or at the next one: the order is free.
    * - GROUPS write in the cycle a switch completes
      - The write takes precedence over the mode's defaults.
    * - Record offered while the report queue is full

@@ -99,8 +99,8 @@ Mode switch
 A write to MODE that differs from the mode in force opens the switch window at once and sends a
 WINDOW_OPEN record. The glitch-free mux then moves. Each gate enable is synchronized in its own raw
 clock and opens only after that side has seen the other gate closed, and the select changes only
-from a settled mux. Once the mux has settled, the host moves the front end to the new clock and
-writes CONFIRM. A CONFIRM that arrives earlier is held, and one with no switch in progress is
+from a settled mux. The host moves the front end to the new clock at any time before it writes
+CONFIRM. A CONFIRM that arrives earlier is held, and one with no switch in progress is
 ignored. The window closes at the first symbol-start beat written after the confirm has reached the
 writer. Then the new mode is in force, GROUPS takes the new mode's defaults, and a WINDOW_CLOSE
 record is sent. The closing beat is held one cycle in the output register and then delivered as
@@ -109,7 +109,8 @@ force when the covariance array takes it. No entry is read from the FIFO in that
 
 Every entry read while the window is open is dropped and counted, including entries written before
 the MODE write. Beats presented while the muxed clock is stopped are not captured and not counted.
-A MODE write during a switch stays pending and is applied after the window closes. Both ingress
+A MODE write during a switch stays pending and is applied after the window closes, unless it
+equals the mode then in force, when it does nothing. Both ingress
 clocks must run while a switch is in progress. In simulation without delays the muxed clock never
 shows a pulse shorter than the half period of ``clk_w``.
 
@@ -159,13 +160,13 @@ dropped. A synchronizer stage that resolves late in silicon adds an edge.
      - 21.7 ns
      - One ``clk_n`` period puts an edge of every raw clock inside the pulse, so the reset
        synchronizers of both raw roots and of the ingress root see it. No clock needs to run
-       during the reset. After release, hclk and the clock in force must run for the mux restart
-       and the handshake.
+       during the reset, but a stopped ingress clock must rest low. After release, hclk and the
+       clock in force must run for the mux restart and the handshake.
    * - ``ahb_hresetn``
      - 3 hclk cycles
      - ``core_rst_n`` is taken by hclk registers, and 30 ns exceed one ``clk_n`` period for the
        raw-side synchronizers of the mux restart. hclk must run during the reset, ``clk_w`` after
-       release, and ``clk_n`` before a switch.
+       release, and ``clk_n`` before a switch. A stopped ingress clock must rest low.
 
 STATUS bit ``ingress up`` shows that the writer runs and the reader has seen it. It falls within
 three hclk cycles of ``fe_rst_n`` going low, with no ingress clock needed, because the phase that
@@ -205,11 +206,12 @@ which cannot overflow at 72 beats) and of the real and imaginary parts of each p
 bits). Value v is P_v for v < 4, the real part of pair k for v = 4 + 2k and the imaginary part for
 v = 5 + 2k. Values of pairs that ``PAIRS`` leaves out are zero.
 
-G is taken as 1 when written 0 and as 23 above 23. L is taken as 72 when 0 or above 72. Beats after
+G and L are limited to 1 to 23 and 1 to 72 when written, so a 0 gives 1. Beats after
 the end of a symbol and before the next symbol start are ignored and counted. A symbol
 start that comes before the symbol is complete discards the open group and counts a short symbol.
 Groups already closed stand, and no symbol-done record is sent for a short symbol. After reset and
-after a stream gap, beats are ignored until the next symbol start. Both counters saturate at
+after a stream gap, beats are ignored until the next symbol start and are not counted in
+EXTRA_BEATS. Both counters saturate at
 0xFFFF.
 
 Each product is formed in two registered stages: two half products against the low and high six
@@ -273,9 +275,11 @@ with the sum formed exactly and the shift rounding down. The interference is I =
 limited below at 0. If s_j is not valid, I = T. The interference byte is log8(I / 4), with I / 4
 saturated to 32 bits.
 
-For a serving cell of rank one, h hᴴ, plus noise of power n on each antenna, alpha is the serving
-power plus n and I is 3n, the power in the three spatial directions that the serving cell does not
-use. An interferer with another spatial signature stays in I.
+For a serving cell of rank one, P h hᴴ with unit h, plus noise of power n on each antenna, the
+signature learned on the SSB symbols contains the noise too: s = (P h hᴴ + n I) / (P + 4n). Then
+alpha = (P² + 2nP + 4n²) / (P + 4n) and I = 6n (P + 2n) / (P + 4n), which is 3n with no serving
+cell and approaches 6n, 3 dB above 3n, at high SNR. An interferer with another spatial signature
+stays in I.
 
 Map words
 ~~~~~~~~~
@@ -314,7 +318,9 @@ Alignment
 
 The position is frame (0 to 1023), slot (0 to 19) and symbol (0 to 13), with half frame
 h = slot / 10. The counters reset to zero, and each symbol start read from the FIFO advances them
-by one symbol, so the first symbol after reset is at frame 0, slot 0, symbol 1. In the cycle after a
+by one symbol, so the first symbol after reset is at frame 0, slot 0, symbol 1. Symbol starts
+dropped in a switch window do not advance the counters and do not take a waiting transfer, which
+the close cancels. In the cycle after a
 symbol start is accepted the unit presents that symbol's context (position, aligned, map base and
 SSB marks), which stays stable until the next symbol start.
 
@@ -323,9 +329,9 @@ cycle in which the transfer is accepted. A symbol start taken in that same cycle
 Alignment is then valid from that symbol on, and an ALIGN record is sent. One transfer is held at
 a time: ``ssb_ready`` comes from a register and is low in reset, while a transfer waits for its
 symbol start, and while its ALIGN record waits for the report stream. A transfer whose slot or symbol is out of range is
-accepted, discarded and counted. A transfer whose ``ssb_valid`` was already high in the first cycle
-after the hclk reset ended is accepted, discarded and counted, because it was prepared for a symbol
-that has passed.
+accepted, discarded and counted. A transfer whose ``ssb_valid`` is high at the second hclk edge after the
+first edge that samples ``ahb_hresetn`` high is accepted, discarded and counted, because it was
+prepared for a symbol that has passed; one raised later waits as usual.
 
 Alignment is lost at reset and at every stream gap (a reset of either FIFO side, the close of a mode
 switch window, a beat lost to overflow). A gap also cancels a transfer that waits for its symbol
@@ -353,7 +359,9 @@ FMT[PAT[pattern][(n + offset) mod 20]], and its branch metric is the number of s
 differs from a class other than 3.
 
 Symbols that are not aligned are ignored. A slot closes at its symbol 13, or when an aligned
-symbol of another slot arrives, and its step runs then. Closed slots wait in a queue of two places.
+symbol of another slot arrives, and its step runs then. An aligned symbol of the open slot whose
+symbol number the slot already holds (after a jump back by a new transfer) replaces that symbol's
+class, and the slot still closes at its symbol 13. Closed slots wait in a queue of two places.
 The first holds the slot being stepped until its SLOT record is issued, when the second moves up in
 the same cycle (taken_0 and taken_1 are the places taken after that move), and a closing takes the
 first free place. close_open is the closing of the open slot by an aligned symbol of another slot,
@@ -385,8 +393,10 @@ The 128 hypotheses are taken one a cycle through a five-stage pipeline that read
 and counts mismatches. Old metrics are read from port 1 of the metrics memory in the bank of the
 step's parity, counted from 0 for step 1, and registered. The add, compare, select and running minimum take one cycle, using a
 carry-save compare and one 18-bit carry chain, and the new metric goes to port 0 of the other bank
-through a pipeline register. The traceback takes three cycles a step, so a step lasts
-145 + 3 Dd cycles. After reset the tracker clears metric bank 0 in 128 cycles, and STATUS shows it
+through a pipeline register. The traceback takes three cycles for each slot it goes
+back. A queued step's SLOT record follows the one before it by 144 + 3 Dd cycles, or 143
+when Dd = 0. A lone step's SLOT record leaves 145 + 3 Dd cycles after the SYMBOL record of the
+symbol that closed its slot, or 144 when Dd = 0. After reset the tracker clears metric bank 0 in 128 cycles, and STATUS shows it
 busy meanwhile. The tables reset to zero.
 
 Clocks and modes
