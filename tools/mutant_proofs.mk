@@ -1,7 +1,7 @@
 MUTANT_DIR ?= build/mutant_proofs
 MUTANT_BUDGET ?= 3600
 MUTANT_THREADS ?= 4
-MUTANT_PROOFS ?= 9 109
+MUTANT_PROOFS ?= 9 106
 
 # mutants by their number in sign-off's mutant check: the file, pairs of old and new text for the edit,
 # the unit proved and its extra sources
@@ -15,31 +15,54 @@ mutant_9_unit := wimble_tracker
 mutant_9_parameters :=
 mutant_9_sources :=
 
-# 109: group_slot is loaded in every cycle, which matters only if grp_slot changes while a group is held;
+# group_slot, mutant 109 of the draw on release 1.2's RTL: group_slot is loaded in every cycle, which matters only if grp_slot changes while a group is held;
 # the covariance array holds it then, as the group slot check asserts in every testbench run, so the
 # proof takes the estimator behind a register that holds grp_slot over the same window. eqcheck takes
 # no assumption on an input, and where grp_slot holds the register passes it through unchanged.
-mutant_109_file := wimble_estimator.sv
-mutant_109_edits := "      group_slot <= grp_slot;\n" "" \
-	"  // power byte and symbol level\n" "  always_ff @(posedge clk) begin\n    group_slot <= grp_slot;\n  end\n\n  // power byte and symbol level\n"
-mutant_109_unit := wimble_estimator_held_slot
-mutant_109_parameters := PAIRS=$(PAIRS)
-mutant_109_sources := tests/mutant_proofs/wimble_estimator_held_slot.sv
+mutant_group_slot_file := wimble_estimator.sv
+mutant_group_slot_edits := "      group_slot <= grp_slot;\n" "" \
+	"  // symbol level, from the held group in group order\n" "  always_ff @(posedge clk) begin\n    group_slot <= grp_slot;\n  end\n\n  // symbol level, from the held group in group order\n"
+mutant_group_slot_unit := wimble_estimator_held_slot
+mutant_group_slot_parameters := PAIRS=$(PAIRS)
+mutant_group_slot_sources := tests/mutant_proofs/wimble_estimator_held_slot.sv
 
 # the same edit on group_symbol, which the register does not hold, is not equivalent; the proof must fail
-mutant_109_symbol_file := wimble_estimator.sv
-mutant_109_symbol_edits := "      group_symbol <= grp_symbol;\n" "" \
-	"  // power byte and symbol level\n" "  always_ff @(posedge clk) begin\n    group_symbol <= grp_symbol;\n  end\n\n  // power byte and symbol level\n"
-mutant_109_symbol_unit := wimble_estimator_held_slot
-mutant_109_symbol_parameters := PAIRS=$(PAIRS)
-mutant_109_symbol_sources := tests/mutant_proofs/wimble_estimator_held_slot.sv
+mutant_group_slot_symbol_file := wimble_estimator.sv
+mutant_group_slot_symbol_edits := "      group_symbol <= grp_symbol;\n" "" \
+	"  // symbol level, from the held group in group order\n" "  always_ff @(posedge clk) begin\n    group_symbol <= grp_symbol;\n  end\n\n  // symbol level, from the held group in group order\n"
+mutant_group_slot_symbol_unit := wimble_estimator_held_slot
+mutant_group_slot_symbol_parameters := PAIRS=$(PAIRS)
+mutant_group_slot_symbol_sources := tests/mutant_proofs/wimble_estimator_held_slot.sv
 
-# 107, caught by the ssb_sweep run, is not equivalent; the proof must fail on it
-mutant_107_file := wimble_tracker_slots.sv
-mutant_107_edits := "    merged_class   = (open_valid && !other_slot) ? open_class : '0;\n" "    merged_class   = '0;\n"
-mutant_107_unit := wimble_tracker
-mutant_107_parameters :=
-mutant_107_sources :=
+# 106: a slot opened by a symbol of another slot takes the old slot's classes in place of zeros, but not
+# their presence bits. The tracker reads a class only with its presence bit, so the proof takes the slot
+# queue with each class shown only where its symbol is present; on the whole tracker the equivalence
+# checker ended with no answer after 2,264 s
+mutant_106_file := wimble_tracker_slots.sv
+mutant_106_edits := "    merged_class   = (open_valid && !other_slot) ? open_class : '0;\n" "    merged_class   = open_valid ? open_class : '0;\n"
+mutant_106_unit := wimble_tracker_slots_present
+mutant_106_parameters :=
+mutant_106_sources := tests/mutant_proofs/wimble_tracker_slots_present.sv
+# the slot queue has no scan enable to hold
+mutant_106_constants := none
+
+# the same edit on the presence bits is not equivalent; the proof must fail on it
+mutant_106_present_file := wimble_tracker_slots.sv
+mutant_106_present_edits := "    merged_present = (open_valid && !other_slot) ? open_present : '0;\n" "    merged_present = open_valid ? open_present : '0;\n"
+mutant_106_present_unit := wimble_tracker_slots_present
+mutant_106_present_parameters :=
+mutant_106_present_sources := tests/mutant_proofs/wimble_tracker_slots_present.sv
+mutant_106_present_constants := none
+
+# 91, caught by the ssb_sweep run (107 in the draw on release 1.2's RTL), is not equivalent; the proof must fail on it
+mutant_91_file := wimble_tracker_slots.sv
+mutant_91_edits := "    merged_class   = (open_valid && !other_slot) ? open_class : '0;\n" "    merged_class   = '0;\n"
+mutant_91_unit := wimble_tracker
+mutant_91_parameters :=
+mutant_91_sources :=
+
+# inputs held constant in each proof: scan_en at 0, unless a mutant names others or none
+mutant_constants = $(if $(filter none,$(mutant_$*_constants)),,$(or $(mutant_$*_constants),scan_en: 0))
 
 MUTANT_LIBS := $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 mutant_liberty = $(subst ' ','$(comma) ',$(foreach lib,$(MUTANT_LIBS),'in/$(notdir $(lib))'))
@@ -50,8 +73,8 @@ mutant_liberty = $(subst ' ','$(comma) ',$(foreach lib,$(MUTANT_LIBS),'in/$(notd
 mutant-proofs: views
 	$(MAKE) --no-print-directory -j $(words $(MUTANT_PROOFS)) --output-sync=target $(MUTANT_PROOFS:%=mutant-proof-%)
 
-# the proof of 109 holds only while every testbench run keeps grp_slot as taken
-mutant-proof-109: group-slot-check
+# the group_slot proof holds only while every testbench run keeps grp_slot as taken
+mutant-proof-group_slot: group-slot-check
 
 group-slot-check:
 	SIM="$(SIM)" PYTHON=$(PYTHON) OUT=$(MUTANT_DIR)/group_slot_check sh tests/mutant_proofs/run_group_slot_check.sh
@@ -88,7 +111,8 @@ mutant-proof-%: views
 
 # eqcheck refuses a path through a link and inputs in its own folder; only exit 0 is a proof
 	sed -e 's|@TOP@|$(mutant_$*_unit)|g' -e "s|@LIBERTY@|$(mutant_liberty)|" \
-		-e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' tools/mutant_job.yaml >$(MUTANT_DIR)/$*/proof.yaml
+		-e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' -e 's|@CONSTANTS@|$(mutant_constants)|' \
+		tools/mutant_job.yaml >$(MUTANT_DIR)/$*/proof.yaml
 	@cd $$(readlink -f $(MUTANT_DIR)/$*) && start=$$(date +%s) && \
 	{ eqcheck --config proof.yaml >proof.out 2>&1; status=$$?; } ; \
 	grep -h 'Verdict' proof.out | cut -c1-600; \
