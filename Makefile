@@ -297,7 +297,7 @@ clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # project checks and continuous integration
-.PHONY: model-test function mode-switch xcheck resets pairs early ci-equiv ci scan-shift mode-switch-netlist \
+.PHONY: model-test function mode-switch xcheck resets group-latency group-latency-burst group-latency-mutant pairs early ci-equiv ci scan-shift mode-switch-netlist \
 	signoff-layout ci-layout signoff
 
 model-test:
@@ -314,6 +314,34 @@ xcheck:
 
 resets:
 	SIM="$(SIM)" SIM_RANDOM_START="$(SIM_RANDOM_START)" OUT=build/resets sh tests/resets/run_resets.sh
+
+# short last groups after 72-beat groups, against the group-power latency assertion and the map's bytes
+group-latency:
+	SIM="$(SIM)" OUT=build/group_latency sh tests/group_latency/run_group_latency.sh
+
+# a probe, outside CI: one-beat groups that close faster than the estimator takes groups, the latency that the
+# RTL's assertion reports for each, and the beats lost to overflow; it fails only when the probe cannot finish
+group-latency-burst:
+	SIM="$(SIM)" RUN=burst OUT=build/group_latency_burst sh tests/group_latency/run_group_latency.sh
+
+# mutant 28 of sign-off's draw loads the power path's word address in every cycle but that of a close, which
+# only a one-beat group after a group of another word shows; the locked testbench has none, so the
+# group-latency run must fail on it
+GROUP_LATENCY_MUTANT := build/group_latency_mutant
+group-latency-mutant:
+	rm -rf $(GROUP_LATENCY_MUTANT)
+	mkdir -p $(GROUP_LATENCY_MUTANT)/rtl
+	cp $(RTL) $(GROUP_LATENCY_MUTANT)/rtl/
+	$(PYTHON) scripts/replace_once.py $(GROUP_LATENCY_MUTANT)/rtl/wimble_estimator_power.sv \
+		"      total_address <= close_map_base + 12'(close_index[4:1]);\n" "" \
+		"  wimble_estimator_log8 u_power_log (\n" \
+		"  always_ff @(posedge clk) begin\n    if (!close_valid) begin\n      total_address <= close_map_base + 12'(close_index[4:1]);\n    end\n  end\n\n  wimble_estimator_log8 u_power_log (\n"
+	@if SIM="$(SIM)" RTL_DIR=$(GROUP_LATENCY_MUTANT)/rtl OUT=$(GROUP_LATENCY_MUTANT)/run sh tests/group_latency/run_group_latency.sh \
+		>$(GROUP_LATENCY_MUTANT)/run.txt 2>&1; then \
+		echo "group-latency run passed on mutant 28: the run does not catch it"; exit 1; \
+	fi
+	@grep -E "FAIL|mismatch|reads" $(GROUP_LATENCY_MUTANT)/run.txt | head -5
+	@echo "group-latency run fails on mutant 28, as it must"
 
 # the testbench on the RTL at PAIRS = 1, against cases that the model generates at that size
 # the three runs at every size below the block's: PAIRS = 1 to 5
@@ -356,7 +384,7 @@ ci-layout: final
 	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-ci: model-test gating-proofs function mode-switch xcheck resets pairs group-slot-check place check-floorplan early ci-equiv ci-layout
+ci: model-test gating-proofs function mode-switch xcheck resets group-latency group-latency-mutant pairs group-slot-check place check-floorplan early ci-equiv ci-layout
 
 # a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
 # target fails at the end if any of them failed
@@ -364,7 +392,7 @@ signoff: final
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for check in model-test mode-switch xcheck resets pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist handoff-check; do \
+	for check in model-test mode-switch xcheck resets group-latency pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist handoff-check; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \

@@ -16,6 +16,7 @@
     "rtl/wimble_estimator_divider.sv",
     "rtl/wimble_estimator_log8.sv",
     "rtl/wimble_estimator_multiplier.sv",
+    "rtl/wimble_estimator_power.sv",
     "rtl/wimble_ingress.sv",
     "rtl/wimble_ingress_clock_select.sv",
     "rtl/wimble_ingress_control.sv",

@@ -553,7 +553,8 @@ Resets
      - hclk during the reset, ``clk_w`` after the release, ``clk_n`` before a switch; a stopped
        ingress clock must rest low
      - All registers to their reset values and the mode to W, alignment lost, tracker cleared,
-       report queue and FIFO emptied. The glitch-free mux restarts on ``clk_w``.
+       report queue and FIFO emptied (both sides of the FIFO take this reset). The map keeps its
+       words. The glitch-free mux restarts on ``clk_w``.
    * - ``fe_rst_n``
      - asynchronous, active low
      - 21.7 ns

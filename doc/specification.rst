@@ -122,7 +122,7 @@ slave's own registers directly and the rest of the hclk domain through a two-sta
 synchronizer (``core_rst_n``). The slave holds ``ahb_hreadyout`` low in every data phase until
 ``core_rst_n`` is released, so a transfer in the first cycle after reset is waited, not lost. An
 hclk reset returns the mode to W, clears alignment, the tracker and the report queue, and empties
-the FIFO.
+the FIFO: the writer takes its reset from both resets.
 
 ``fe_rst_n`` is asynchronous. It resets the ingress domain through a reset synchronizer in each
 ingress clock and empties the FIFO. The hclk domain stays out of reset, sees a stream gap and loses
@@ -227,7 +227,8 @@ presents each word in turn. The estimator reads the removal operands and the sum
 with no selection across the bank. The value registers take their own gated clock, enabled by a
 transfer or a turn. The group index, the flag and the context do not turn. If the hold bank is still full when a group closes, the group
 waits in the accumulating bank and ``beat_ready`` is held low until the estimator releases the
-hold bank. With groups of 54 beats or more this never happens.
+hold bank. With groups of 54 beats or more this never happens. A waiting group's power byte does not
+wait (see Map words).
 
 Log scale
 ~~~~~~~~~
@@ -293,8 +294,11 @@ The power byte is written first, within the latency budget, and the interference
 second byte-masked write. Writes are made only for aligned symbols. The symbol level is the largest
 power byte of its groups.
 
-The estimator latches T and the group context one edge after ``grp_valid`` rises, forms the power
-byte one edge later and offers the power write at the third edge. A sequencer then reads the serving
+The power path takes T, the group index and the map base from the accumulating bank one edge after
+each group closes, whether the group went to the hold bank or waits, forms the power byte one edge
+later and offers the power write at the third edge. A power write takes the map port ahead of an
+interference write, which then follows one cycle later. The estimator latches T and the group
+context one edge after ``grp_valid`` rises, for the removal and the symbol level. A sequencer then reads the serving
 signature (2 + ``PAIRS`` words) from port 1 of the signature memory. Two two-stage 33 by 16
 multipliers take two values a cycle into a 54-bit accumulator, and the interference write follows
 about 18 edges after ``grp_valid``. In an SSB group the sums are then read, added and written back
@@ -585,7 +589,9 @@ A group's power is written to the map at most 10 hclk cycles after its last beat
    * - 10
      - SRAM write edge, at the latest
 
-An assertion in the RTL checks the bound in every simulation.
+The power path forms every group's byte from its close, so a group that waits for the hold bank
+is not late. An assertion in the RTL checks the bound for every aligned group in every simulation
+of the RTL, counting the cycles that a last beat waits in the output register.
 
 Estimator rate
 ~~~~~~~~~~~~~~
@@ -1390,7 +1396,9 @@ below ``PAIRS`` = 6 and the netlists below ``PAIRS`` = 6 are not. A planted ring
 rather than 4 + 2 ``PAIRS`` leaves the three runs passing at ``PAIRS`` = 6 and fails all three at
 each size from 1 to 5, and a changed expected map word fails its run.
 
-The group-power latency is checked by an assertion in the RTL in every run. The mode-switch
+The group-power latency of every aligned group is checked by an assertion in the RTL in every
+simulation of the RTL, and ``make group-latency`` runs short last groups of 1 to 10 beats after
+72-beat groups. The mode-switch
 simulation runs W to N, N to W to N with the second MODE write four cycles after the first, and N to
 W with a late CONFIRM, in four-state simulation. It measures every phase of the muxed ingress clock
 against 8.1 ns and follows each beat by a serial number in its data. The same bench runs on the
@@ -1418,9 +1426,13 @@ hclk reset (which empties the report queue), until STATUS shows ingress up, and 
 GROUPS is written in the first hclk cycle after every hclk reset and read back, and a symbol starts
 in the first front-end cycle after every front-end reset (it was dropped in all 345 cases, as beats
 before ingress up are). In the second part every register of the block starts from a random two-state
-value (seeds 1 to 4). The bench holds the RTL's assertions off with ``$assertoff`` until 300 ns after
-both resets have been released together, because without that 4 of 8 seeds fired the latency or the
-hold-bank assertion at the first hclk edge. Each reset is then applied alone, STATUS, THRESH and the
+value (seeds 1 to 4, 66 and 118). ``fe_rst_n`` stays high from power-up, and ``ahb_hresetn`` alone is
+held low from power-up for 8 to 11 hclk cycles; the ingress must then come up in mode W, with its first
+beat at the core within 336.7 ns of the release and STATUS ingress up read within 439 ns, and that
+beat must be one that was sent. Seeds 66 and 118 start with the write side holding a pointer that
+only a reset of the writer clears. The bench holds the RTL's assertions off with ``$assertoff``
+until this first reset has acted, because from random values they can fire at the first hclk edge.
+Both resets are then applied together and each alone, STATUS, THRESH and the
 counters are checked, and the ``reset`` case is played: its 13 SYMBOL records, 2 ALIGN records and 6
 map words must match the model. In the third part the mode-switch bench (``+reset_steps``) applies
 each reset kind in five steps of a switch in both directions (MODE written, mux moving, window open
@@ -1429,7 +1441,8 @@ be at least 8.1 ns, no beat may be lost outside the windows and reset gaps or de
 the mode after the trial must be the new one after a front-end reset and W after an hclk reset.
 Planted faults in copies of the RTL were seen to fail. A FIFO side that no longer stops when the
 other stops fails the first part, and a write completed while the core is in reset fails the first
-and the second. The mode register left without reset fails the second at seed 3 only. An ingress gate
+and the second. The mode register left without reset fails the second at seed 3 only. A write side reset by ``fe_rst_n`` alone
+fails the second at seeds 66 and 118. An ingress gate
 output cut by either reset fails the third, while the mode-switch run without resets passes on it.
 
 The scan shift simulation runs the routed netlist with the PDK's functional cell models, without

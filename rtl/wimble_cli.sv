@@ -133,6 +133,11 @@ module wimble_cli
   logic [4:0]   grp_ssb_last;
   logic [511:0] grp_values;
   logic         grp_rotate;
+  logic         close_valid;
+  logic [4:0]   close_index;
+  logic         close_aligned;
+  logic [11:0]  close_map_base;
+  logic [127:0] close_powers;
   logic [15:0]  short_symbols;
   logic [15:0]  extra_beats;
 
@@ -294,6 +299,11 @@ module wimble_cli
     .grp_ssb_last   (grp_ssb_last),
     .grp_values     (grp_values),
     .grp_rotate     (grp_rotate),
+    .close_valid    (close_valid),
+    .close_index    (close_index),
+    .close_aligned  (close_aligned),
+    .close_map_base (close_map_base),
+    .close_powers   (close_powers),
     .short_symbols  (short_symbols),
     .extra_beats    (extra_beats)
   );
@@ -320,6 +330,11 @@ module wimble_cli
     .grp_ssb_last  (grp_ssb_last),
     .grp_values    (grp_values),
     .grp_rotate    (grp_rotate),
+    .close_valid   (close_valid),
+    .close_index   (close_index),
+    .close_aligned (close_aligned),
+    .close_map_base(close_map_base),
+    .close_powers  (close_powers),
     .cfg_serving   (cfg_serving),
     .cfg_groups    (cfg_groups),
     .cfg_thr_d     (cfg_thr_d),
@@ -467,9 +482,11 @@ module wimble_cli
     .drop_clear  (drop_clear)
   );
 
-  // latency check: a group's power byte reaches the bank pins within 10 cycles of its last beat.
-  // only groups that close into a free hold bank, away from another group's close, are checked,
-  // because a group that waits for the estimator is late by design.
+  // latency check: the power byte of every aligned group reaches the bank pins within 10 cycles of the
+  // FIFO read of its last beat. Ages count from the edge that accepts the beat, plus the cycles that it
+  // waited in the ingress output register. A group is aligned when its symbol's context is, and the
+  // context is taken in the cycle after the start beat is accepted, so each group is armed in the cycle
+  // after its last beat, one edge older.
   localparam int LATENCY_LIMIT = 10;
 
   logic        check_in_symbol;
@@ -477,7 +494,11 @@ module wimble_cli
   logic [4:0]  check_next_group;
   logic [4:0]  check_groups;
   logic [6:0]  check_last_beats;
-  logic [3:0]  check_quiet;
+  logic        check_start_seen;
+  logic        check_end_seen;
+  logic        check_symbol_aligned;
+  logic [3:0]  check_wait;
+  logic [3:0]  check_end_wait;
   logic [LATENCY_LIMIT-1:0] check_pending;
 
   logic        check_accept;
@@ -488,7 +509,9 @@ module wimble_cli
   logic [6:0]  check_symbol_last;
   logic        check_group_end;
   logic        check_symbol_end;
+  logic        check_group_aligned;
   logic        check_armed;
+  logic [LATENCY_LIMIT-1:0] check_arm_age;
   logic        check_power_write;
   logic [LATENCY_LIMIT-1:0] check_matched;
 
@@ -501,8 +524,9 @@ module wimble_cli
   assign check_symbol_end    = (check_group == check_symbol_groups - 5'd1);
   assign check_group_end     = check_counted
                              & (check_beat == (check_symbol_end ? check_symbol_last - 7'd1 : 7'(GROUP_BEATS - 1)));
-  assign check_armed         = check_group_end & ctx_aligned & ~grp_valid & (check_quiet == 4'd8)
-                             & ((check_group != 5'd0) || (check_beat >= 7'd4));
+  assign check_group_aligned = check_start_seen ? ctx_aligned : check_symbol_aligned;
+  assign check_armed         = check_end_seen & check_group_aligned;
+  assign check_arm_age       = LATENCY_LIMIT'(2) << check_end_wait;
   assign check_power_write   = bank_write & ((bank_write_mask == 4'b0001) | (bank_write_mask == 4'b0100));
 
   // the oldest open check takes the write
@@ -518,19 +542,34 @@ module wimble_cli
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      check_in_symbol  <= 1'b0;
-      check_next_beat  <= 7'd0;
-      check_next_group <= 5'd0;
-      check_groups     <= 5'd1;
-      check_last_beats <= 7'd1;
-      check_quiet      <= 4'd8;
-      check_pending    <= '0;
+      check_in_symbol      <= 1'b0;
+      check_next_beat      <= 7'd0;
+      check_next_group     <= 5'd0;
+      check_groups         <= 5'd1;
+      check_last_beats     <= 7'd1;
+      check_start_seen     <= 1'b0;
+      check_end_seen       <= 1'b0;
+      check_symbol_aligned <= 1'b0;
+      check_wait           <= 4'd0;
+      check_end_wait       <= 4'd0;
+      check_pending        <= '0;
     end else begin
+      check_pending <= {check_pending[LATENCY_LIMIT-2:0] & ~check_matched[LATENCY_LIMIT-2:0], 1'b0}
+                     | (check_armed ? check_arm_age : LATENCY_LIMIT'(0));
+      check_start_seen <= check_accept & beat_sym_start;
+      check_end_seen   <= check_group_end;
+      check_end_wait   <= check_wait;
+      if (!beat_valid || check_accept) begin
+        check_wait <= 4'd0;
+      end else if (check_wait != 4'd15) begin
+        check_wait <= check_wait + 4'd1;
+      end
+      if (check_start_seen) begin
+        check_symbol_aligned <= ctx_aligned;
+      end
+
       if (beat_gap) begin
         check_in_symbol <= 1'b0;
-        check_pending   <= '0;
-      end else begin
-        check_pending <= {check_pending[LATENCY_LIMIT-2:0] & ~check_matched[LATENCY_LIMIT-2:0], 1'b0};
       end
 
       if (check_counted) begin
@@ -550,20 +589,14 @@ module wimble_cli
           check_next_group <= check_group;
         end
       end
-
-      if (check_armed) begin
-        check_pending[0] <= 1'b1;
-      end
-
-      if (check_group_end) begin
-        check_quiet <= 4'd0;
-      end else if (check_quiet != 4'd8) begin
-        check_quiet <= check_quiet + 4'd1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (core_rst_n && check_armed) begin
+      assert (check_end_wait < 4'(LATENCY_LIMIT - 1))
+      else $error("last beat of a group waited %0d cycles in the ingress output register", check_end_wait);
+    end
     if (core_rst_n && check_pending[LATENCY_LIMIT-1]) begin
       assert (check_matched[LATENCY_LIMIT-1])
       else $error("map power write more than %0d cycles after the last beat of its group", LATENCY_LIMIT);

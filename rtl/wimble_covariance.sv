@@ -42,12 +42,21 @@ module wimble_covariance #(
   output logic [511:0] grp_values,
   input  logic         grp_rotate,
 
+  output logic         close_valid,
+  output logic [4:0]   close_index,
+  output logic         close_aligned,
+  output logic [11:0]  close_map_base,
+  output logic [127:0] close_powers,
+
   output logic [15:0]  short_symbols,
   output logic [15:0]  extra_beats
 );
 
   localparam int VALUES = 4 + 2 * PAIRS;
   localparam int CONTEXT_BITS = 48;
+  // positions in the context of the aligned flag and the map base
+  localparam int CONTEXT_ALIGNED = 47;
+  localparam int CONTEXT_MAP_BASE = 16;
   localparam logic [1:0] INTAKE_IDLE = 2'd0;
   localparam logic [1:0] INTAKE_ACTIVE = 2'd1;
   localparam logic [1:0] INTAKE_DONE = 2'd2;
@@ -135,6 +144,7 @@ module wimble_covariance #(
   logic [CONTEXT_BITS-1:0] open_context;
   logic [CONTEXT_BITS-1:0] closing_context;
   logic [CONTEXT_BITS-1:0] hold_context;
+  logic [32 * VALUES - 1:0] bank_values;
 
   logic [VALUES / 2 - 1:0] half_clocks;
   logic [VALUES / 2 - 1:0] product_clocks;
@@ -326,6 +336,21 @@ module wimble_covariance #(
 
   assign {grp_aligned, grp_frame, grp_slot, grp_symbol, grp_map_base, grp_ssb, grp_ssb_index, grp_ssb_sub, grp_ssb_first, grp_ssb_last} = hold_context;
 
+  // in the cycle after a group closes, whether it went to the hold bank or waits, the accumulating bank
+  // holds its sums, bank_group its index and open_context its symbol's context, for the power path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+    end else begin
+      close_valid <= stage4_valid & stage4_close;
+    end
+  end
+
+  assign close_index = bank_group;
+  assign close_aligned = open_context[CONTEXT_ALIGNED];
+  assign close_map_base = open_context[CONTEXT_MAP_BASE +: 12];
+  assign close_powers = bank_values[127:0];
+
   // stage clock gates
   // the two product stages take a gate for each word of two values, since one gate for the whole
   // array drove over 2,000 registers through a tree deeper than any other branch of hclk
@@ -409,6 +434,7 @@ module wimble_covariance #(
       .direct(direct),
       .rotate(grp_rotate),
       .next_hold(grp_values[32 * ((value + 2) % VALUES) +: 32]),
+      .bank(bank_values[32 * value +: 32]),
       .hold(grp_values[32 * value +: 32])
     );
   end

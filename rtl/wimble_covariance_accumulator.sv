@@ -6,6 +6,7 @@ module wimble_covariance_accumulator (
   input  logic               direct,
   input  logic               rotate,
   input  logic        [31:0] next_hold,
+  output logic        [31:0] bank,
   output logic        [31:0] hold
 );
 
@@ -17,6 +18,9 @@ module wimble_covariance_accumulator (
   always_ff @(posedge accumulate_clock) begin
     total <= sum;
   end
+
+  // the accumulating bank, read by the power path in the cycle after a group closes
+  assign bank = total;
 
   // a closing beat goes straight to the hold bank when it is free; while the estimator reads the bank,
   // each turn takes the value two places on

@@ -22,6 +22,12 @@ module wimble_estimator #(
   input  logic [511:0] grp_values,
   output logic         grp_rotate,
 
+  input  logic         close_valid,
+  input  logic [4:0]   close_index,
+  input  logic         close_aligned,
+  input  logic [11:0]  close_map_base,
+  input  logic [127:0] close_powers,
+
   input  logic [2:0]   cfg_serving,
   input  logic [4:0]   cfg_groups,
   input  logic [7:0]   cfg_thr_d,
@@ -70,10 +76,12 @@ module wimble_estimator #(
   logic [4:0]  group_ssb_first;
   logic [4:0]  group_ssb_last;
 
-  // power path
+  // power path and symbol level
   logic        power_stage;
-  logic [7:0]  power_byte;
   logic        power_write;
+  logic [11:0] power_address;
+  logic [3:0]  power_mask;
+  logic [7:0]  power_byte;
   logic [7:0]  level;
 
   // sequencer
@@ -122,6 +130,9 @@ module wimble_estimator #(
   logic signed [41:0] difference;
   logic        [31:0] interference;
   logic               interference_ready;
+  logic               interference_waiting;
+  logic               interference_offer;
+  logic               interference_issue;
   logic        [7:0]  interference_byte;
   logic               interference_written;
 
@@ -149,7 +160,7 @@ module wimble_estimator #(
   logic [1:0]  symbol_class;
   logic [7:0]  log_input_power;
   logic [7:0]  log_input_interference;
-  logic [3:0]  power_lane_mask;
+  logic [3:0]  interference_lane_mask;
 
   // group arrival
   assign group_new = grp_valid & !group_seen;
@@ -159,7 +170,6 @@ module wimble_estimator #(
       group_seen <= 1'b0;
       group_pending <= 1'b0;
       power_stage <= 1'b0;
-      power_write <= 1'b0;
     end else begin
       if (group_new) begin
         group_seen <= 1'b1;
@@ -172,7 +182,6 @@ module wimble_estimator #(
         group_pending <= 1'b0;
       end
       power_stage <= group_new;
-      power_write <= power_stage & group_aligned;
     end
   end
 
@@ -194,40 +203,56 @@ module wimble_estimator #(
     end
   end
 
-  // power byte and symbol level
+  // the power byte of every group, written from its close without waiting for the hold bank
+  wimble_estimator_power u_power (
+    .clk(clk),
+    .rst_n(rst_n),
+    .close_valid(close_valid),
+    .close_index(close_index),
+    .close_aligned(close_aligned),
+    .close_map_base(close_map_base),
+    .close_powers(close_powers),
+    .power_write(power_write),
+    .power_address(power_address),
+    .power_mask(power_mask),
+    .power_byte(power_byte)
+  );
+
+  // symbol level, from the held group in group order
   wimble_estimator_log8 u_power_log (
     .value(total[33:2]),
     .log_value(log_input_power)
   );
 
   always_ff @(posedge clk) begin
-    if (power_stage) begin
-      power_byte <= log_input_power;
-    end
     if (power_stage && (group_index == 5'd0 || log_input_power > level)) begin
       level <= log_input_power;
     end
   end
 
-  // map write port, power first
-  assign power_lane_mask = group_index[0] ? 4'b0100 : 4'b0001;
+  // map write port: a power write goes first, and an interference write that meets it waits a cycle
+  assign interference_lane_mask = group_index[0] ? 4'b1000 : 4'b0010;
+  assign interference_offer = interference_ready | interference_waiting;
+  assign interference_issue = interference_offer & !power_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      interference_waiting <= 1'b0;
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= power_write | (interference_ready & group_aligned);
+      interference_waiting <= interference_offer & power_write;
+      wr_valid <= power_write | (interference_issue & group_aligned);
     end
   end
 
   always_ff @(posedge clk) begin
     if (power_write) begin
-      wr_addr <= group_address;
-      wr_mask <= power_lane_mask;
+      wr_addr <= power_address;
+      wr_mask <= power_mask;
       wr_data <= {4{power_byte}};
     end else begin
       wr_addr <= group_address;
-      wr_mask <= power_lane_mask << 1;
+      wr_mask <= interference_lane_mask;
       wr_data <= {4{interference_byte}};
     end
   end
@@ -556,7 +581,7 @@ module wimble_estimator #(
       if (sequence_start) begin
         interference_written <= 1'b0;
         released <= 1'b0;
-      end else if (interference_ready) begin
+      end else if (interference_issue) begin
         interference_written <= 1'b1;
         record_due <= group_last;
       end
@@ -617,8 +642,8 @@ module wimble_estimator #(
     if (rst_n && read_enable && write_enable) begin
       assert (read_address != write_address) else $error("signature read and write at one address");
     end
-    if (rst_n) begin
-      assert (!(power_write && interference_ready)) else $error("power and interference writes collide");
+    if (rst_n && interference_ready) begin
+      assert (!interference_waiting) else $error("interference write offered while another waits");
     end
   end
 

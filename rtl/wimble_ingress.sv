@@ -79,7 +79,7 @@ module wimble_ingress (
     .clk_out(raw_n_clk)
   );
 
-  // either reset stops both gates and restarts the mux
+  // either reset stops both gates and restarts the mux, and resets the write side of the fifo
   assign select_rst_n = fe_rst_n & rst_n;
 
   wimble_ingress_clock_select u_select_w (
@@ -143,7 +143,7 @@ module wimble_ingress (
   // write side
   wimble_ingress_writer u_writer (
     .clk(ingress_clk),
-    .fe_rst_n(fe_rst_n),
+    .rst_in_n(select_rst_n),
     .test_mode(test_mode),
     .ing_valid(ing_valid),
     .ing_sym_start(ing_sym_start),

@@ -1,6 +1,6 @@
 module wimble_ingress_writer (
   input  logic         clk,
-  input  logic         fe_rst_n,
+  input  logic         rst_in_n,
   input  logic         test_mode,
   input  logic         ing_valid,
   input  logic         ing_sym_start,
@@ -37,7 +37,7 @@ module wimble_ingress_writer (
 
   wimble_reset_sync u_reset_sync (
     .clk(clk),
-    .rst_in_n(fe_rst_n),
+    .rst_in_n(rst_in_n),
     .test_mode(test_mode),
     .rst_out_n(sync_rst_n)
   );

@@ -55,7 +55,7 @@ reason = "front-end reset pin, asserted asynchronously and released through a sy
 scheme = "reset"
 from = ["u_core_reset.stage_1"]
 modes = ["func_w", "func_n"]
-reason = "the core reset also stops the clock mux, and is released through the enable synchronizers' own reset synchronizer in each raw ingress clock"
+reason = "the core reset also stops the clock mux and resets the write side of the fifo, and is released through the reset synchronizers of the enable synchronizers in each raw ingress clock and of the writer in the ingress clock"
 
 # ingress fifo
 [[crossing]]

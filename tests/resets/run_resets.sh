@@ -7,7 +7,9 @@ cd "$(dirname "$0")/../.."
 
 out=${OUT:-build/resets}
 rtl=${RTL_DIR:-rtl}
-seeds=${SEEDS:-1 2 3 4}
+# seeds 1 to 4, and 66 and 118, whose start states leave the write side with a pointer that only a reset
+# of the writer clears
+seeds=${SEEDS:-1 2 3 4 66 118}
 cases=${CASES:-tests/cases}
 mkdir -p "$out"
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -36,8 +38,8 @@ fi
 
 for seed in $seeds; do
   log=$out/random_start_$seed.log
-  $SIM -f "$out/files.f" --top wimble_resets_tb $SIM_RANDOM_START$seed +run=random_start "+cases=$cases" \
-    > "$log" 2>&1
+  $SIM -f "$out/files.f" --top wimble_resets_tb $SIM_RANDOM_START$seed +run=random_start "+seed=$seed" \
+    "+cases=$cases" > "$log" 2>&1
   status=$?
   grep -E "^RESETS|^random start:" "$log" | sed "s/^/seed $seed: /" | head -12
   if [ "$status" -ne 0 ] || ! grep -q "^RESETS PASS random_start$" "$log"; then

@@ -214,6 +214,7 @@ module wimble_resets_tb;
 
   // front end: symbols back to back with a few idle cycles, restarted on request
   bit  traffic_on = 0;
+  bit  case_on = 0;
   real fresh_after = -1.0;
   int  fresh_serials [$];
   int  serial = -1;
@@ -230,6 +231,8 @@ module wimble_resets_tb;
     forever begin
       @(posedge front_clk);
       #2.0;
+      // the case driver writes the pins at the same time, so this one stands aside while it runs
+      if (case_on) continue;
       // a symbol start in the first front-end cycle after a front-end reset ends
       if (traffic_on && fresh_after > 0.0 && $realtime - 2.0 + front_period() > fresh_after) begin
         if (serial >= 0 && beat < BEATS) pin_truncated[serial] = 1;
@@ -617,7 +620,7 @@ module wimble_resets_tb;
              + late_accesses, first_accesses);
   endtask
 
-  // random start run: a case from the model after resets at their minimum length
+  // random start run: ahb_hresetn alone, then a case from the model after resets at their minimum length
 
   localparam int CASE_BEATS_MAX = 32768;
   localparam int LIST_MAX = 512;
@@ -689,6 +692,7 @@ module wimble_resets_tb;
   int case_symbol_total = 0;
 
   task automatic drive_case();
+    case_on = 1;
     for (int j = 0; j < beat_count; j++) begin
       @(posedge front_clk);
       #2.0;
@@ -701,6 +705,7 @@ module wimble_resets_tb;
     #2.0;
     ing_valid = 1'b0;
     ing_sym_start = 1'b0;
+    case_on = 0;
   endtask
 
   task automatic ssb_send(input logic [18:0] payload);
@@ -728,6 +733,77 @@ module wimble_resets_tb;
     end
   endtask
 
+  // ahb_hresetn alone from the random start, with fe_rst_n high from power-up
+  int  start_seed = 0;
+  real hclk_release_time = -1.0;
+  real first_beat_time = -1.0;
+  logic [191:0] first_beat_data;
+
+  // core_rst_n rises two hclk cycles after the release, the beat captured on the 16th clk_w edge after that
+  // is written on the 17th, and the core has it within four more hclk cycles (pointer synchronizer, read
+  // register and the phase of hclk). STATUS shows ingress up 359 ns after the ingress reset ends, and a
+  // read started within one polling interval and one more hclk cycle must show it.
+  localparam int  POLL_GAP_CYCLES = 2;
+  localparam real FIRST_BEAT_BOUND_NS = 2.0 * HCLK_PERIOD + 17.0 * 16.276 + 4.0 * HCLK_PERIOD;
+  localparam real INGRESS_UP_BOUND_NS = 2.0 * HCLK_PERIOD + 359.0 + real'(3 + POLL_GAP_CYCLES + 1) * HCLK_PERIOD;
+
+  function automatic string since_release(input real event_time);
+    return event_time < 0.0 ? "never" : $sformatf("%0.1f ns", event_time - hclk_release_time);
+  endfunction
+
+  task automatic hclk_reset_alone();
+    logic [31:0] status;
+    int cycles;
+    real up_time;
+    bit stale;
+
+    cycles = 8 + start_seed % 4;
+    front_on_n = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #1;
+    ahb_hresetn = 1'b1;
+    hclk_release_time = $realtime;
+    traffic_on = 1;
+
+    fork
+      forever begin
+        @(posedge hclk);
+        if (dut.u_ingress.beat_valid === 1'b1 && dut.u_ingress.beat_ready === 1'b1) begin
+          first_beat_time = $realtime;
+          first_beat_data = dut.u_ingress.beat_data;
+          break;
+        end
+      end
+    join_none
+
+    up_time = -1.0;
+    while (up_time < 0.0 && $realtime - hclk_release_time < INGRESS_UP_BOUND_NS) begin
+      ahb_read(REG_STATUS, status);
+      if (status[ST_INGRESS_UP]) up_time = $realtime;
+      else hclk_wait(POLL_GAP_CYCLES);
+    end
+    while (first_beat_time < 0.0 && $realtime - hclk_release_time < FIRST_BEAT_BOUND_NS) hclk_wait(1);
+    disable fork;
+    traffic_on = 0;
+
+    $display("random start: ahb_hresetn alone for %0d hclk cycles, then first beat to the core at %s",
+             cycles, since_release(first_beat_time), " and ingress up read at ", since_release(up_time));
+    if (up_time < 0.0)
+      fail($sformatf("ahb_hresetn alone: ingress still down %0.1f ns after the release (STATUS %h), %s %0.1f ns",
+                     $realtime - hclk_release_time, status, "up expected within", INGRESS_UP_BOUND_NS));
+    else if (status[0])
+      fail($sformatf("ahb_hresetn alone: STATUS %h, mode W expected", status));
+    if (first_beat_time < 0.0 || first_beat_time - hclk_release_time > FIRST_BEAT_BOUND_NS) begin
+      fail($sformatf("ahb_hresetn alone: no mode W beat taken within %0.1f ns of the release (first at %s)",
+                     FIRST_BEAT_BOUND_NS, since_release(first_beat_time)));
+    end else begin
+      // an entry left in the fifo from the start state would come out ahead of the beats sent
+      stale = 1;
+      for (int i = 0; i <= serial; i++) if (first_beat_data == filler_data(i)) stale = 0;
+      if (stale) fail($sformatf("ahb_hresetn alone: the first beat to the core (%h) was never sent", first_beat_data));
+    end
+  endtask
+
   localparam logic [15:0] counter_addresses [6] = '{REG_OVERFLOW_COUNT, REG_WINDOW_DROPS, REG_SHORT_SYMBOLS,
                                                      REG_EXTRA_BEATS, REG_SSB_DISCARDS, REG_REPORT_DROPS};
 
@@ -749,12 +825,14 @@ module wimble_resets_tb;
       end
     case_symbol_start[case_symbol_total] = beat_count;
 
+    hclk_reset_alone();
+    $asserton(0, dut);
+    $display("assertions on at %0.1f ns", $realtime);
+
     // both resets together at their minimum length, then each alone
     #40;
     apply_reset(2);
     #300;
-    $asserton(0, dut);
-    $display("assertions on at %0.1f ns", $realtime);
     wait_ingress_up("random start, both resets", up_time);
     #200;
     apply_reset(0);
@@ -837,10 +915,14 @@ module wimble_resets_tb;
     void'($value$plusargs("run=%s", run_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", start_seed));
 
     // registers start from whatever the simulator gave them, so the RTL's assertions wait for the
     // first reset to act
-    if (run_name == "random_start") $assertoff(0, dut);
+    if (run_name == "random_start") begin
+      $assertoff(0, dut);
+      fe_rst_n = 1'b1;
+    end
     #0.001;
     $display("start state: mode %b, window token %b, write pointer %h, read pointer %h", dut.u_ingress.mode_now,
              dut.u_ingress.window_token, dut.u_ingress.write_gray, dut.u_ingress.read_gray);
