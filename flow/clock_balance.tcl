@@ -62,7 +62,8 @@ proc group_window {sinks scene} {
 # The aim "bounded" moves the centres up as "centre" does, but no further than brings a group's latest sink level
 # with the latest sink of all groups. Centres alone raised wide groups by their half width, and on sign-off's
 # parasitics an sram clock pin behind such a group came 0.13 ns after every other hclk sink (run 026). With
-# either latest bound, a cell may not overshoot the gap at all
+# either latest bound, a cell may not overshoot the gap at all. A fixed target, where given, stands in for the
+# latest centre, for groups that follow others rather than set the aim; the last target is returned
 set ::delay_guess {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.89
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
@@ -72,7 +73,7 @@ set ::delay_guess {
     sky130_fd_sc_hd__clkbuf_2 0.22
 }
 
-proc balance_groups {label groups scene tolerance {aim centre} {reserve 0}} {
+proc balance_groups {label groups scene tolerance {aim centre} {reserve 0} {fixed_target ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     for {set round 0} {$round < 10} {incr round} {
@@ -86,7 +87,7 @@ proc balance_groups {label groups scene tolerance {aim centre} {reserve 0}} {
         } else {
             set centres [lmap window $windows {expr {([lindex $window 0] + [lindex $window 1]) / 2.0}}]
         }
-        set target [tcl::mathfunc::max {*}$centres]
+        set target [expr {$fixed_target eq "" ? [tcl::mathfunc::max {*}$centres] : $fixed_target}]
         set latest [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 1}]]
         set overshoot [expr {$aim eq "centre" ? $tolerance / 2 : 0}]
         set added 0
@@ -138,7 +139,7 @@ proc balance_groups {label groups scene tolerance {aim centre} {reserve 0}} {
                 incr added
             }
         }
-        set latest_group [lindex [lindex $groups [lsearch -exact -real $centres $target]] 0]
+        set latest_group [expr {$fixed_target eq "" ? [lindex [lindex $groups [lsearch -exact -real $centres $target]] 0] : "fixed"}]
         set listed {}
         foreach group $groups window $windows {
             lappend listed [format "%s %.3f-%.3f" [lindex $group 0] {*}$window]
@@ -150,6 +151,7 @@ proc balance_groups {label groups scene tolerance {aim centre} {reserve 0}} {
         eval $::balance_refresh
         update_delay_guess $scene
     }
+    return $target
 }
 
 # measured delay of each kind of delay cell placed so far

@@ -47,6 +47,10 @@ proc output_net_iterm {inst} {
     return NULL
 }
 
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -63,9 +67,21 @@ proc driver_of {net} {
 set leaves [concat [leaf_nets [output_net [clock_inst u_hclk_mux.u_nand_out]]] \
     [leaf_nets [output_net [clock_inst hclk_mux_copy_nand_out]]]]
 set dbu [$block getDefUnits]
-# an sram gate's clock input is fed from SRAM_GATE_LEVELS stages above the nearest leaf, through a driver of
-# its own beside the gate, so that the gate's delay is taken out of the tree and its pin stays near the
-# leaf's registers: fed at the leaf, the pins came about 0.4 ns after them
+# constraints of every mode, with the trees' latencies, for the sram gate feeds and the balance below
+source [file join [file dirname [info script]] modes.tcl]
+load_modes
+source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
+
+# an sram gate's clock input is fed from a stage above the nearest leaf, through a driver of its own, so that
+# the gate's delay is taken out of the tree and its pin stays near the leaf's registers: fed at the leaf, the
+# pins came about 0.4 ns after them. Of the stages up to SRAM_GATE_LEVELS above the leaf, the feed is the one
+# whose arrival plus the driver and the gate (SRAM_FEED_NS, and SRAM_FEED_NS_PER_MM for each mm from the
+# stage to the gate) comes nearest SRAM_FEED_LEAD_NS ahead of the leaf's own arrival. The driver and the
+# gate took 0.73 ns at 395 um (run 042) and 0.99 ns at 1,100 um (run 044). Two stages up for every gate put
+# the pins of a deep tree 0.4 ns after their leaves' registers (run 040). The lead leaves the pins early
+# rather than late, since the balance on the routed database can delay a pin at its driver but cannot take
+# delay out
 foreach pin $::sram_clock_pins {
     lassign $pin iterm x y
     if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
@@ -76,26 +92,56 @@ foreach pin $::sram_clock_pins {
                 set best [list $leaf $distance]
             }
         }
+        set target [late_arrival [pin_name [output_net_iterm [driver_of [lindex $best 0]]]] slow]
         set feed [lindex $best 0]
         set inverted 0
+        set choice {}
         for {set level 0} {$level < $::env(SRAM_GATE_LEVELS)} {incr level} {
             set driver [driver_of $feed]
             if {$driver eq "NULL" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]]} break
             set inverted [expr {$inverted ^ [string match *clkinv* [[$driver getMaster] getName]]}]
             set feed [[$driver findITerm A] getNet]
+            set source [driver_of $feed]
+            if {$source eq "NULL"} break
+            lassign [xy $source] source_x source_y
+            set reach [expr {abs($source_x - $x) + abs($source_y - $y)}]
+            set far [expr {$reach > $::env(SRAM_FEED_SPLIT_UM) * $dbu}]
+            set arrival [late_arrival [pin_name [output_net_iterm $source]] slow]
+            if {$arrival eq "" || $target eq ""} continue
+            set estimate [expr {$arrival + $::env(SRAM_FEED_NS) + $::env(SRAM_FEED_NS_PER_MM) * $reach / (1000.0 * $dbu)}]
+            set miss [expr {abs($estimate - $target + $::env(SRAM_FEED_LEAD_NS))}]
+            if {![llength $choice] || $miss < [lindex $choice 0]} {
+                set choice [list $miss $feed $inverted $far $source_x $source_y [expr {$level + 1}] $estimate]
+            }
         }
-        set master [expr {$inverted ? "sky130_fd_sc_hd__clkinv_8" : "sky130_fd_sc_hd__clkbuf_8"}]
+        if {![llength $choice]} {
+            utl::error FLW 985 "no timed feed for [[$iterm getInst] getName]"
+        }
+        lassign $choice - feed inverted far source_x source_y level estimate
+        # a gate far from the stage that feeds it gets its driver beside that stage, in the larger size, so that
+        # the stage drives no long wire besides its own branch: stages that drove such wires to two to five gates
+        # took 0.50 to 0.72 ns on sign-off's extraction, against 0.13 to 0.38 ns for the other stages (run 040)
+        if {$far} {
+            set master [expr {$inverted ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+            set place_x $source_x
+            set place_y $source_y
+        } else {
+            set master [expr {$inverted ? "sky130_fd_sc_hd__clkinv_8" : "sky130_fd_sc_hd__clkbuf_8"}]
+            set place_x $x
+            set place_y $y
+        }
         set buffer_name [string map {. _ / _} [[$iterm getInst] getName]]_feed
-        set buffer [add_clock_cell $master $buffer_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set buffer [add_clock_cell $master $buffer_name [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}]]
         [$buffer findITerm A] connect $feed
         set net [odb::dbNet_create $block ${buffer_name}_net]
         $net setSigType CLOCK
         [output_net_iterm $buffer] connect $net
         $iterm connect $net
         $buffer setDoNotTouch 1
-        utl::info FLW 983 [format "%s on its own %s, fed %d stages above %s from %s" \
-            [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [string range $master 17 end] $level \
-            [[lindex $best 0] getName] [$feed getName]]
+        utl::info FLW 983 [format "%s on its own %s at %.0f, %.0f um, fed %d stages above %s from %s (%.3f ns against %.3f ns)" \
+            [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [string range $master 17 end] \
+            [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}] $level [[lindex $best 0] getName] [$feed getName] \
+            $estimate $target]
         continue
     }
     set best {}
@@ -150,14 +196,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 utl::info FLW 990 "$moved fifo entry root buffers beside their gates"
 
-# constraints of every mode, with the tree's latencies
-source [file join [file dirname [info script]] modes.tcl]
-load_modes
 estimate_parasitics -placement
 
 # trunk balance in mode W: the trees below the taps and gates differ in depth by up to three stages, so each
 # trunk chain gets delay cells at its head until the windows of its registers line up with the latest
-source [file join [file dirname [info script]] clock_balance.tcl]
 set groups {}
 foreach end $::trunk_ends {
     lassign $end pin index

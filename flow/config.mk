@@ -64,9 +64,15 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # hclk clock gates whose registers spread wider are cloned, one clone for each cluster of them
 export CLOCK_GATE_SPLIT_UM = 500
-# sram gates take their clock this many stages above the nearest leaf, and a gate this far from the
-# centre mux takes a repeater on its trunk chain
-export SRAM_GATE_LEVELS = 2
+# sram gates take their clock from a stage up to this many above the nearest leaf, the one whose arrival
+# with the gate's driver and the gate comes nearest a lead ahead of the leaf's (delays fitted on runs 042 and 044),
+# and a gate this far from the centre mux takes a repeater on its trunk chain
+export SRAM_GATE_LEVELS = 4
+export SRAM_FEED_NS = 0.55
+export SRAM_FEED_NS_PER_MM = 0.40
+export SRAM_FEED_LEAD_NS = 0.15
+# an sram gate farther than this from the stage that feeds it takes its driver beside that stage
+export SRAM_FEED_SPLIT_UM = 300
 export GATE_REPEATER_UM = 900
 # the long stages of the designed trunks
 export TRUNK_BUFFER = sky130_fd_sc_hd__buf_16
@@ -89,6 +95,8 @@ export CLOCK_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 export CLOCK_CUT_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # routing
+# the balance on the routed database raises an early sram pin to this much short of the chains' target
+export SRAM_FEED_RESERVE_NS = 0.15
 # the flow's own repair after global routing times mode W alone, so the hook repairs all three modes
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_repair.tcl

@@ -113,8 +113,11 @@ proc track_cells {} {
 # round 0: an input port whose nearest cell stands more than PORT_BUFFER_REACH_UM from its pin gets a buffer
 # beside the pin, since the repairs after placement had removed the port buffers of the scan inputs and
 # ssb_valid and left up to 640 um of wire on the port net, which a block model sees only as pin load (run 034:
-# a model 22 ps off flat timing on scan_in[3]). A raw-root copy whose net reaches more than RAW_COPY_REACH_UM
-# gets a nand2_8 at its output: its nand2_4 drove 520 um to a group's buffer with a 1.014 ns edge (run 034)
+# a model 22 ps off flat timing on scan_in[3]). So does a port that meets logic with no buffer, inverter or
+# delay cell between, which sign-off's electrical check refuses: fe_rst_n, whose only load became the gate
+# that joins the two resets (run 046); counted as logic, the ports' hold delay cells had drawn 232 buffers.
+# A raw-root copy whose net reaches more than RAW_COPY_REACH_UM gets a nand2_8 at its output: its nand2_4
+# drove 520 um to a group's buffer with a 1.014 ns edge (run 034)
 set dbu [$block getDefUnits]
 global_route -start_incremental
 set port_buffers 0
@@ -125,11 +128,15 @@ foreach bterm [$block getBTerms] {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest 1e12
+    set logic 0
     foreach iterm [$net getITerms] {
         lassign [xy [$iterm getInst]] x y
         set nearest [expr {min($nearest, abs($x - $pin_x) + abs($y - $pin_y))}]
+        if {![regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
     }
-    if {$nearest <= $::env(PORT_BUFFER_REACH_UM) * $dbu} continue
+    if {$nearest <= $::env(PORT_BUFFER_REACH_UM) * $dbu && !$logic} continue
     set core [$block getCoreArea]
     set x [expr {min(max($pin_x, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu) / double($dbu)}]
     set y [expr {min(max($pin_y, [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu) / double($dbu)}]
@@ -249,7 +256,24 @@ proc trim_delays {label groups scene pattern offset} {
     }
 }
 trim_delays hclk $groups slow {^hclk_(eco_)?delay_} $::env(CTS_BALANCE_TOLERANCE)
-balance_groups hclk_eco $groups slow $::env(CTS_BALANCE_TOLERANCE) bounded
+
+set hclk_target [balance_groups hclk_eco $groups slow $::env(CTS_BALANCE_TOLERANCE) bounded]
+
+# then each sram gate's own driver is a group of its own, so that a pin that the tree stage left early is
+# delayed at that driver's input: on run 042 pins fed from a region tap came up to 0.37 ns ahead of their
+# tap's registers, and the hclk window reached 0.631 ns. Each pin is raised towards SRAM_FEED_RESERVE_NS
+# short of the trunk chains' last target, and these groups set no target of their own, since a pin behind a
+# chain moves with it: balanced together with the chains, every round raised the target again (4.16 to 5.20
+# ns in four rounds, run 043). A delay cell ahead of a feed driver took up to a third more than its guess, since its
+# slow edge also slows the driver and the gate: aimed at the target itself, a pin ended 0.14 ns past it (run 045)
+set feed_groups {}
+foreach inst [$block getInsts] {
+    if {[string match *_feed [$inst getName]]} {
+        set input [$inst findITerm A]
+        lappend feed_groups [list [$inst getName] $input [sinks_below $input]]
+    }
+}
+balance_groups hclk_eco $feed_groups slow $::env(CTS_BALANCE_TOLERANCE) latest $::env(SRAM_FEED_RESERVE_NS) $hclk_target
 set_mode scan_shift
 set groups {}
 foreach {name mux} {hclk u_hclk_mux ingress u_ingress.u_root_mux raw_w raw_w_copy raw_n raw_n_copy} {
