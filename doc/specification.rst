@@ -590,8 +590,15 @@ A group's power is written to the map at most 10 hclk cycles after its last beat
      - SRAM write edge, at the latest
 
 The power path forms every group's byte from its close, so a group that waits for the hold bank
-is not late. An assertion in the RTL checks the bound for every aligned group in every simulation
-of the RTL, counting the cycles that a last beat waits in the output register.
+is not late: its power reaches the bank pins 9 cycles after its last beat's FIFO read, as every
+group's does. The bound is missed by a one-beat group that closes while the hold bank and the
+accumulating bank are both full, the third of three groups closing within the estimator's time for
+the first (about 18 cycles, 29 in an SSB group), which only symbols of one group of one beat after a
+short last group or after each other give. Its beat waits in the output register until the
+estimator releases the hold bank, and its power reaches the pins up to 30 cycles after the FIFO
+read, 42 in an SSB group (``make group-latency-burst``). An assertion in the RTL checks the bound for
+every aligned group in every simulation of the RTL, counting the cycles that a last beat waits in
+the output register.
 
 Estimator rate
 ~~~~~~~~~~~~~~
@@ -787,11 +794,11 @@ The doubled output nand takes 0.25 ns where one took 0.36 ns with 39 chains, the
 registers now sit behind the gate and one clone, with trees of four and three levels, and hclk's
 sinks span 0.40 ns, against 0.56 ns on run 027. The hclk root still ends 0.25 ns later in shift than in mode W.
 
-Run 039, the layout with the SRAM and record store gates (see Power), ends hclk at 3.366 to 3.782 ns
-(skew 0.416), the ingress root with the raw roots at 3.016 to 3.207 ns in mode W and 3.007 to 3.198 ns
-in mode N (skew 0.190), and shift at 3.548 to 3.966 ns (skew 0.418), 66 ps over the 3.90 ns aim, on
-the flow's extraction, which equals sign-off's. Its placement gave 16 gate clones and 58 chains. The
-run record of runs 030 to 039 gives the builds that missed on the way.
+Run 046, the layout of the mended RTL, ends hclk at 3.375 to 3.729 ns (skew 0.354), the ingress
+root with the raw roots at 2.851 to 3.237 ns in mode W and 2.877 to 3.261 ns in mode N (skew 0.387),
+and shift at 3.554 to 3.908 ns (skew 0.354), 8 ps over the 3.90 ns aim, on the flow's extraction as
+sign-off extracts. Its placement gave 19 gate clones, 13 region taps and 59 chains. The run records
+of runs 030 to 039 and of runs 040 to 046 give the builds that missed on the way.
 
 The flow's own extraction read 5 to 9% more capacitance than sign-off's with the same rules, so it put
 shift at 4.053 ns on run 027 against sign-off's 4.001 ns. The router's extractor counts the cells' own
@@ -1105,9 +1112,9 @@ The gates are ``sdlclkp`` with the test enable on ``scan_en``, so in shift every
 the shift clock with the selects, write enables and addresses that the shifting registers give, and
 reads and writes at random, as in release 1.2. The map's contents after a shift are therefore
 undefined. Each gate stands beside its clock pin and drives it alone, with no tree below it. Its
-clock comes from two stages above the nearest leaf of the ungated tree, through a driver of its own
-beside the gate (see Clock tree as built), so that the gate's delay is taken out of the tree: fed
-from the leaf itself, the pins came about 0.4 ns after the leaf's registers.
+clock comes from a stage above the nearest leaf of the ungated tree, through a driver of its own
+(see Clock tree as built), so that the gate's delay is taken out of the tree: fed from the leaf
+itself, the pins came about 0.4 ns after the leaf's registers.
 
 The Liberty charges each edge alike, so the saving in sign-off's figure rests on that model. A port
 that is deselected costs less in silicon than a selected one, so the saving there is smaller.
@@ -1197,9 +1204,17 @@ ingress reader's output gate and the product and half gates of covariance word 1
 clones in all, for 35 gates and 48 chains. The
 tree builder makes the local trees below the taps and gates.
 
-The clock input of every SRAM clock gate has a driver of its own beside the gate, fed from two
-stages above the nearest leaf of the ungated tree (``SRAM_GATE_LEVELS``): a ``clkbuf_8`` where
-those stages keep the clock's sense, a ``clkinv_8`` where they invert it. Until release 1.3 the SRAM
+The clock input of every SRAM clock gate has a driver of its own, fed from one to four stages above
+the nearest leaf of the ungated tree (``SRAM_GATE_LEVELS``): a ``clkbuf`` where those stages keep the
+clock's sense, a ``clkinv`` where they invert it. Of those stages the tree stage takes, on placement
+estimates, the one whose arrival plus the driver and the gate (0.55 ns and 0.40 ns a mm from the stage
+to the gate, fitted on runs 042 and 044) comes nearest 0.15 ns ahead of the leaf's own arrival. A driver more
+than 300 um from its stage stands beside the stage as a ``_16`` cell; nearer, it stands beside the gate
+as an ``_8`` cell. On the routed database each of these drivers is a balance group of its own after the
+trunk chains: an early pin gets delay cells ahead of its driver up to 0.15 ns short of the chains' last
+target, and sets no target itself. Two stages for every gate, with each driver beside its gate, had
+left stages that drove long wires to two to five gates at 0.50 to 0.72 ns and SRAM pins 0.4 ns after
+their leaves' registers in a placement with deeper trees, and hclk at 4.003 ns (run 040). Until release 1.3 the SRAM
 clock pins themselves were leaves: a pin more than 150 um from every leaf driver had a driver of its
 own, fed from the input of that leaf driver. Fed two inverters up, such pins had come 0.27 ns ahead of their leaves' registers (run
 024).
@@ -1216,7 +1231,7 @@ um away by the hclk logic, so each group of them has a ``clkbuf_4`` of its own. 
 database a copy whose net reaches more than 300 um gets a ``nand2_8`` output stage: the ``nand2_4``
 drove 520 um to the far group's buffer with a 1.014 ns edge, over the 1.0 ns limit, and left the
 raw roots 0.4 ns after the ingress root (run 034). With the stronger copy the ingress domains span
-0.19 ns (run 039).
+0.19 ns on run 039 and 0.39 ns on run 047.
 
 Two ``clkbuf_16`` beside the east pin start the two ``scan_clk`` trunks. One drives the 1,530 um
 trunk to the centre mux on met4 in one stage. The other drives the trunk west to the ingress scan

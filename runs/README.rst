@@ -302,10 +302,35 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 0
      - 0
      - 4,026,092 (59%)
+   * - `040 to 045 <047_rtl_repairs.rst>`_
+     - GDS, the repaired RTL; SRAM clock feeds tried in five ways, each missing a clock limit
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not counted
+   * - `046 <047_rtl_repairs.rst>`_
+     - GDS, SRAM feeds chosen by arrival and balanced on the routed database; sign-off's electrical
+       check failed at ``fe_rst_n``
+     - 0.048 (hclk, extracted)
+     - 0
+     - 0.217 (extracted)
+     - 0
+     - 0
+     - 4,024,466 (59%)
+   * - `047 <047_rtl_repairs.rst>`_
+     - run 046 with a port buffer on ``fe_rst_n``
+     - 0.048 (hclk, extracted)
+     - 0
+     - 0.217 (extracted)
+     - 0
+     - 0
+     - 4,024,473 (59%)
 
 Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
 routed figures carry the extracted wires.
 From run 008 on, timing is the worst over the three modes (``func_w``, ``func_n``, ``scan_shift``), each read from its own constraints.
 Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks. From run 026 on it is that of the final global route, by OpenROAD's global router, whose guides detailed routing follows.
 
-``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote its ``wimble_cli`` rows on run 039 (commit 839588f), and sign-off's record check compares each later whole run's main figures with them; the ``wimble_cli_eco`` rows are release 1.2's (run 029).
+``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote its ``wimble_cli`` rows on run 047 (commit f1a7b2a), and sign-off's record check compares each later whole run's main figures with them; the ``wimble_cli_eco`` rows are release 1.2's (run 029).

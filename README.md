@@ -9,50 +9,64 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 
 ![routed layout](doc/layout.png)
 
-The sources hold release 1.2's function (the lost-slot count, ID 0x5743_0102), and the testbench and
-its cases are locked with the limits. HEAD is the work toward release 1.3, which keeps that function
-and cuts power on a new layout of the same outline and pins: every SRAM port in use takes its clock
+The sources hold release 1.2's function (the lost-slot count, ID 0x5743_0102) with two repairs, and
+the testbench and its cases are locked with the limits. The FIFO's write side takes the hclk reset
+as well as `fe_rst_n`, so that `ahb_hresetn` alone brings the ingress up from any power-up state, and
+a power path forms every group's power byte from its close, so that a short last group's byte no
+longer waits for the estimator. The repaired RTL is laid out again (run 047, the layout of commit
+f1a7b2a) with the clock gates of the work toward release 1.3: every SRAM port in use takes its clock
 through a gate on its select (with one park edge after each access), and the report unit's record
-store through a gate on its push. Sign-off's power figure fell from 178.41 mW (release 1.2, run 029)
-to 122.83 mW on run 039 (-31.2%), against the goal of at most 160.5 mW and the aim of 151.6 mW. A whole
-`signoff run signoff/wimble_cli.toml --record` on run 039 ended SIGNOFF PASS with 30 checks passed (frozen, levels, faults and record not applicable) and wrote the `wimble_cli` rows of `runs/signoff.csv`. Release 1.3 itself (the release run,
-its tag and the fresh-clone runs) is not made yet, so the last release is 1.2 (commit 41fdcca, tag
-`v1.2`). The releases, and how each rebuilds from its commit, are in `doc/releases.rst`; a sign-off
-run at the commit of release 1.0, 1.1 or 1.2 now fails its lock check, because the testbench was
-locked after them.
+store through a gate on its push, on release 1.2's outline, pins and pin order. Run 047 was built
+by `make final` in a clean build folder at that commit, and a whole
+`signoff run signoff/wimble_cli.toml --record` on it ended SIGNOFF PASS with 30 checks passed
+(frozen, levels, faults and record not applicable) and wrote the `wimble_cli` rows of
+`runs/signoff.csv`. Sign-off's power figure is 125.13 mW on run 047 (122.83 mW on run 039, 178.41 mW
+on release 1.2's run 029), against the goal of at most 160.5 mW. Release 1.3 itself (the release
+run, its tag and the fresh-clone runs) is not made yet, so the last release is 1.2 (commit 41fdcca,
+tag `v1.2`). The releases, and how each rebuilds from its commit, are in `doc/releases.rst`; a
+sign-off run at the commit of release 1.0, 1.1 or 1.2 now fails its lock check, because the
+testbench was locked after them. Run 039, the layout before the repairs, rebuilds byte for byte from
+commit 30b95a2 with `make final` (done again in a clean folder for this work); the new layout needs
+every stage of the flow, so no eco script or patch was set aside.
 
 ## Targets and results
 
-Layout figures are those of run 039, the layout of commit 8268ec9, signed off at 839588f (record in
+Layout figures are those of run 047, the layout of commit f1a7b2a, with the RTL of commit ff1d8a3
+(record in `runs/047_rtl_repairs.rst`; the power recovery before the repairs is in
 `runs/039_power_recovery.rst`, with the breakdown of run 029 in `runs/029_power_breakdown.rst`).
 Records of the runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload in `func_w` at the typical corner | at most 160.5 mW, aimed at 151.6 mW (10% and 15% below release 1.2's 178.41 mW) | 122.83 mW, of which 44 mW is the SRAMs' fixed allowance; an estimate, since the SRAMs have only a typical view and the Liberty charges a deselected clock edge as a selected one (specification, Power) | sign-off `power` and `goals`, run 039 |
-| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0, setup aimed at +0.05 ns | setup +0.093 ns, hold +0.212 ns (66 of 66 items); paths through SRAM pins are estimates, since the SRAMs have a typical view only, derated by 10% | sign-off `slack`, run 039 |
-| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, run 039 |
-| Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 edges, every group (RTL assertion) | testbench |
-| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows, also with either reset in each step of a switch | `make mode-switch`, `make resets`, `make mode-switch-netlist`, run 039 |
-| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 039 |
-| Insertion delay, slow corner with the derates | 4.0 ns, aimed at 3.90 ns | hclk 3.782 ns, ingress 3.207 ns, shift 3.966 ns (66 ps over the aim) | `make clock-check`, run 039 |
-| Skew per domain, slow corner | 0.6 ns, aimed at 0.45 ns | hclk 0.416 ns, clk_w 0.190 ns, clk_n 0.190 ns, shift 0.418 ns | `make clock-check`, run 039 |
-| Synthesized cells, `PAIRS` = 6 | about 76,000 planned; the size check's ceiling is 172,000 | 75,240 (74,204 without buffers and ties) | sign-off `size`, run 039 |
-| Die | 1.4:1, at most 6,882,000 um² (a goal of the limits) | 3,100 x 2,220 um, 6.882 mm², the outline of release 1.2 | sign-off `goals`, run 039 |
-| Pins and pin order | those of release 1.2 | equal; the LEF differs from release 1.2's only in the pins' antenna figures | `make handoff`, run 039 |
-| Starting and final utilization, fillers left out | 56%; final at most 70% | 55.4% starting, 59.5% final | `make check-utilization`, run 039 |
-| Spare cells for ECOs | about 0.5% of the cells on a regular grid, and within reach of the tracker's and the report unit's control logic | 48 grid groups, 384 cells, the farthest 16.8 um from its point; two more groups with two flip-flops each on the local hclk tree, within 26.4 um of the centre of the tracker's slot-queue registers and 18.7 um of the report unit's | `make check-floorplan`, run 039 |
-| Global routing overflow, router DRC, antennas | none | 0, 0, 0 | run 039; sign-off `routing`, `antenna` |
-| DRC and LVS (sign-off's decks) | clean | clean: DRC 3 of 3 items with the kit's density rules and 666,750 fill shapes on met1 to met4, LVS 11 of 11 items; the SRAMs are the kit's black boxes | sign-off, run 039 |
-| Static IR drop | 3% per rail | 0.024% (0.425 mV, VDD; VSS 0.023%) (ideal supplies at every met5 strap end, since no bump plan is given) | sign-off `ir`, run 039 |
-| Scan chains | 16, each in one root; within a root at most one register apart; the longest at most 5% over the even split | 16; 4 x 906 and 12 x 1,013 or 1,014; the longest 2.8% over the split | `make check-scan`, run 039 |
-| Hand-off views against the layout | LEF and pins as placed; models within 20 ps of flat timing and of the clock check | LEF and pin order match the routed DEF; port slacks within 7.4 ps, insertion within 2 ps | `make handoff-check`, run 039 |
+| Power, workload in `func_w` at the typical corner | at most 160.5 mW, aimed at 151.6 mW (10% and 15% below release 1.2's 178.41 mW) | 125.13 mW, of which 44 mW is the SRAMs' fixed allowance; an estimate, since the SRAMs have only a typical view and the Liberty charges a deselected clock edge as a selected one (specification, Power) | sign-off `power` and `goals`, run 047 |
+| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0, setup aimed at +0.05 ns | setup +0.106 ns, hold +0.222 ns (66 of 66 items); paths through SRAM pins are estimates, since the SRAMs have a typical view only, derated by 10% | sign-off `slack`, run 047 |
+| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, run 047 |
+| Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 cycles from the FIFO read to the map's bank pins for every group of the testbench runs and of the directed run of short last groups (RTL assertion on every aligned group); missed by a one-beat group that closes while both banks are full: up to 30 cycles, 42 in an SSB group, listed in `signoff/pending` | testbench, `make group-latency`, `make group-latency-burst`, RTL of ff1d8a3 |
+| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows, also with either reset in each step of a switch | `make mode-switch`, `make resets`, `make mode-switch-netlist`, run 047 |
+| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 047 |
+| Insertion delay, slow corner with the derates | 4.0 ns, aimed at 3.90 ns | hclk 3.729 ns, ingress 3.265 ns, shift 3.908 ns (8 ps over the aim) | `make clock-check`, run 047 |
+| Skew per domain, slow corner | 0.6 ns, aimed at 0.45 ns | hclk 0.354 ns, clk_w 0.388 ns, clk_n 0.388 ns, shift 0.354 ns | `make clock-check`, run 047 |
+| Synthesized cells, `PAIRS` = 6 | about 76,000 planned; the size check's ceiling is 172,000 | 74,551 (73,766 without buffers and ties) | sign-off `size`, run 047 |
+| Die | 1.4:1, at most 6,882,000 um² (a goal of the limits) | 3,100 x 2,220 um, 6.882 mm², the outline of release 1.2 | sign-off `goals`, run 047 |
+| Pins and pin order | those of release 1.2 | equal; the LEF differs from release 1.2's only in the pins' antenna figures | `make handoff`, run 047 |
+| Starting and final utilization, fillers left out | 56%; final at most 70% | 55.3% starting, 59.5% final | `make check-utilization`, run 047 |
+| Spare cells for ECOs | about 0.5% of the cells on a regular grid, and within reach of the tracker's and the report unit's control logic | 48 grid groups, 384 cells, the farthest 15.7 um from its point; two more groups with two flip-flops each on the local hclk tree, within 22.4 um of the centre of the tracker's slot-queue registers and 33.5 um of the report unit's | `make check-floorplan`, run 047 |
+| Global routing overflow, router DRC, antennas | none | 0, 0, 0 | run 047; sign-off `routing`, `antenna` |
+| DRC and LVS (sign-off's decks) | clean | clean: DRC 3 of 3 items with the kit's 236 rules and its density rules, 656,708 fill shapes on met1 to met4, LVS 11 of 11 items; the SRAMs are the kit's black boxes | sign-off, run 047 |
+| Static IR drop | 3% per rail | 0.025% (0.45 mV, VDD; VSS 0.025%) (ideal supplies at every met5 strap end, since no bump plan is given) | sign-off `ir`, run 047 |
+| Scan chains | 16, each in one root; within a root at most one register apart; the longest at most 5% over the even split | 16; 4 x 906 and 12 x 1,018 or 1,019; the longest 2.9% over the split | `make check-scan`, run 047 |
+| Hand-off views against the layout | LEF and pins as placed; models within 20 ps of flat timing and of the clock check | LEF and pin order match the routed DEF; port slacks within 10.1 ps, insertion within 3 ps | `make handoff-check`, run 047 |
 
 ## Status
 
 Closed:
 - RTL of every unit at full size (`PAIRS` = 6), the reference model and its generated cases, with
   release 1.2's function in the sources; the testbench's twelve runs pass against the locked cases.
+- The two repairs: after `ahb_hresetn` alone from a random power-up state the ingress comes up (the
+  reset simulation applies that reset alone first, and failed before the repair at seeds 66 and
+  118), and a short last group's power is written within the bound (`make group-latency`, short last
+  groups of 1 to 10 beats after 72-beat groups, which failed before the repair in all 40 symbols).
+  The RTL's latency assertion is armed for every aligned group.
 - The power breakdown of release 1.2 (`make power-breakdown`, whose total equals sign-off's) and the
   datapath toggles by beat (`make power-toggles`), from which the changes were chosen.
 - The clock gates of release 1.3, reviewed against the requirements before the RTL change (PG-1 to
@@ -70,16 +84,29 @@ Closed:
   scan shift on the netlist, the hand-off views, the power breakdown.
 
 Open:
-- Release 1.3: `signoff run --release`, the tag, a fresh clone's `make signoff`, and a fresh clone of
-  release 1.2's commit rebuilding run 029 byte for byte. A fresh clone of commit 8de6b63 ran
-  `.ci/run` with an empty HOME and CI=true to the end (31.5 minutes on eight threads, 1.5 over the
-  30-minute aim), rebuilding run 039 byte for byte; the release clone's run is still to be made. The integration notes give
-  run 039's figures; their SSB read latency was measured in release 1.1's bench run and not again.
+- The group latency of a one-beat group that closes while the hold bank and the accumulating bank
+  are both full: its beat waits in the ingress output register until the estimator releases the hold
+  bank, and its power reaches the bank pins up to 30 cycles after the FIFO read, 42 in an SSB group
+  (`make group-latency-burst`, a probe outside CI). Only symbols of one group of one beat, after a
+  short last group or after each other, give such a group. Listed in `signoff/pending`.
+- Release 1.3: `signoff run --release`, the tag, a fresh clone's `.ci/run` and `make signoff`, and a
+  fresh clone of release 1.2's commit rebuilding run 029 byte for byte. A fresh clone of commit
+  8de6b63 ran `.ci/run` with an empty HOME and CI=true to the end (31.5 minutes on eight threads, 1.5
+  over the 30-minute aim); no fresh clone of the commits since has been run to the end. The
+  integration notes give run 047's figures; their SSB read latency was measured in release 1.1's
+  bench run and not again.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
   boxes at their pins, and the gates change exactly what their clock pins see.
-- Shift insertion stands 66 ps over the 3.90 ns aim (within the 4.0 ns limit).
-- Sign-off's mutant draw on run 039 left mutant 11 (the map bank select without reset) surviving
-  besides mutant 9: held through a reset, a stale select repeats its access on the park edges that
+- Shift insertion stands 8 ps over the 3.90 ns aim (within the 4.0 ns limit).
+- Sign-off draws its mutants from the RTL, so the repairs brought a new draw. Its survivors are 9
+  (the tracker queue's frame without reset: proved equal on release 1.1's tracker in 729 s, run 028;
+  on the current tracker, which holds release 1.2's lost-slot count, `make mutant-proof-9` ended
+  with no answer after 2,911 s on three threads and 2,932 s on four, so it stands unproved), 16 (equivalent by sign-off's own test), 28
+  (the power path's word address loaded in every cycle but that of a close: the locked testbench has
+  no one-beat group after a group of another word, and `make group-latency` fails on it,
+  `make group-latency-mutant`), 106 (a slot opened by another slot's symbol takes the old classes but
+  not their presence bits: proved equivalent on the slot queue with its classes masked by presence,
+  `make mutant-proof-106`) and 11 (the map bank select without reset): held through a reset, a stale select repeats its access on the park edges that
   the reset opens, and a power-up select with random request registers may write one word. The
   testbench never reads a map word after a reset before writing it, so it cannot see that; neither
   a better test nor a proof was made (the testbench is locked).
@@ -88,8 +115,8 @@ Open:
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
 
 Weaknesses found and not mended:
-- Mutant 109 (the estimator's group slot taken in every cycle) survives without a proof, with two
-  answers. At the estimator's own ports it is not equivalent, since its group slot input may change
+- Mutant 109 of release 1.2's draw (the estimator's group slot taken in every cycle), which the draw
+  on the current RTL does not hold, has no proof, with two answers. At the estimator's own ports it is not equivalent, since its group slot input may change
   while a group is held. Joined with the covariance array at the hold bank, the equivalence checker
   stopped with no answer after 1,589 s (release 1.1). The second route states the property that makes
   the mutant harmless as a check, that the covariance array's group slot holds while the estimator
@@ -98,7 +125,7 @@ Weaknesses found and not mended:
   register that holds the slot over the same window, since the equivalence checker takes no
   assumption on an input (`tests/mutant_proofs/wimble_estimator_held_slot.sv`); that proof also
   ended with no answer, after 1,045 s, while the same edit on the group symbol is found different in
-  7 s. `make mutant-proofs` fails on 109. The sign-off bench cannot carry the check, since sign-off
+  7 s (`make mutant-proof-group_slot`). The sign-off bench cannot carry the check, since sign-off
   refuses a bench that reaches inside the design. In shift both designs move the
   same chain bits, but a capture cycle after a shift can load a group slot that differs from the held
   context, and the mutant then captures the context: that changes the expected test response, not
@@ -107,6 +134,9 @@ Weaknesses found and not mended:
   placement (port buffers held dont_touch, and a repeater behind the raw-root copies) moved the
   placement and missed hclk insertion (4.026 and 4.018 ns) and ingress skew (0.66 to 0.93 ns); the
   same two fixes made on the routed database (the port eco) kept run 034's placement and tree. The
+  repaired RTL's placement gave 13 region taps in place of 15 and missed insertion with run 039's
+  flow (run 040: hclk 4.003 ns, shift 4.233 ns); five more builds led to the SRAM feed rule of
+  run 047 (record of runs 040 to 047). The
   routed trim cannot take a delay cell out, and trim and balance steps are coarse (0.02 to 0.32 ns)
   against a 0.04 ns tolerance.
 - Twice the width and spacing on the clock trunks was judged on the router's extraction only, and
@@ -136,10 +166,22 @@ Weaknesses found and not mended:
   (releases 1.0 and 1.1 did not count it).
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
-- The RTL's latency assertion covers only groups that close into a free hold bank, away from another
-  close, and the RTL's assertions can fire before the first reset when the simulation starts from
-  random register values. The random-start reset simulation holds them off until the first reset has
-  acted; other benches that start from random values would need the same.
+- The RTL's latency assertion counts a last beat's wait in the ingress output register only up to 15
+  cycles, so for a longer wait it reports 15; `make group-latency-burst` measures the whole wait. The
+  RTL's assertions can fire before the first reset when the simulation starts from random register
+  values. The random-start reset simulation holds them off until the first reset has acted; other
+  benches that start from random values would need the same.
+- The random-start reset run fails at seed 100, which stays out of its list: the random start sets
+  the core reset low from time 0 with no falling edge, and with the ingress clock gated off in reset
+  the writer's reset synchronizer, which the RTL model clears only on that edge, is never cleared. In
+  silicon the clear acts on the level. The writer's reset register has no reset and its clock stops
+  in reset, so at the first ingress edge after a release the writer acts once on its old state before
+  the reset takes hold; the handshake then clears the pointer, and no run showed a fault.
+- Runs of one-group symbols of 2 to 12 beats stall the reader for 18 to 33 cycles, beyond the 8
+  cycles that the FIFO's depth allows for, and lose beats to overflow, counted and reported
+  (`make group-latency-burst`).
+- The SRAM clock feeds are chosen on placement estimates with a delay model fitted on two points
+  (runs 042 and 044); the routed balance can raise an early SRAM pin but not lower a late one.
 - The netlist mode-switch run observes the array's ready net, found by its function, but no delay;
   scan capture is neither timed nor simulated, and the scan shift simulation covers no shift timing.
 - The reset simulations judge lost and duplicated beats per symbol at the ports, and a reset gap
@@ -149,7 +191,8 @@ Weaknesses found and not mended:
 
 The test command is `make ci`. It runs the model's checks and the tests of the project's layout
 scripts, `signoff run` for lock, design, bench, coverage and mutants, the mode-switch, reset and
-four-state simulations, the testbench at `PAIRS` = 1 to 5, the group slot check on every testbench
+four-state simulations, the directed run of short last groups and its mutant (`make group-latency`,
+`make group-latency-mutant`), the testbench at `PAIRS` = 1 to 5, the group slot check on every testbench
 run (`make group-slot-check`), the proofs of the gated units (`make gating-proofs`), the flow at full size through detailed routing, the eco stage, fill
 and GDS, the floorplan check, `signoff run --early` on the placed design, equivalence of the placed
 and final netlists, and on the routed layout sign-off's placement, macros, grid, routing, antenna,
@@ -167,7 +210,7 @@ path-classes` and `make clock-check-signoff` read a whole sign-off run's output 
 default `build/signoff/wimble_cli`). Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco`, `make final`, `make image`, `make check-floorplan`, `make
 clock-check`, `make check-utilization`, `make check-scan`, `make function`, `make mode-switch`,
-`make xcheck`, `make resets`, `make pairs`, `make scan-shift`, `make mode-switch-netlist`, `make
+`make xcheck`, `make resets`, `make group-latency`, `make group-latency-burst`, `make pairs`, `make scan-shift`, `make mode-switch-netlist`, `make
 early`, `make equiv`, `make mutant-proofs`, `make gating-proofs`, `make power-breakdown` and `make
 power-toggles`. `build/` holds every result and can be emptied.
 
