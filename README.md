@@ -91,8 +91,9 @@ Open:
   short last group or after each other, give such a group. Listed in `signoff/pending`.
 - Release 1.3: `signoff run --release`, the tag, a fresh clone's `.ci/run` and `make signoff`, and a
   fresh clone of release 1.2's commit rebuilding run 029 byte for byte. A fresh clone of commit
-  8de6b63 ran `.ci/run` with an empty HOME and CI=true to the end (31.5 minutes on eight threads, 1.5
-  over the 30-minute aim); no fresh clone of the commits since has been run to the end. The
+  52c061c ran `.ci/run` with an empty HOME and CI=true to the end with no failure, in 44 minutes on
+  eight threads (14 over the 30-minute aim; 31.5 minutes for commit 8de6b63), and rebuilt run 047 byte
+  for byte; its `make signoff` was not run. The
   integration notes give run 047's figures; their SSB read latency was measured in release 1.1's
   bench run and not again.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
