@@ -66,6 +66,7 @@ module wimble_cli
   // stream from the ingress
   logic         beat_valid;
   logic         beat_ready;
+  logic         beat_ready_next;
   logic         beat_sym_start;
   logic [191:0] beat_data;
   logic         beat_gap;
@@ -133,6 +134,7 @@ module wimble_cli
   logic [4:0]   grp_ssb_last;
   logic [511:0] grp_values;
   logic         grp_rotate;
+  logic         release_soon;
   logic         close_valid;
   logic [4:0]   close_index;
   logic         close_aligned;
@@ -214,6 +216,7 @@ module wimble_cli
     .mode_switched   (mode_switched),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
+    .beat_ready_next (beat_ready_next),
     .beat_sym_start  (beat_sym_start),
     .beat_data       (beat_data),
     .beat_gap        (beat_gap),
@@ -268,6 +271,7 @@ module wimble_cli
     .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
+    .beat_ready_next(beat_ready_next),
     .beat_sym_start (beat_sym_start),
     .beat_data      (beat_data),
     .beat_gap       (beat_gap),
@@ -299,6 +303,7 @@ module wimble_cli
     .grp_ssb_last   (grp_ssb_last),
     .grp_values     (grp_values),
     .grp_rotate     (grp_rotate),
+    .release_soon   (release_soon),
     .close_valid    (close_valid),
     .close_index    (close_index),
     .close_aligned  (close_aligned),
@@ -330,6 +335,7 @@ module wimble_cli
     .grp_ssb_last  (grp_ssb_last),
     .grp_values    (grp_values),
     .grp_rotate    (grp_rotate),
+    .release_soon  (release_soon),
     .close_valid   (close_valid),
     .close_index   (close_index),
     .close_aligned (close_aligned),
@@ -482,11 +488,13 @@ module wimble_cli
     .drop_clear  (drop_clear)
   );
 
-  // latency check: the power byte of every aligned group reaches the bank pins within 10 cycles of the
-  // FIFO read of its last beat. Ages count from the edge that accepts the beat, plus the cycles that it
-  // waited in the ingress output register. A group is aligned when its symbol's context is, and the
-  // context is taken in the cycle after the start beat is accepted, so each group is armed in the cycle
-  // after its last beat, one edge older.
+  // latency check: the power byte of every aligned group is written within 10 cycles of the FIFO read
+  // of its last beat, so it is at the bank pins in the tenth cycle from the read's at the latest, and
+  // the macro takes it at the end of that cycle. Bit k of the pending checks stands for the cycles
+  // k + 1 from the read, counting the cycles that the beat waited in the ingress output register. A
+  // group is aligned when its symbol's context is, and the context is taken in the cycle after the
+  // start beat is accepted, so each group is armed in the cycle after its last beat is taken, the
+  // third from the read.
   localparam int LATENCY_LIMIT = 10;
 
   logic        check_in_symbol;
@@ -526,7 +534,7 @@ module wimble_cli
                              & (check_beat == (check_symbol_end ? check_symbol_last - 7'd1 : 7'(GROUP_BEATS - 1)));
   assign check_group_aligned = check_start_seen ? ctx_aligned : check_symbol_aligned;
   assign check_armed         = check_end_seen & check_group_aligned;
-  assign check_arm_age       = LATENCY_LIMIT'(2) << check_end_wait;
+  assign check_arm_age       = LATENCY_LIMIT'(8) << check_end_wait;
   assign check_power_write   = bank_write & ((bank_write_mask == 4'b0001) | (bank_write_mask == 4'b0100));
 
   // the oldest open check takes the write
@@ -594,7 +602,7 @@ module wimble_cli
 
   always_ff @(posedge clk) begin
     if (core_rst_n && check_armed) begin
-      assert (check_end_wait < 4'(LATENCY_LIMIT - 1))
+      assert (check_end_wait < 4'(LATENCY_LIMIT - 3))
       else $error("last beat of a group waited %0d cycles in the ingress output register", check_end_wait);
     end
     if (core_rst_n && check_pending[LATENCY_LIMIT-1]) begin

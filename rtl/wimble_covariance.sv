@@ -7,6 +7,7 @@ module wimble_covariance #(
 
   input  logic         beat_valid,
   output logic         beat_ready,
+  output logic         beat_ready_next,
   input  logic         beat_sym_start,
   input  logic [191:0] beat_data,
   input  logic         beat_gap,
@@ -41,6 +42,7 @@ module wimble_covariance #(
   output logic [4:0]   grp_ssb_last,
   output logic [511:0] grp_values,
   input  logic         grp_rotate,
+  input  logic         release_soon,
 
   output logic         close_valid,
   output logic [4:0]   close_index,
@@ -54,6 +56,8 @@ module wimble_covariance #(
 
   localparam int VALUES = 4 + 2 * PAIRS;
   localparam int CONTEXT_BITS = 48;
+  // the estimator takes three words of the hold bank a cycle
+  localparam int LANES = 3;
   // positions in the context of the aligned flag and the map base
   localparam int CONTEXT_ALIGNED = 47;
   localparam int CONTEXT_MAP_BASE = 16;
@@ -97,7 +101,6 @@ module wimble_covariance #(
   logic [6:0]  beat_count;
   logic [4:0]  symbol_final_group;
   logic [6:0]  symbol_final_beat;
-  logic        running;
 
   logic        accept;
   logic        start;
@@ -129,7 +132,10 @@ module wimble_covariance #(
   logic [4:0]  stage2_group;
   logic [4:0]  stage3_group;
   logic [4:0]  stage4_group;
-  logic [1:0]  closes_in_flight;
+  logic [1:0]  closes_next;
+  logic [2:0]  places_taken;
+  logic        hold_next;
+  logic        bank_full_next;
 
   logic        bank_full;
   logic [4:0]  bank_group;
@@ -226,15 +232,21 @@ module wimble_covariance #(
     end
   end
 
-  // beat_ready stays low while a closed group could find both banks full
-  assign closes_in_flight = 2'(stage2_valid & stage2_close) + 2'(stage3_valid & stage3_close) + 2'(stage4_valid & stage4_close);
-  assign beat_ready = running & !bank_full & !(closes_in_flight != 2'd0 && grp_valid) & !(closes_in_flight > 2'd1);
+  // a beat is taken in the cycle after beat_ready_next, once the reader has moved it into its output
+  // register, and reaches the accumulating bank three cycles later. By then the closes ahead of it and the
+  // groups in the two banks must leave the accumulating bank free, counting the release that the
+  // estimator promises within that time.
+  assign closes_next = 2'(counted & head_close) + 2'(stage2_valid & stage2_close) + 2'(stage3_valid & stage3_close);
+  assign hold_next = transfer | (grp_valid & !grp_release);
+  assign bank_full_next = (stage4_valid & stage4_close & !hold_free) | (bank_full & !hold_free);
+  assign places_taken = 3'(hold_next) + 3'(bank_full_next) + 3'(closes_next);
+  assign beat_ready_next = places_taken <= 3'(1) + 3'(hold_next & release_soon);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
+      beat_ready <= 1'b0;
     end else begin
-      running <= 1'b1;
+      beat_ready <= beat_ready_next;
     end
   end
 
@@ -303,23 +315,19 @@ module wimble_covariance #(
       bank_full <= 1'b0;
       grp_valid <= 1'b0;
     end else begin
-      if (stage4_valid && stage4_close && !hold_free) begin
-        bank_full <= 1'b1;
-      end else if (hold_free) begin
-        bank_full <= 1'b0;
-      end
-      if (transfer) begin
-        grp_valid <= 1'b1;
-      end else if (grp_release) begin
-        grp_valid <= 1'b0;
-      end
+      bank_full <= bank_full_next;
+      grp_valid <= hold_next;
     end
   end
 
-  // the estimator turns the bank only while it holds a group, when no transfer can come
+  // the estimator turns the bank only while it holds a group, when no transfer can come, and a beat
+  // never finds the accumulating bank holding a closed group that stays
   always_ff @(posedge clk) begin
     if (rst_n && grp_rotate) begin
       assert (!transfer) else $error("hold bank loaded while it turns");
+    end
+    if (rst_n && stage4_valid && bank_full) begin
+      assert (hold_free && !stage4_close) else $error("beat reached the accumulating bank while it holds a closed group");
     end
   end
 
@@ -433,7 +441,7 @@ module wimble_covariance #(
       .first(stage4_first),
       .direct(direct),
       .rotate(grp_rotate),
-      .next_hold(grp_values[32 * ((value + 2) % VALUES) +: 32]),
+      .next_hold(grp_values[32 * ((value + 2 * LANES) % VALUES) +: 32]),
       .bank(bank_values[32 * value +: 32]),
       .hold(grp_values[32 * value +: 32])
     );

@@ -25,6 +25,7 @@ module wimble_ingress (
   output logic         mode_switched,
   output logic         beat_valid,
   input  logic         beat_ready,
+  input  logic         beat_ready_next,
   output logic         beat_sym_start,
   output logic [191:0] beat_data,
   output logic         beat_gap,
@@ -186,6 +187,7 @@ module wimble_ingress (
     .loss_count(loss_count),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
+    .beat_ready_next(beat_ready_next),
     .beat_sym_start(beat_sym_start),
     .beat_data(beat_data),
     .beat_gap(beat_gap)

@@ -17,6 +17,7 @@ module wimble_ingress_reader (
   output logic [15:0]  loss_count,
   output logic         beat_valid,
   input  logic         beat_ready,
+  input  logic         beat_ready_next,
   output logic         beat_sym_start,
   output logic [191:0] beat_data,
   output logic         beat_gap
@@ -71,8 +72,9 @@ module wimble_ingress_reader (
   assign loss_count = entry_data[208:193];
   assign entry_closes = window_open && (entry_token == window_token) && (window_token[0] ^ window_token[1]);
 
-  // entries read inside a switch window are dropped without waiting for beat_ready
-  assign pop = run && !empty && !close_hold && ((window_open && !entry_closes) || !beat_valid || beat_ready);
+  // entries read inside a switch window are dropped without waiting for beat_ready; any other entry is
+  // read only when the array will take it at the next edge, so a beat never waits in the output register
+  assign pop = run && !empty && !close_hold && ((window_open && !entry_closes) || ((!beat_valid || beat_ready) && beat_ready_next));
   assign load = pop && (!window_open || entry_closes);
   assign discard = pop && window_open && !entry_closes;
   assign close = pop && entry_closes;

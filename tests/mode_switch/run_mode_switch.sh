@@ -35,6 +35,7 @@ if [ -n "$netlist" ]; then
     echo "u_ingress.u_reader.beat_valid stream_valid"
     echo "u_ingress.u_reader.beat_sym_start stream_sym_start"
     echo "u_ingress.u_reader.beat_gap stream_gap"
+    echo "u_covariance.beat_ready stream_ready"
     bit=0
     while [ "$bit" -lt 192 ]; do
       echo "u_ingress.u_reader.beat_data[$bit] stream_data[$bit]"
@@ -63,20 +64,6 @@ if [ -n "$netlist" ]; then
     echo "netlist probes not found in $netlist"
     exit 1
   }
-
-  # the array's ready is a net between gates, renamed by synthesis, so it is found by its function
-  ready=$(${PYTHON:-python3} tests/mode_switch/ready_net.py --netlist "$netlist" \
-    --liberty "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib" 2> "$out/ready_net.log")
-  if [ $? -ne 0 ] || [ -z "$ready" ]; then
-    cat "$out/ready_net.log"
-    echo "the array's ready net was not found in $netlist"
-    exit 1
-  fi
-  echo "array ready observed at net $ready"
-  case $ready in
-  "~"*) echo "  assign stream_ready = ~dut.${ready#"~"} ;" >> "$out/wimble_mode_switch_probes.svh" ;;
-  *) echo "  assign stream_ready = dut.$ready ;" >> "$out/wimble_mode_switch_probes.svh" ;;
-  esac
 fi
 
 {

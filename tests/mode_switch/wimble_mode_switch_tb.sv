@@ -73,8 +73,8 @@ module wimble_mode_switch_tb;
   `define INGRESS_CLOCK dut.\u_ingress.u_root_mux.u_nand_out .Y
 
   // the netlist keeps the names of registers and named cells, not of the nets between them, so the
-  // muxed clock is read at the root mux's output nand, the stream at the output register's
-  // flip-flops, and the array's ready at the net that the run script finds by its function
+  // muxed clock is read at the root mux's output nand, and the stream and the array's ready at their
+  // flip-flops
 `include "wimble_mode_switch_probes.svh"
 `else
   `define INGRESS_CLOCK dut.u_ingress.ingress_clk

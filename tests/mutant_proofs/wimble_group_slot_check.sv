@@ -29,6 +29,6 @@ bind wimble_estimator wimble_group_slot_check u_group_slot_check (
   .clk        (clk),
   .rst_n      (rst_n),
   .scan_en    (scan_en),
-  .group_seen (group_seen),
+  .group_seen (active),
   .grp_slot   (grp_slot)
 );
