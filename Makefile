@@ -297,7 +297,7 @@ clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # project checks and continuous integration
-.PHONY: model-test function mode-switch xcheck resets group-latency group-latency-burst group-latency-mutant pairs early ci-equiv ci scan-shift mode-switch-netlist \
+.PHONY: model-test function mode-switch xcheck resets group-latency group-latency-burst group-latency-mutant short-groups short-groups-probe short-groups-mutant pairs early ci-equiv ci scan-shift mode-switch-netlist \
 	signoff-layout ci-layout signoff
 
 model-test:
@@ -323,6 +323,35 @@ group-latency:
 # RTL's assertion reports for each, and the beats lost to overflow; it fails only when the probe cannot finish
 group-latency-burst:
 	SIM="$(SIM)" RUN=burst OUT=build/group_latency_burst sh tests/group_latency/run_group_latency.sh
+
+# one-beat groups and short last groups sent in quick succession, at PAIRS = 6 and 1: latency from the
+# array's accept of the last beat, no beat waiting in the ingress output register, no overflow, and the map
+# and SYMBOL records against the model, with the FIFO backlog as figures; RTL_DIR names another copy of the RTL
+short-groups:
+	SIM="$(SIM)" PYTHON=$(PYTHON) RTL_DIR=$(or $(RTL_DIR),rtl) OUT=build/short_groups sh tests/short_groups/run_short_groups.sh
+
+# a probe, outside CI: long runs of one-beat symbols back to back, the beats lost, the FIFO backlog and the
+# latency for each; it fails only when the probe cannot finish
+short-groups-probe:
+	SIM="$(SIM)" PYTHON=$(PYTHON) RTL_DIR=$(or $(RTL_DIR),rtl) RUN=probe OUT=build/short_groups_probe sh tests/short_groups/run_short_groups.sh
+
+# a survivor of sign-off's mutants (the formation of the serving signature left out of the estimator's
+# wait while its dividers run) lets the next group use the old signature, which only groups that follow a
+# formation within nine cycles show; the locked testbench has none, so the short-groups run must fail on it
+SHORT_GROUPS_MUTANT := build/short_groups_mutant
+short-groups-mutant:
+	rm -rf $(SHORT_GROUPS_MUTANT)
+	mkdir -p $(SHORT_GROUPS_MUTANT)/rtl
+	cp $(RTL) $(SHORT_GROUPS_MUTANT)/rtl/
+	$(PYTHON) scripts/replace_once.py $(SHORT_GROUPS_MUTANT)/rtl/wimble_estimator.sv \
+		"  assign serving_busy = (form_request | divide_active | divide_done) & form_index == serving_now;\n" \
+		"  assign serving_busy = (form_request | divide_done) & form_index == serving_now;\n"
+	@if SIM="$(SIM)" PYTHON=$(PYTHON) RTL_DIR=$(SHORT_GROUPS_MUTANT)/rtl OUT=$(SHORT_GROUPS_MUTANT)/run \
+		sh tests/short_groups/run_short_groups.sh > $(SHORT_GROUPS_MUTANT)/run.txt 2>&1; then \
+		echo "short-groups run passed on the mutant: the run does not catch it"; exit 1; \
+	fi
+	@grep -E "SHORT GROUPS FAIL" $(SHORT_GROUPS_MUTANT)/run.txt | head -5
+	@echo "short-groups run fails on the mutant, as it must"
 
 # mutant 28 of sign-off's draw loads the power path's word address in every cycle but that of a close, which
 # only a one-beat group after a group of another word shows; the locked testbench has none, so the
@@ -384,7 +413,7 @@ ci-layout: final
 	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-ci: model-test gating-proofs function mode-switch xcheck resets group-latency group-latency-mutant pairs group-slot-check place check-floorplan early ci-equiv ci-layout
+ci: model-test gating-proofs function mode-switch xcheck resets group-latency group-latency-mutant short-groups short-groups-mutant pairs group-slot-check place check-floorplan early ci-equiv ci-layout
 
 # a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
 # target fails at the end if any of them failed
@@ -392,7 +421,7 @@ signoff: final
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || failed="$$failed signoff"; \
-	for check in model-test mode-switch xcheck resets group-latency pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist handoff-check; do \
+	for check in model-test mode-switch xcheck resets group-latency short-groups pairs check-floorplan clock-check check-utilization check-scan scan-shift mode-switch-netlist handoff-check; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || failed="$$failed equiv"; \

@@ -159,8 +159,12 @@ def test_timing_too_close():
         wm.ReportStream(offers, [])
 
 
+# the settings of the directed runs of short groups, which expand into cases under build/ when they run
+SETTINGS_ONLY = {"short_groups"}
+
+
 def test_committed_cases_match_model():
-    names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
+    names = sorted(set(os.listdir(CASES)) - SETTINGS_ONLY) if os.path.isdir(CASES) else []
     assert names, "no generated cases in tests/cases"
     for name in names:
         text, mismatches = wm.summary(os.path.join(CASES, name))
