@@ -64,8 +64,10 @@ proc driver_of {net} {
 # so that it stays level with that leaf's registers: a clkbuf_8 behind a buffer, a clkinv_8 behind an inverter.
 # Fed two inverters up instead, the pins came 0.27 ns ahead of their leaves' registers, which drew their tap's
 # window centre early, and the balance then delayed the whole tap (run 024)
-set leaves [concat [leaf_nets [output_net [clock_inst u_hclk_mux.u_nand_out]]] \
-    [leaf_nets [output_net [clock_inst hclk_mux_copy_nand_out]]]]
+set leaves [leaf_nets [output_net [clock_inst u_hclk_mux.u_nand_out]]]
+foreach copy {hclk_mux_copy_nand_out hclk_mux_copy_nand_out_1 hclk_mux_copy_nand_out_2} {
+    set leaves [concat $leaves [leaf_nets [output_net [clock_inst $copy]]]]
+}
 set dbu [$block getDefUnits]
 # constraints of every mode, with the trees' latencies, for the sram gate feeds and the balance below
 source [file join [file dirname [info script]] modes.tcl]

@@ -273,7 +273,7 @@ set hclk_loads [clear_port_net [port_net hclk]]
 set hclk_x [expr {$hclk_x * $um}]
 chain [port_net hclk] $hclk_loads $::env(TRUNK_BUFFER) hclk_pin [list $hclk_x 14]
 
-# scan_clk trunks on met4, both from clkbuf_16 cells beside the east pin. The centre trunk runs along the gap
+# scan_clk trunks, both from clkbuf_16 cells beside the east pin: the centre trunk on met4 along the gap
 # between map rows 2 and 3 to the centre mux in one stage of 1,550 um, and the west trunk to the ingress scan
 # muxes on the west edge in two such stages; a clkbuf_16 drives 1,600 um in about 0.46 ns, while each further
 # repeater adds about 0.3 ns of its own (run 021: three stages on the west trunk took 1.46 ns)
@@ -309,7 +309,8 @@ if {[llength $points]} {
     chain $west_net $west_loads $::env(SCAN_WEST_DELAY_CELL) scan_clk_west_delay $points
 }
 # the west trunk runs along the rows, across the met4 straps of the grid; on met4 alone it stepped down to met3
-# at each strap and took 1,600 um of wire for 1,050 um of way (run 018), so it may use met3 as well
+# at each strap and took 1,600 um of wire for 1,050 um of way (run 018), so it may use met3 as well. The
+# centre trunk stays on met4: with met3 as well it put shift 0.03 ns later (run 048)
 source $::env(LAYOUT_HOOKS)
 foreach net [lsort -unique $trunk_nets] {
     route_on_layer met4 [get_nets [$net getName]]
@@ -566,17 +567,24 @@ foreach iterm [$root_net getITerms] {
 lassign [xy [clock_inst u_hclk_mux.u_nand_out]] mux_x mux_y
 set trunk_net [strong_mux_output u_hclk_mux]
 
-# the mux's output nand is doubled, each copy driving the chains of one half of the die, and the two input
-# nands are made nand2_8 to drive both. A single nand2_8 took 0.48 ns with 48 chain heads on its output
-# against 0.36 ns with 39 (trial builds on run 027's placement), and that time counts on every hclk path
+# the mux's output nand is made four, each driving the chains of one quarter of the die by x, and the two
+# input nands are made nand2_8 to drive them. A single nand2_8 took 0.48 ns with 48 chain heads on its
+# output against 0.36 ns with 39 (trial builds on run 027's placement), and two took 0.27 to 0.36 ns with
+# 30 each on run 048, time that counts on every hclk path and in shift
 set original [clock_inst u_hclk_mux.u_nand_out]
-set copy [add_clock_cell sky130_fd_sc_hd__nand2_8 hclk_mux_copy_nand_out [expr {$mux_x * $um}] [expr {$mux_y * $um + 2.72}]]
-foreach input {A B} {
-    [$copy findITerm $input] connect [[$original findITerm $input] getNet]
+set side_nets [list]
+foreach part {0 1 2} {
+    set copy [add_clock_cell sky130_fd_sc_hd__nand2_8 hclk_mux_copy_nand_out[expr {$part == 0 ? "" : "_$part"}] \
+        [expr {$mux_x * $um}] [expr {$mux_y * $um + 2.72 * ($part + 1)}]]
+    foreach input {A B} {
+        [$copy findITerm $input] connect [[$original findITerm $input] getNet]
+    }
+    set copy_net [odb::dbNet_create $block hclk_mux_copy[expr {$part == 0 ? "" : "_$part"}]]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    lappend side_nets $copy_net
 }
-set copy_net [odb::dbNet_create $block hclk_mux_copy]
-$copy_net setSigType CLOCK
-[$copy findITerm Y] connect $copy_net
+lappend side_nets $trunk_net
 foreach part {u_nand_0 u_nand_1} {
     set inst [clock_inst u_hclk_mux.$part]
     set kept [$inst isDoNotTouch]
@@ -585,21 +593,16 @@ foreach part {u_nand_0 u_nand_1} {
     $inst setDoNotTouch $kept
 }
 set endpoints [lsort -integer -index 1 $endpoints]
-set west_count [expr {[llength $endpoints] / 2}]
+set quarter [expr {([llength $endpoints] + 3) / 4}]
 
 set ::trunk_ends {}
 set index 0
 foreach endpoint $endpoints {
     lassign $endpoint pin x y kind
-    if {$index < $west_count} {
-        set side_net $copy_net
-        set side -1
-        set slot $index
-    } else {
-        set side_net $trunk_net
-        set side 1
-        set slot [expr {$index - $west_count}]
-    }
+    set part [expr {$index / $quarter}]
+    set side_net [lindex $side_nets $part]
+    set side [expr {$part < 2 ? -1 : 1}]
+    set slot [expr {$index - ($part < 2 ? 0 : 2) * $quarter}]
     set dx [expr {$x - $mux_x}]
     set dy [expr {$y - $mux_y}]
     set half [expr {(abs($dx) + abs($dy)) / 2}]

@@ -255,9 +255,67 @@ proc trim_delays {label groups scene pattern offset} {
         place_new_cells
     }
 }
+# the tree stage weakens a chain head, or gives a chain a delay cell, where its group comes out early on
+# placement estimates, and on the routed layout such a chain may end latest of all (run 048: the latest
+# twenty chains were behind a clkbuf_8 head or a delay cell, and came out 0.25 to 0.39 ns later than
+# estimated). The latest chain's last delay cell is swapped for the next faster kind, or, with none left,
+# its head is made stronger, one step at a time, until the latest chain has the fastest delay cell, or
+# none, and the strongest head.
+proc lower_latest {groups scene} {
+    set delay_masters [dict keys $::delay_guess]
+    set faster {}
+    foreach slower [lrange $delay_masters 0 end-1] master [lrange $delay_masters 1 end] {
+        dict set faster $slower $master
+    }
+    set stronger {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_16}
+    set swapped 0
+    for {set step 0} {$step < 3 * [llength $groups]} {incr step} {
+        set latest 0
+        set top {}
+        foreach group $groups {
+            lassign $group name pin sinks
+            set end [lindex [group_window $sinks $scene] 1]
+            if {$end > $latest} {
+                set latest $end
+                set top $group
+            }
+        }
+        lassign $top name pin sinks
+        set cell [delay_driver $pin {^hclk_(eco_)?delay_}]
+        if {$cell ne "NULL" && [dict exists $faster [[$cell getMaster] getName]]} {
+            set table $faster
+        } else {
+            set cell [$pin getInst]
+            set table $stronger
+            if {![regexp {^hclk_branch_\d+_0$} [$cell getName]]} break
+        }
+        set master [[$cell getMaster] getName]
+        if {![dict exists $table $master]} break
+        $cell setDoNotTouch 0
+        $cell swapMaster [[ord::get_db] findMaster [dict get $table $master]]
+        $cell setDoNotTouch 1
+        lappend ::eco_cells [$cell getName]
+        utl::info FLW 997 [format "latest: chain %s ended at %.3f ns, %s now %s" $name $latest [$cell getName] \
+            [dict get $table $master]]
+        incr swapped
+    }
+    if {$swapped} {
+        place_new_cells
+    }
+}
+lower_latest $groups slow
 trim_delays hclk $groups slow {^hclk_(eco_)?delay_} $::env(CTS_BALANCE_TOLERANCE)
 
-set hclk_target [balance_groups hclk_eco $groups slow $::env(CTS_BALANCE_TOLERANCE) bounded]
+# the routed balance keeps the target that the routed chains first give: a delay cell on routed wires takes
+# more than its guess, and with the target taken again each round every overshoot raised it (run 048: 4.08
+# to 4.47 ns in ten rounds)
+set first_centres {}
+foreach group $groups {
+    lassign [group_window [lindex $group 2] slow] early late
+    lappend first_centres [expr {($early + $late) / 2.0}]
+}
+set hclk_target [balance_groups hclk_eco $groups slow $::env(CTS_BALANCE_TOLERANCE) bounded 0 \
+    [tcl::mathfunc::max {*}$first_centres]]
 
 # then each sram gate's own driver is a group of its own, so that a pin that the tree stage left early is
 # delayed at that driver's input: on run 042 pins fed from a region tap came up to 0.37 ns ahead of their

@@ -12,6 +12,8 @@ SCAN_ENABLE_FANOUT_LIMIT = 64
 ROOTS = {
     "u_hclk_mux.u_nand_out": "hclk",
     "hclk_mux_copy_nand_out": "hclk",
+    "hclk_mux_copy_nand_out_1": "hclk",
+    "hclk_mux_copy_nand_out_2": "hclk",
     "u_ingress.u_root_mux.u_nand_out": "ingress",
 }
 

@@ -204,7 +204,7 @@ puts $out "slow corner, late arrivals with the derates of the constraints; wire_
 # the roots: the hclk tree behind the centre mux, the ingress root behind its mux, and the raw-root registers
 # behind the copies of the raw muxes
 set root_of {}
-foreach {root mux} {hclk u_hclk_mux.u_nand_out hclk hclk_mux_copy_nand_out ingress u_ingress.u_root_mux.u_nand_out raw_w raw_w_copy_nand_out \
+foreach {root mux} {hclk u_hclk_mux.u_nand_out hclk hclk_mux_copy_nand_out hclk hclk_mux_copy_nand_out_1 hclk hclk_mux_copy_nand_out_2 ingress u_ingress.u_root_mux.u_nand_out raw_w raw_w_copy_nand_out \
         raw_n raw_n_copy_nand_out} {
     foreach sink [sinks_below [[clock_inst $mux] findITerm A]] {
         dict set root_of [string map {\\ ""} $sink] $root
