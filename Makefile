@@ -335,9 +335,9 @@ short-groups:
 short-groups-probe:
 	SIM="$(SIM)" PYTHON=$(PYTHON) RTL_DIR=$(or $(RTL_DIR),rtl) RUN=probe OUT=build/short_groups_probe sh tests/short_groups/run_short_groups.sh
 
-# a survivor of sign-off's mutants (the formation of the serving signature left out of the estimator's
-# wait while its dividers run) lets the next group use the old signature, which only groups that follow a
-# formation within nine cycles show; the locked testbench has none, so the short-groups run must fail on it
+# mutant 1 of sign-off's draw leaves the dividers' run out of the estimator's wait for a new serving
+# signature, so that the next group may use the old one, which only a group that follows the formation
+# within nine cycles shows; the locked testbench has none, so the short-groups run must fail on it
 SHORT_GROUPS_MUTANT := build/short_groups_mutant
 short-groups-mutant:
 	rm -rf $(SHORT_GROUPS_MUTANT)
@@ -353,7 +353,7 @@ short-groups-mutant:
 	@grep -E "SHORT GROUPS FAIL" $(SHORT_GROUPS_MUTANT)/run.txt | head -5
 	@echo "short-groups run fails on the mutant, as it must"
 
-# mutant 28 of sign-off's draw loads the power path's word address in every cycle but that of a close, which
+# mutant 29 of sign-off's draw loads the power path's word address in every cycle but that of a close, which
 # only a one-beat group after a group of another word shows; the locked testbench has none, so the
 # group-latency run must fail on it
 GROUP_LATENCY_MUTANT := build/group_latency_mutant
@@ -367,10 +367,10 @@ group-latency-mutant:
 		"  always_ff @(posedge clk) begin\n    if (!close_valid) begin\n      total_address <= close_map_base + 12'(close_index[4:1]);\n    end\n  end\n\n  wimble_estimator_log8 u_power_log (\n"
 	@if SIM="$(SIM)" RTL_DIR=$(GROUP_LATENCY_MUTANT)/rtl OUT=$(GROUP_LATENCY_MUTANT)/run sh tests/group_latency/run_group_latency.sh \
 		>$(GROUP_LATENCY_MUTANT)/run.txt 2>&1; then \
-		echo "group-latency run passed on mutant 28: the run does not catch it"; exit 1; \
+		echo "group-latency run passed on mutant 29: the run does not catch it"; exit 1; \
 	fi
 	@grep -E "FAIL|mismatch|reads" $(GROUP_LATENCY_MUTANT)/run.txt | head -5
-	@echo "group-latency run fails on mutant 28, as it must"
+	@echo "group-latency run fails on mutant 29, as it must"
 
 # the testbench on the RTL at PAIRS = 1, against cases that the model generates at that size
 # the three runs at every size below the block's: PAIRS = 1 to 5
