@@ -310,7 +310,7 @@ if {[llength $points]} {
 }
 # the west trunk runs along the rows, across the met4 straps of the grid; on met4 alone it stepped down to met3
 # at each strap and took 1,600 um of wire for 1,050 um of way (run 018), so it may use met3 as well. The
-# centre trunk stays on met4: with met3 as well it put shift 0.03 ns later (run 048)
+# centre trunk stays on met4: with met3 as well it put shift 0.03 ns later (run 054)
 source $::env(LAYOUT_HOOKS)
 foreach net [lsort -unique $trunk_nets] {
     route_on_layer met4 [get_nets [$net getName]]
@@ -570,7 +570,7 @@ set trunk_net [strong_mux_output u_hclk_mux]
 # the mux's output nand is made four, each driving the chains of one quarter of the die by x, and the two
 # input nands are made nand2_8 to drive them. A single nand2_8 took 0.48 ns with 48 chain heads on its
 # output against 0.36 ns with 39 (trial builds on run 027's placement), and two took 0.27 to 0.36 ns with
-# 30 each on run 048, time that counts on every hclk path and in shift
+# 30 each on run 049, time that counts on every hclk path and in shift
 set original [clock_inst u_hclk_mux.u_nand_out]
 set side_nets [list]
 foreach part {0 1 2} {

@@ -63,7 +63,7 @@ export LAYOUT_HOOKS = $(FLOW_ROOT)/tools/layout_hooks.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # hclk clock gates whose registers spread wider are cloned, one clone for each cluster of them. At 500 um
-# the placement of run 048 left two covariance word gates in two clones each, within 480 um of their
+# placements of runs 048 and 049 left covariance word gates in two clones each, within 480 um of their
 # registers, and their trees, four levels deep, set the hclk target
 export CLOCK_GATE_SPLIT_UM = 400
 # sram gates take their clock from a stage up to this many above the nearest leaf, the one whose arrival
