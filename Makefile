@@ -218,12 +218,12 @@ check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
-# starting and final utilization against the outline
+# starting and final utilization against the outline; a missed start passes only while signoff/pending lists it
 UTILIZATION_FLOORPLAN ?= $(RESULTS)/2_floorplan.def
 check-utilization: $(LAYOUT_STAGE)
 	$(PYTHON) scripts/check_utilization.py --floorplan $(UTILIZATION_FLOORPLAN) --final $(RESULTS)/6_final.def \
 		--config flow/config.mk --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-		$(foreach lef,$(SRAM_LEFS),--lef $(lef))
+		$(foreach lef,$(SRAM_LEFS),--lef $(lef)) --pending signoff/pending
 
 # the scan chains traced from the routed layout; a miss passes only while signoff/pending lists it
 check-scan: $(LAYOUT_STAGE)

@@ -10,6 +10,8 @@ Targets (specification, Floorplan): the starting utilization lies within one poi
 of 56%, and the final utilization stays at or below 70%, the most that the routing layers met1 to met4
 are planned for. The script fails on a missed target and on anything that it cannot read: a missing file,
 section or master, a component line that it does not parse, or a count that disagrees with the DEF's own.
+A missed starting utilization passes only while the pending list given with --pending holds the key
+starting_utilization; every other failure stands.
 """
 
 import argparse
@@ -109,7 +111,12 @@ def main():
     parser.add_argument("--final", required=True, help="DEF of the routed layout")
     parser.add_argument("--config", required=True, help="the flow's settings, for CORE_AREA")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--pending", help="sign-off's pending list, whose starting_utilization row lists a missed start")
     args = parser.parse_args()
+    listed = False
+    if args.pending:
+        with open(args.pending) as handle:
+            listed = any(line.split(maxsplit=1)[:1] == ["starting_utilization"] for line in handle)
 
     x0, y0, x1, y1 = read_core(args.config)
     core = (x1 - x0) * (y1 - y0)
@@ -125,7 +132,11 @@ def main():
     if srams == 0:
         fail("floorplan: no sram in the netlist")
     if abs(start - START_TARGET) > START_TOLERANCE:
-        fail(f"starting utilization {100 * start:.1f}% is not within one point of {100 * START_TARGET:.0f}%")
+        message = f"starting utilization {100 * start:.1f}% is not within one point of {100 * START_TARGET:.0f}%"
+        if listed:
+            print(f"LISTED {message}, as signoff/pending holds it")
+        else:
+            fail(message)
 
     cells, taps, fillers, srams = areas(read_components(args.final), sizes, "final")
     cells += taps

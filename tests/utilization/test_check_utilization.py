@@ -32,14 +32,18 @@ def components(counts):
     return f"COMPONENTS {len(lines)} ;\n" + "\n".join(lines) + "\nEND COMPONENTS\n"
 
 
-def run(tmp_path, floorplan, final, config=CONFIG):
+def run(tmp_path, floorplan, final, config=CONFIG, pending=None):
     (tmp_path / "cells.lef").write_text(LEF)
     (tmp_path / "config.mk").write_text(config)
     (tmp_path / "floorplan.def").write_text(floorplan)
     (tmp_path / "final.def").write_text(final)
-    result = subprocess.run([sys.executable, str(SCRIPT), "--floorplan", str(tmp_path / "floorplan.def"),
-                             "--final", str(tmp_path / "final.def"), "--config", str(tmp_path / "config.mk"),
-                             "--lef", str(tmp_path / "cells.lef")], capture_output=True, text=True)
+    command = [sys.executable, str(SCRIPT), "--floorplan", str(tmp_path / "floorplan.def"),
+               "--final", str(tmp_path / "final.def"), "--config", str(tmp_path / "config.mk"),
+               "--lef", str(tmp_path / "cells.lef")]
+    if pending is not None:
+        (tmp_path / "pending").write_text(pending)
+        command += ["--pending", str(tmp_path / "pending")]
+    result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -103,3 +107,21 @@ def test_layout_without_fillers_fails(tmp_path):
     code, out = run(tmp_path, components(START), final(1100, fillers=0))
     assert code == 1
     assert "no filler cells" in out
+
+
+def test_start_off_target_listed_passes(tmp_path):
+    code, out = run(tmp_path, components({**START, "sky130_fd_sc_hd__inv_1": 700}), final(1100),
+                    pending="starting_utilization  listed for the test\n")
+    assert code == 0, out
+    assert "LISTED starting utilization" in out
+
+
+def test_start_listed_other_key_fails(tmp_path):
+    code, out = run(tmp_path, components({**START, "sky130_fd_sc_hd__inv_1": 700}), final(1100),
+                    pending="clock_insertion  another miss\n")
+    assert code != 0, out
+
+
+def test_listed_start_leaves_final_check(tmp_path):
+    code, out = run(tmp_path, components(START), final(1200), pending="starting_utilization  listed\n")
+    assert code != 0, out
