@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
 and a second time by reading the plan against the requirements. The clock structure of release 1.1
-got the same review (last table). Each row gives a failing case that
+got the same review, and so did the estimator's new rate (last two tables). Each row gives a failing case that
 was worked through the plan, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "planned" does not exist yet.
 
@@ -579,3 +579,83 @@ gate. The sections and the RTL were revised after the review.
      - minor
      - Not mended: the netlist runs have no delays.
      - sign-off's gatesim on the final netlist; listed as a weakness
+
+Estimator rate
+--------------
+
+The revised sections (the estimator taking a group every three cycles, the signature cache, the sums in
+registers, the dividers and write buffer, the removal queue, the array's ``beat_ready_next`` rule with the
+estimator's release promise, and the reader's read under it) were reviewed against the requirements by a
+reviewer who had only those and the plan, with a cycle model of the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - One-beat symbols at the ``clk_w`` rate: with the hold bank empty in the next cycle and two closes
+       in flight, a promise read as "no wait holds" lets a third beat in, which overwrites a group
+       waiting in the accumulating bank.
+     - serious
+     - The plan now states that the array counts the promise only when the hold bank holds a group in
+       the next cycle, which is then in its passes or starts them in that cycle; the RTL forms it so.
+     - ``make short-groups`` (bursts of three one-beat symbols, no group lost, map and records against
+       the model); an assertion in the array on a beat that meets a waiting group
+   * - ER-2
+     - A SERVING write seen in the cycle after a promise makes the promised group wait for the cache.
+     - serious
+     - The estimator takes SERVING one cycle after the register, so the promise for the next cycle
+       knows the index, and a load starts only once no group is in its passes (stated).
+     - ``make short-groups`` setting ``f_g1_l03`` (two SERVING writes under traffic)
+   * - ER-3
+     - A SERVING write during the serving index's division: the cache could take part of the old
+       index's load and part of the new quotients.
+     - serious
+     - The cached index is set when a load starts, a division's result goes to the cache only for the
+       cached index, and a later write restarts the load (stated; the RTL does so).
+     - ``make short-groups`` (map bytes against the model around SERVING writes); the probe's SERVING rows
+   * - ER-4
+     - A SERVING write just after the serving index's formation adds a load to its wait: a stall of
+       about 20 cycles, beyond the FIFO's depth with groups of under three beats back to back.
+     - minor
+     - Not mended: the budget now gives the single wait (13 cycles) and the lengthened stall (up to
+       22), and the interface asks for SERVING to be written between bursts.
+     - ``make short-groups-probe`` (two writes 20 cycles apart lose 5 beats); listed as a weakness
+   * - ER-5
+     - The last pass's third position at ``PAIRS`` = 6 presents word 0 again, which would count the
+       powers twice.
+     - minor
+     - Stated: a position past the last word is multiplied by zero and adds to no sum.
+     - ``make short-groups`` and ``make pairs`` (map bytes against the model at ``PAIRS`` = 1 to 6)
+   * - ER-6
+     - The power path reads the accumulating bank, but the text had the closing beat write the hold
+       bank only.
+     - minor
+     - Stated: the closing sum goes to both banks.
+     - ``make group-latency``, ``make short-groups``
+   * - ER-7
+     - Back-to-back symbols: one context register would give a symbol's last group the next symbol's
+       map base.
+     - minor
+     - Stated: the context moves with the start beat through the stages.
+     - ``make short-groups`` (map words of back-to-back symbols)
+   * - ER-8
+     - A zero trace had no timing for the flag and the next group.
+     - minor
+     - Stated: the flag clears at L + 1 and the next group starts at L + 2.
+     - the model's signature checks; not simulated at the block
+   * - ER-9
+     - An AHB read between a group's power write and its interference write sees a half-new word.
+     - minor
+     - Stated in the interface's Requests that meet, with the gap.
+     - not simulated
+   * - ER-10
+     - The Size section still gave two multipliers.
+     - minor
+     - Corrected from the synthesis of the reworked RTL.
+     - the specification's Size section

@@ -66,7 +66,11 @@ Ingress
 The ingress captures ``ing_valid``, ``ing_sym_start`` and ``ing_data`` on every edge of the
 ingress root and writes each valid beat into a 16-entry flop FIFO with 5-bit Gray pointers and one
 clock gate per entry. The reader moves one entry an hclk cycle into the output register, which is
-the first stage of the latency chain, whenever that register is empty or its beat is being taken.
+the first stage of the latency chain, in a cycle in which the covariance array asserts
+``beat_ready_next`` and the register is empty or its beat is being taken. ``beat_ready_next`` is the
+array's promise to take that beat at the next edge (``beat_ready`` is the same signal registered),
+so a beat never waits in the output register, and while the array cannot take beats they wait in
+the FIFO.
 
 .. list-table:: FIFO entry
    :header-rows: 1
@@ -90,8 +94,8 @@ the first beat of a new stream is valid: after a reset, a window close or a loss
 
 A symbol start at the pins reaches the output register 4 to 8 hclk cycles after the ingress edge
 that captured it (4 to 7 in mode W, 5 to 8 in mode N, derived from the capture edge, the write, two
-synchronizer stages and the read). The covariance array can add up to 8 cycles by holding
-``beat_ready`` low.
+synchronizer stages and the read). The covariance array adds the cycles in which it withholds
+``beat_ready_next``, up to 13 at a time (see Ingress FIFO depth).
 
 Mode switch
 ~~~~~~~~~~~
@@ -217,18 +221,31 @@ EXTRA_BEATS. Both counters saturate at
 Each product is formed in two registered stages: two half products against the low and high six
 bits of one operand, then their sum. The next stage adds the two bins and the terms of each value
 (25 bits for a power, 26 bits signed for a cross value). The accumulator adds each beat value to a
-32-bit bank, and the first beat of a group loads it. The closing beat writes its sum straight into
-the hold bank with the group index, the last-group flag and the symbol context, and ``grp_valid``
-rises three edges after that beat is accepted. The context is captured in the cycle after the
-symbol's start beat is accepted. While the estimator holds a group it turns the hold bank
-(``grp_rotate``). At each turn value register v takes value (v + 2) mod (4 + 2 ``PAIRS``), so the
-ring holds only the values that ``PAIRS`` builds, and the first word of the bank (values 0 and 1)
-presents each word in turn. The estimator reads the removal operands and the sums from that word,
-with no selection across the bank. The value registers take their own gated clock, enabled by a
-transfer or a turn. The group index, the flag and the context do not turn. If the hold bank is still full when a group closes, the group
-waits in the accumulating bank and ``beat_ready`` is held low until the estimator releases the
-hold bank. With groups of 54 beats or more this never happens. A waiting group's power byte does not
-wait (see Map words).
+32-bit bank, and the first beat of a group loads it. The closing beat writes its sum into the
+accumulating bank, where the power path reads it, and straight into the hold bank with the group
+index, the last-group flag and the symbol context, and ``grp_valid`` rises three edges after that
+beat is accepted. The context is captured in the cycle after the symbol's start beat is accepted and
+moves with that beat through the stages, so a symbol's last group closes with its own context when
+the next symbol starts in the following cycle. The estimator reads the hold bank three words (six values) a
+cycle, and between these passes it turns the bank (``grp_rotate``). At each turn value register v
+takes value (v + 6) mod (4 + 2 ``PAIRS``), so the ring holds only the values that ``PAIRS`` builds,
+and in pass p the first three words of the bank present words 3p to 3p + 2. The estimator reads the
+removal operands and the sums from those words, with no selection across the bank. A position past
+the last word (3p + l of 2 + ``PAIRS`` or more) is multiplied by zero and adds to no sum. The value
+registers take their own gated clock, enabled by a transfer or a turn. The group index, the flag
+and the context do not turn.
+
+If the hold bank is still full when a group closes, the group waits in the accumulating bank and
+moves to the hold bank at the release. A beat that reached the accumulating bank while it holds a
+waiting group would overwrite it, so a beat is taken only if none can. A beat taken at the next
+edge reaches the bank three edges later, and by then the groups in the two banks and the closes in
+the three stages ahead of the bank must leave the accumulating bank free. ``beat_ready_next`` is
+asserted when the groups that the two banks will hold in the next cycle, plus the closes in flight,
+are at most one, or at most two if the estimator promises (``release_soon``) to release the group
+in the hold bank within three cycles. The estimator asserts ``release_soon`` while a group is in its
+passes and not in its last cycle, and when no wait will hold in the next cycle, and the array counts
+it only when the hold bank holds a group in the next cycle: that group is then in its passes or
+starts them in that cycle, and is released within three. A waiting group's power byte does not wait.
 
 Log scale
 ~~~~~~~~~
@@ -261,9 +278,12 @@ formed only at the last group of an unbroken occurrence, and it replaces the old
 from the next group that the estimator processes on. Sums of an abandoned occurrence are never
 used, and the old signature stays.
 
-The signature memory holds, for index i, the sums S_i in words 32i to 32i + 15 and the signature in
-words 32i + 16 on, two values a word (value 2w in bits 15:0 and value 2w + 1 in bits 31:16). The
-validity flags are registers.
+An occurrence is opened only at sub-symbol 0 and abandoned by any other learning group in its
+place, so at most one occurrence is open, and its sums are one bank of registers, set by the
+opening group. The signature memory holds the signature of index i in words 32i + 16 on, two values
+a word (value 2w in bits 15:0 and value 2w + 1 in bits 31:16), and its other words are not used.
+The validity flags are registers, and the serving index's signature is held in a register cache,
+from which the removal reads it.
 
 Interference
 ~~~~~~~~~~~~
@@ -297,21 +317,38 @@ power byte of its groups.
 The power path takes T, the group index and the map base from the accumulating bank one edge after
 each group closes, whether the group went to the hold bank or waits, forms the power byte one edge
 later and offers the power write at the third edge. A power write takes the map port ahead of an
-interference write, which then follows one cycle later. The estimator latches T and the group
-context one edge after ``grp_valid`` rises, for the removal and the symbol level. A sequencer then reads the serving
-signature (2 + ``PAIRS`` words) from port 1 of the signature memory. Two two-stage 33 by 16
-multipliers take two values a cycle into a 54-bit accumulator, and the interference write follows
-about 18 edges after ``grp_valid``. In an SSB group the sums are then read, added and written back
-through port 0, and the hold bank is released about 29 cycles after ``grp_valid``. The multipliers
-and the sums take their values from the first word of the hold bank, which turns by one word after
-each signature read and after every second sum read. The signature pass and the sum pass each turn
-it by 2 + ``PAIRS`` words, a whole turn, so the bank stands as loaded when each pass starts and at
-the release. Assertions in the RTL check this at every new group and every release, and that no
-transfer comes during a turn. T is taken from the first two words one edge after ``grp_valid``,
-and the first turn comes about six edges after ``grp_valid``. At the last group
-of an occurrence, one serial divider for each value forms the quotients in 16 cycles after the
-release, and the signature is written. Division never delays the next group's power write, and it
-delays that group's interference by about 25 cycles at most, well inside the 54-cycle budget.
+interference write, which waits for the next cycle without one.
+
+The estimator takes a group from the hold bank in the cycle in which ``grp_valid`` rises, unless a
+wait holds, and reads it in one pass of three words a cycle: three passes at ``PAIRS`` = 5 and 6,
+two at 2 to 4 and one at 1. It releases the bank in the third cycle of the group, or in the second
+at ``PAIRS`` = 1 to 4, since each group takes two map writes. Six two-part 33 by 16 multipliers
+take the six values of a pass against the cached signature, the twelve parts of a pass are added,
+and a 54-bit accumulator adds the passes. The open occurrence's sums take each value in its pass.
+T is latched in the first cycle and the symbol level is updated in the second. The interference
+byte is formed three edges after the last pass and waits in a two-entry queue for a cycle without
+a power write, so the interference write leaves about seven edges after ``grp_valid``.
+
+A group waits in the hold bank while the serving signature is not in force in the cache. The
+estimator takes SERVING one cycle after the register changes, so that its promise for the next cycle
+knows the index, and a group samples the index, its validity flag and the cache once, when it starts.
+With L the cycle of the last pass of an occurrence's last group, the dividers take the sums at L + 1
+and the quotients are ready at L + 10. If the index is the serving one, the next group starts at
+L + 11; with a zero trace the flag is cleared at L + 1 and the next group starts at L + 2. After a
+SERVING write that selects an index with a valid signature, the cache loads once no group is in its
+passes: the cached index is set when the load starts, and the load takes the quotients if that index
+is being formed, else the write buffer's words in one cycle if the buffer holds it, else 2 + ``PAIRS``
+reads of port 1 of the signature memory, and the next group starts 11 cycles after the load starts. A
+later SERVING write starts the load again. A division's result goes to the cache only for the cached
+index, so a load of another index is never mixed with it.
+
+At the last group of an occurrence, the dividers, one for each value, take the trace and the sums
+in the cycle after the group's last pass, while the next group may already change the sums. Each
+forms two quotient bits a cycle, so the quotients are ready 8 cycles later. They go to a write
+buffer, which writes the 2 + ``PAIRS`` words of the signature through port 0 in as many cycles, to
+the cache when the index is the serving one or the cached one, and the validity flag is set. An
+occurrence takes four groups, at least 8 cycles, so a second formation never finds the dividers
+busy at ``PAIRS`` = 5 and 6 and waits at most one cycle below.
 
 After the interference of a symbol's last group, the estimator sends the SYMBOL record and hands the
 level to the tracker. Every complete symbol gives a record, aligned or not. The groups field of the
@@ -550,16 +587,30 @@ Stalls" (its first question): the stall's backlog plus the synchronization laten
 direction, because the writer cannot be throttled.
 
 * The writer stores at most one beat per ``clk_w`` cycle (16.276 ns), the faster ingress clock.
-* The reader pops one beat per hclk cycle and may stall for at most 8 cycles at a symbol start.
-  80 ns of stall admit 5 beats.
+* The reader pops one beat per hclk cycle and stalls while both group banks are full and the
+  estimator cannot promise a release. That happens while a group waits for a new serving signature
+  (10 cycles after the last group of the serving index's occurrence) or for the signature cache to
+  load after a SERVING write (11 cycles at ``PAIRS`` = 6), from the cycle in which the two banks
+  are full, and, without a wait, for two cycles in three while one-beat groups follow one another.
+  A single wait stalls the reader for at most 13 cycles (measured), and 130 ns of stall admit 8
+  beats. A SERVING write within a wait, or within about 10 cycles after the formation of the serving
+  index, adds a load to it, up to 11 more cycles, and such a stall of up to 22 cycles admits 14 beats.
 * The write pointer reaches the reader after one ``clk_w`` launch and two hclk stages, about 36 ns
   or 3 beats.
 * The read pointer reaches the writer after one hclk launch and two ``clk_w`` stages, about 43 ns
   or 4 beats with sampling.
 
-The worst occupancy is 12 beats, so the FIFO has 16 entries and 5-bit Gray pointers. The reader
-drains 1 - 10 / 16.276 = 0.39 beats a cycle faster than the writer fills, so a 12-beat backlog
-clears in 31 cycles.
+The worst occupancy after one single wait from an empty FIFO is 15 beats, so the FIFO has 16 entries
+and 5-bit Gray pointers; a stall that a SERVING write lengthens can overflow it while groups of under
+three beats come back to back. After a stall the reader drains at the rate at which the estimator takes the
+backlog's groups, one every three cycles: a backlog of groups of 3 beats or more clears at up to
+0.39 beats a cycle (1 - 10 / 16.276), one of 2-beat groups at 0.05, so an 8-beat backlog of 2-beat
+groups takes about 150 cycles to clear and a second stall within that time adds to it. The directed runs of short groups measure at most 13
+beats and 12 cycles (``make short-groups``), the probe 13 cycles. The estimator cannot keep up with one-group symbols of
+one beat sent back to back, which arrive every 1.63 cycles in mode W and 2.17 in mode N: the FIFO
+fills and beats are lost from the 27th such symbol on, and two SERVING writes 20 cycles apart while
+2-beat symbols are sent back to back lose 5 beats (``make short-groups-probe``). Losses are counted
+and reported as any overflow.
 
 Group latency
 ~~~~~~~~~~~~~
@@ -589,22 +640,20 @@ A group's power is written to the map at most 10 hclk cycles after its last beat
    * - 10
      - SRAM write edge, at the latest
 
-The power path forms every group's byte from its close, so a group that waits for the hold bank
-is not late: its power reaches the bank pins 9 cycles after its last beat's FIFO read, as every
-group's does. The bound is missed by a one-beat group that closes while the hold bank and the
-accumulating bank are both full, the third of three groups closing within the estimator's time for
-the first (about 18 cycles, 29 in an SSB group), which only symbols of one group of one beat after a
-short last group or after each other give. Its beat waits in the output register until the
-estimator releases the hold bank, and its power reaches the pins up to 30 cycles after the FIFO
-read, 42 in an SSB group (``make group-latency-burst``). An assertion in the RTL checks the bound for
-every aligned group in every simulation of the RTL, counting the cycles that a last beat waits in
-the output register.
+The power path forms every group's byte from its close, and the reader reads a beat only when the
+array takes it at the next edge, so every group's power reaches the bank pins 9 cycles after its
+last beat's FIFO read and the macro writes it at the end of the tenth. An assertion in the RTL checks
+the bound for every aligned group in every simulation of the RTL, counting any cycle that a last beat
+waits in the output register; it fails with one register added before the map.
 
 Estimator rate
 ~~~~~~~~~~~~~~
 
-At one beat per cycle, the short last group of a W symbol closes 54 cycles after the group before
-it. The estimator finishes a group's interference within 54 cycles with time-shared multipliers.
+The estimator takes a group every three cycles at ``PAIRS`` = 5 and 6 and every two below, with
+the waits given in Map words. At one beat per ``clk_w`` cycle a group of L beats closes every 1.63 L
+hclk cycles in mode W, so groups of two beats or more are taken as fast as they come, and the two
+banks take a single one-beat group between longer ones. Only one-group symbols of one beat sent back
+to back outrun it (see Ingress FIFO depth).
 
 Throughput
 ~~~~~~~~~~
@@ -847,10 +896,13 @@ constraints, registers kept) gave:
 
 ``PAIRS`` = 6 stays below the planned size, so ``PAIRS`` is 6 and the planned size is corrected to
 about 76,000 cells. The size check's ceiling of 172,000 cells is twice the first plan, because
-synthesis settings alone move the count by half, and the check allows 1.5 times the ceiling. The estimator is larger than its first estimate (about 15,000 cells against
-9,000) because of its 4 + 2 ``PAIRS`` serial dividers and two 33 by 16 multipliers, and the tracker
-(about 9,800 against 7,000) because its tables take 2,112 registers. The covariance array takes
-about 35,000 cells. The later RTL synthesizes to about 74,200 cells (runs, synthesis table).
+synthesis settings alone move the count by half, and the check allows 1.5 times the ceiling. The estimator is larger than its first estimate (about 19,600 cells against
+9,000) because it takes a group every three cycles: six two-part 33 by 16 multipliers, 4 + 2
+``PAIRS`` dividers of two bits a cycle, and registers for the open occurrence's sums, the serving
+signature's cache and the write buffer. The tracker (about 9,800 against 7,000) is larger because its
+tables take 2,112 registers, and the covariance array takes about 35,000 cells. The RTL of the
+estimator's rework synthesizes to 93,737 cells with 17,233 registers (74,562 and 15,864 before it;
+runs, synthesis table).
 
 Floorplan
 ---------
