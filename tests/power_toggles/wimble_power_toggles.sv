@@ -28,12 +28,12 @@ module wimble_power_toggles;
   // groups in the order above, with the signal that marks a beat at each
   string group_name [GROUPS] = '{"ingress capture", "ingress fifo entries", "ingress output register",
     "covariance half products", "covariance products", "covariance beat sums", "covariance accumulators",
-    "hold bank", "estimator arrival, power", "estimator multiplier halves", "estimator multiplier products",
-    "estimator alpha", "estimator signature write", "estimator dividers", "estimator map write port",
+    "hold bank", "estimator group registers", "estimator multiplier parts", "estimator occurrence sums",
+    "estimator pass sum and alpha", "estimator cache, buffer", "estimator dividers", "estimator map write port",
     "map bank requests", "tracker tables", "tracker step pipeline", "report queue"};
   string group_marker [GROUPS] = '{"valid_q", "write", "load", "counted", "stage2_valid", "stage3_valid",
-    "stage4_valid", "transfer", "group_new|power_stage", "signature read", "multiply_valid[0]",
-    "multiply_valid[1,2]|alpha_done", "write_enable", "divider enable", "wr_valid", "bank write or read",
+    "stage4_valid", "transfer", "take|second cycle", "lanes_on", "learning pass",
+    "multiply_valid[0,1]", "handoff|cache load", "divider enable", "wr_valid", "bank write or read",
     "tbl_write", "step running", "push or take"};
   string group_clock [GROUPS] = '{"ingress", "ingress", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk",
     "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk"};
@@ -135,45 +135,35 @@ module wimble_power_toggles;
                            wimble_cli_tb.dut.u_covariance.hold_context,
                            wimble_cli_tb.dut.u_covariance.grp_values};
 
-  wire [103:0] arrival_now = {wimble_cli_tb.dut.u_estimator.total,
-                              wimble_cli_tb.dut.u_estimator.group_index,
-                              wimble_cli_tb.dut.u_estimator.group_last,
-                              wimble_cli_tb.dut.u_estimator.group_aligned,
-                              wimble_cli_tb.dut.u_estimator.group_frame,
-                              wimble_cli_tb.dut.u_estimator.group_slot,
-                              wimble_cli_tb.dut.u_estimator.group_symbol,
-                              wimble_cli_tb.dut.u_estimator.group_address,
-                              wimble_cli_tb.dut.u_estimator.group_ssb,
-                              wimble_cli_tb.dut.u_estimator.group_ssb_index,
-                              wimble_cli_tb.dut.u_estimator.group_ssb_sub,
-                              wimble_cli_tb.dut.u_estimator.group_ssb_first,
-                              wimble_cli_tb.dut.u_estimator.group_ssb_last,
-                              wimble_cli_tb.dut.u_estimator.power_byte,
-                              wimble_cli_tb.dut.u_estimator.level};
+  wire [43:0] arrival_now = {wimble_cli_tb.dut.u_estimator.group_total,
+                             wimble_cli_tb.dut.u_estimator.seq_learn,
+                             wimble_cli_tb.dut.u_estimator.seq_clear,
+                             wimble_cli_tb.dut.u_estimator.seq_form,
+                             wimble_cli_tb.dut.u_estimator.seq_use,
+                             wimble_cli_tb.dut.u_estimator.level};
 
-  wire [165:0] halves_now = {wimble_cli_tb.dut.u_estimator.u_even_multiplier.low_part,
-                             wimble_cli_tb.dut.u_estimator.u_even_multiplier.high_part,
-                             wimble_cli_tb.dut.u_estimator.u_odd_multiplier.low_part,
-                             wimble_cli_tb.dut.u_estimator.u_odd_multiplier.high_part};
+  wire [3*166-1:0] halves_now;
 
-  wire [97:0] results_now = {wimble_cli_tb.dut.u_estimator.u_even_multiplier.product,
-                             wimble_cli_tb.dut.u_estimator.u_odd_multiplier.product};
+  for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+    assign halves_now[166*lane +: 166] = {wimble_cli_tb.dut.u_estimator.g_lane[lane].u_even_multiplier.low_part,
+                                          wimble_cli_tb.dut.u_estimator.g_lane[lane].u_even_multiplier.high_part,
+                                          wimble_cli_tb.dut.u_estimator.g_lane[lane].u_odd_multiplier.low_part,
+                                          wimble_cli_tb.dut.u_estimator.g_lane[lane].u_odd_multiplier.high_part};
+  end
 
-  wire [135:0] alpha_now = {wimble_cli_tb.dut.u_estimator.pair_sum,
-                            wimble_cli_tb.dut.u_estimator.alpha_sum,
-                            wimble_cli_tb.dut.u_estimator.interference};
+  wire [32*VALUES-1:0] results_now = wimble_cli_tb.dut.u_estimator.sums;
 
-  wire [77:0] signature_now = {wimble_cli_tb.dut.u_estimator.write_address,
-                               wimble_cli_tb.dut.u_estimator.write_data,
-                               wimble_cli_tb.dut.u_estimator.write_item,
-                               wimble_cli_tb.dut.u_estimator.trace};
+  wire [105:0] alpha_now = {wimble_cli_tb.dut.u_estimator.pass_sum,
+                            wimble_cli_tb.dut.u_estimator.alpha_sum};
+
+  wire [2*32*(2+wimble_pkg::PAIRS_DEFAULT)-1:0] signature_now = {wimble_cli_tb.dut.u_estimator.cache,
+                                                                 wimble_cli_tb.dut.u_estimator.buffer};
 
   wire [VALUES*53-1:0] divider_now;
 
   for (genvar value = 0; value < VALUES; value++) begin : g_divider
     assign divider_now[53*value +: 53] = {wimble_cli_tb.dut.u_estimator.g_divider[value].u_divider.negative,
-                                          wimble_cli_tb.dut.u_estimator.g_divider[value].u_divider.low_bit,
-                                          wimble_cli_tb.dut.u_estimator.g_divider[value].u_divider.overflow,
+                                          wimble_cli_tb.dut.u_estimator.g_divider[value].u_divider.low_bits,
                                           wimble_cli_tb.dut.u_estimator.g_divider[value].u_divider.remainder,
                                           wimble_cli_tb.dut.u_estimator.g_divider[value].u_divider.quotient_bits};
   end
@@ -257,31 +247,28 @@ module wimble_power_toggles;
     beat_next[HOLD_BANK] = wimble_cli_tb.dut.u_covariance.transfer;
     enable_next[HOLD_BANK] = wimble_cli_tb.dut.u_covariance.transfer | wimble_cli_tb.dut.u_covariance.grp_rotate;
 
-    beat_next[GROUP_ARRIVAL] = wimble_cli_tb.dut.u_estimator.group_new | wimble_cli_tb.dut.u_estimator.power_stage;
+    beat_next[GROUP_ARRIVAL] = wimble_cli_tb.dut.u_estimator.take
+                             | (wimble_cli_tb.dut.u_estimator.active & wimble_cli_tb.dut.u_estimator.pass == 2'd1);
     enable_next[GROUP_ARRIVAL] = beat_next[GROUP_ARRIVAL];
 
-    // both multiplier stages share one gate
-    beat_next[MULTIPLIER_HALVES] = wimble_cli_tb.dut.u_estimator.read_kind[2] == 2'd1;
-    beat_next[MULTIPLIER_RESULTS] = wimble_cli_tb.dut.u_estimator.multiply_valid[0];
-    enable_next[MULTIPLIER_HALVES] = beat_next[MULTIPLIER_HALVES] | beat_next[MULTIPLIER_RESULTS];
-    enable_next[MULTIPLIER_RESULTS] = enable_next[MULTIPLIER_HALVES];
+    beat_next[MULTIPLIER_HALVES] = wimble_cli_tb.dut.u_estimator.lanes_on;
+    enable_next[MULTIPLIER_HALVES] = beat_next[MULTIPLIER_HALVES];
 
-    beat_next[ALPHA] = wimble_cli_tb.dut.u_estimator.multiply_valid[1]
-                     | wimble_cli_tb.dut.u_estimator.multiply_valid[2]
-                     | wimble_cli_tb.dut.u_estimator.alpha_done;
+    beat_next[MULTIPLIER_RESULTS] = wimble_cli_tb.dut.u_estimator.in_pass & wimble_cli_tb.dut.u_estimator.learn_now;
+    enable_next[MULTIPLIER_RESULTS] = beat_next[MULTIPLIER_RESULTS];
+
+    beat_next[ALPHA] = wimble_cli_tb.dut.u_estimator.multiply_valid[0] | wimble_cli_tb.dut.u_estimator.multiply_valid[1];
     enable_next[ALPHA] = beat_next[ALPHA];
 
-    beat_next[SIGNATURE_WRITE] = wimble_cli_tb.dut.u_estimator.read_kind[2] == 2'd2
-                               | wimble_cli_tb.dut.u_estimator.sign_writing;
-    enable_next[SIGNATURE_WRITE] = 1'b1;
+    beat_next[SIGNATURE_WRITE] = wimble_cli_tb.dut.u_estimator.handoff | wimble_cli_tb.dut.u_estimator.reload_forward
+                               | wimble_cli_tb.dut.u_estimator.read_return;
+    enable_next[SIGNATURE_WRITE] = beat_next[SIGNATURE_WRITE];
 
-    beat_next[DIVIDERS] = (wimble_cli_tb.dut.u_estimator.write_sum & wimble_cli_tb.dut.u_estimator.seq_form)
-                        | wimble_cli_tb.dut.u_estimator.divide_active;
+    beat_next[DIVIDERS] = wimble_cli_tb.dut.u_estimator.form_load | wimble_cli_tb.dut.u_estimator.divide_active;
     enable_next[DIVIDERS] = beat_next[DIVIDERS];
 
     beat_next[MAP_PORT] = wimble_cli_tb.dut.u_estimator.power_write
-                        | (wimble_cli_tb.dut.u_estimator.interference_ready
-                           & wimble_cli_tb.dut.u_estimator.group_aligned);
+                        | (wimble_cli_tb.dut.u_estimator.issue & wimble_cli_tb.dut.u_estimator.head.fields.aligned);
     enable_next[MAP_PORT] = 1'b1;
 
     beat_next[MAP_REQUESTS] = wimble_cli_tb.dut.u_map.wr_valid | wimble_cli_tb.dut.u_map.read_issue;
@@ -305,11 +292,11 @@ module wimble_power_toggles;
   logic [VALUES*26-1:0]   sum_before;
   logic [VALUES*32-1:0]   total_before;
   logic [565:0]           hold_before;
-  logic [103:0]           arrival_before;
-  logic [165:0]           halves_before;
-  logic [97:0]            results_before;
-  logic [135:0]           alpha_before;
-  logic [77:0]            signature_before;
+  logic [43:0]            arrival_before;
+  logic [3*166-1:0]       halves_before;
+  logic [32*VALUES-1:0]   results_before;
+  logic [105:0]           alpha_before;
+  logic [2*32*(2+wimble_pkg::PAIRS_DEFAULT)-1:0] signature_before;
   logic [VALUES*53-1:0]   divider_before;
   logic [47:0]            port_before;
   logic [8*45-1:0]        request_before;
