@@ -16,13 +16,14 @@ netlist, SPEF and stand-alone constraints for each mode, with a pin table (see H
 Registers, map words, report records and the rules of each port are specified in the Wimble-CLI
 interface.
 
-The figures in these notes are those of run 047, the layout of release 1.3's work: release 1.2's
-function with two repairs (the FIFO's write side takes the hclk reset too, and every group's power
-byte is formed from its close), with clock gates on every SRAM port in use and on the report unit's
-record store, on a new layout of release 1.2's outline, pins and pin order. A whole sign-off run on it
-is recorded in ``runs/signoff.csv``. Release 1.2 (run 029, commit 41fdcca) was an eco on release
-1.1's layout (run 028); its views are under ``views/release_1_2/`` at that commit. The views under
-``views/`` are run 047's.
+The figures in these notes are those of run 052, the layout of release 1.3's work: release 1.2's
+function with three repairs (the FIFO's write side takes the hclk reset too, every group's power byte
+is formed from its close, and the estimator takes a group every three cycles while a beat is read from
+the FIFO only when the covariance array will take it), with clock gates on every SRAM port in use and
+on the report unit's record store, on a new layout of release 1.2's outline, pins and pin order. A
+whole sign-off run on it is recorded in ``runs/signoff.csv``. Release 1.2 (run 029, commit 41fdcca)
+was an eco on release 1.1's layout (run 028); its views are under ``views/release_1_2/`` at that
+commit. The views under ``views/`` are run 052's.
 
 .. list-table:: Block summary
    :header-rows: 1
@@ -52,7 +53,7 @@ Pins
 
 The block has 418 signal pins, on the west, south and east edges, and none on the north edge.
 West and east pins are met3 shapes of 0.8 um (into the die) by 0.3 um, and south pins are met2
-shapes of 0.14 um by 0.49 um (into the die). Positions are the pin centres from run 047's routed
+shapes of 0.14 um by 0.49 um (into the die). Positions are the pin centres from run 052's routed
 DEF, measured along the edge: from the south on the west and east edges, and from the west on the
 south edge. A bus is given in one row in the order of position, and ``ing_data[0:95]`` has bit 0
 at the first position. Empty slots of the pitch separate the groups. The committed pin table under
@@ -363,7 +364,7 @@ with the kit's slow-corner rules (make clock-check) and on sign-off's slow-corne
 clock-check-signoff). The limits are the specification's 4.0 ns of insertion and 0.6 ns of skew in
 each domain.
 
-.. list-table:: Insertion and skew, first to last sink (run 047)
+.. list-table:: Insertion and skew, first to last sink (run 052)
    :header-rows: 1
    :widths: 14 22 16 48
 
@@ -373,41 +374,43 @@ each domain.
      - Insertion (ns), the flow's extraction and sign-off's SPEF alike
    * - ``func_w``
      - ``hclk``
-     - 12,252 (22)
-     - 3.375 to 3.729, skew 0.354
+     - 13,621 (22)
+     - 3.511 to 3.975, skew 0.464
    * - ``func_w``
      - ``clk_w``, ingress root
      - 3,631 (0)
-     - 2.851 to 3.239, skew 0.388
+     - 2.895 to 3.212, skew 0.317
    * - ``func_w``
      - ``clk_n``, raw root
      - 7 (0)
-     - 3.167 to 3.265, skew 0.097
+     - 3.191 to 3.274, skew 0.083
    * - ``func_n``
      - ``hclk``
-     - 12,252 (22)
-     - 3.375 to 3.729, skew 0.354
+     - 13,621 (22)
+     - 3.511 to 3.975, skew 0.464
    * - ``func_n``
      - ``clk_n``, ingress root
      - 3,631 (0)
-     - 2.877 to 3.265, skew 0.388
+     - 2.885 to 3.274, skew 0.388
    * - ``func_n``
      - ``clk_w``, raw root
      - 7 (0)
-     - 3.150 to 3.239, skew 0.089
+     - 3.133 to 3.212, skew 0.079
    * - ``scan_shift``
      - ``scan_clk``
-     - 15,890 (22)
-     - 3.554 to 3.908, skew 0.354
+     - 17,259 (22)
+     - 3.666 to 4.129, skew 0.462
 
-Insertion is within 4.0 ns and skew within 0.6 ns in every domain. In mode W and N insertion is also
-within the 3.90 ns that the fabric and the cell searcher may take as the block's figure; shift ends
-8 ps over it. The 22 SRAM clock pins stand behind their own clock gates (see the specification's
-Power section); the latest hclk sink is the port 0 pin of the tracker's metrics SRAM. Shift has the
-least margin: the hclk root ends 0.18 ns later in shift than in mode W, because the trunk of the
-east ``scan_clk`` pin runs 1,530 um against the 1,110 um from the south ``hclk`` pin. The flow
-extracts the clock trees with OpenROAD's extractor, as sign-off does, so both checks read the same
-figures.
+Skew is within 0.6 ns in every domain, and insertion within 4.0 ns in modes W and N. Shift
+insertion reaches 4.129 ns, 0.129 ns over the limit, and is listed in ``signoff/pending`` (see Open
+items). The ingress domains stay within the 3.90 ns that the fabric and the cell searcher may take as
+the block's figure, and hclk ends 75 ps over it. The 22 SRAM clock pins stand behind their own clock
+gates (see the specification's Power section). The earliest hclk sink is the port 0 pin of map bank
+2, and the latest are registers of the covariance array's products behind its word gates at the west
+edge, 1,200 to 1,600 um from the centre mux. Shift has the least margin: the hclk root ends 0.15 ns
+later in shift than in mode W, because the trunk of the east ``scan_clk`` pin runs 1,530 um against
+the 1,110 um from the south ``hclk`` pin. The flow extracts the clock trees with OpenROAD's
+extractor, as sign-off does, so both checks read the same figures.
 
 Balancing
 ~~~~~~~~~
@@ -417,7 +420,7 @@ tree must therefore clock the fabric's and the cell searcher's port registers at
 stays within the specification's insertion limit of 4.0 ns. The ingress and scan budgets count from
 the clock edge at the pin, so the front end and the tester need no balancing with the block.
 
-.. list-table:: Late arrival at the register nearest the mean (hand-off views, run 047)
+.. list-table:: Late arrival at the register nearest the mean (hand-off views, run 052)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -428,28 +431,28 @@ the clock edge at the pin, so the front end and the tester need no balancing wit
      - ff_n40C_1v95 (ns)
    * - ``hclk``
      - ``func_w``, ``func_n``
-     - 3.597
-     - 1.987
-     - 1.324
+     - 3.772
+     - 2.083
+     - 1.378
    * - ``clk_w``
      - ``func_w``
-     - 2.985
-     - 1.611
-     - 1.070
+     - 3.031
+     - 1.640
+     - 1.091
    * - ``clk_n``
      - ``func_n``
-     - 3.012
-     - 1.625
-     - 1.079
+     - 3.021
+     - 1.635
+     - 1.089
    * - ``scan_clk``
      - ``scan_shift``
-     - 3.779
+     - 3.905
      -
-     - 1.397
+     - 1.436
 
 These are the arrivals that the timing models give as the block's insertion, and that the
 stand-alone constraints write as numbers for the hclk budgets. They lie within 2 ps of flat timing
-of the routed block on the same parasitics (make handoff-check, run 047).
+of the routed block on the same parasitics (make handoff-check, run 052).
 
 Port budgets
 ------------
@@ -603,7 +606,7 @@ it has, and one with no switch in progress is ignored. A MODE write during a swi
 (STATUS bit 2) and starts a new switch when the window closes, unless it equals the mode then in
 force, when it does nothing; STATUS bit 2 still shows it until the close.
 
-.. list-table:: Mode switch (make mode-switch and make mode-switch-netlist, run 047)
+.. list-table:: Mode switch (make mode-switch and make mode-switch-netlist, run 052)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -681,7 +684,7 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by 
 within one clock root, and each starts and ends on the east side. No chain ends on a synchronizer
 stage.
 
-.. list-table:: Scan chains (make check-scan on run 047)
+.. list-table:: Scan chains (make check-scan on run 052)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -690,42 +693,42 @@ stage.
      - Registers
    * - 0
      - hclk
-     - 1,018
-   * - 1
+     - 1,045
+   * - 1 to 3
      - hclk
-     - 1,019
-   * - 2
+     - 1,046
+   * - 4
      - ingress
-     - 906
-   * - 3, 4
-     - hclk
-     - 1,019
+     - 1,208
    * - 5
-     - ingress
-     - 906
+     - hclk
+     - 1,045
    * - 6, 7
      - hclk
-     - 1,019
+     - 1,046
    * - 8
      - ingress
-     - 906
+     - 1,208
    * - 9
      - hclk
-     - 1,018
+     - 1,046
    * - 10
      - hclk
-     - 1,019
+     - 1,045
    * - 11
-     - ingress
-     - 906
-   * - 12 to 15
      - hclk
-     - 1,019
+     - 1,046
+   * - 12
+     - ingress
+     - 1,208
+   * - 13 to 15
+     - hclk
+     - 1,046
 
-The chains hold 15,850 registers (the park registers of the SRAM wrappers and their assertion
-registers included). The longest chain has 1,019, and a pattern takes 1,019 shift cycles, 40.76 us at
-25 MHz. The scan shift simulation passed on all 16 chains of the routed netlist (make scan-shift, run
-047).
+The chains hold 17,219 registers (the park registers of the SRAM wrappers and their assertion
+registers included), 3,624 in three ingress chains and 13,595 in thirteen hclk chains. The longest
+chain has 1,208, and a pattern takes 1,208 shift cycles, 48.32 us at 25 MHz. The scan shift
+simulation passed on all 16 chains of the routed netlist (make scan-shift, run 052).
 
 The fourteen registers of the two raw roots are in no chain. They are the glitch-free mux's
 registers, clocked ahead of the mux, and scan does not observe them.
@@ -751,7 +754,7 @@ x 10.12 um to x 3,089.82 um. ``VSS`` and ``VDD`` alternate, so neighbouring stra
 apart and each net repeats every 27.2 um. The vertical met4 straps below them, 1.6 um wide at a
 27.14 um pitch, are not pins.
 
-.. list-table:: Supply pins (run 047's routed DEF, as on run 028)
+.. list-table:: Supply pins (run 052's routed DEF, as on run 028)
    :header-rows: 1
    :widths: 16 16 22 22 24
 
@@ -771,7 +774,7 @@ apart and each net repeats every 27.2 um. The vertical met4 straps below them, 1
      - 2,186.88
      - 27.2
 
-.. list-table:: Power and IR drop (sign-off, run 047)
+.. list-table:: Power and IR drop (sign-off, run 052)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -780,13 +783,13 @@ apart and each net repeats every 27.2 um. The vertical met4 straps below them, 1
      - Measured
    * - Power, workload in ``func_w`` at ``tt_025C_1v80``
      - at most 160.5 mW
-     - 125.13 mW (estimate); release 1.2 took 178.41 mW, run 039 122.83 mW
+     - 126.78 mW (estimate); release 1.2 took 178.41 mW, run 047 125.13 mW
    * - Static IR drop, ``VDD``
      - 3%
-     - 0.025%, 0.450 mV (estimate)
+     - 0.024%, 0.440 mV (estimate)
    * - Static IR drop, ``VSS``
      - 3%
-     - 0.025%, 0.449 mV (estimate)
+     - 0.023%, 0.416 mV (estimate)
 
 .. list-table:: Power by group (make power-breakdown on the same run, mW)
    :header-rows: 1
@@ -797,15 +800,15 @@ apart and each net repeats every 27.2 um. The vertical met4 straps below them, 1
    * - SRAM fixed allowance, 11 x 4 mW
      - 44.00
    * - Registers, their clock pins included
-     - 30.21
-   * - Logic 11.13, data buffers 10.57, hold buffers 3.27
-     - 24.96
-   * - Clock network: trunks and taps 6.25, local trees and leaf drivers 17.26, gates, muxes and delay cells 1.95
-     - 25.46
+     - 30.58
+   * - Logic 11.06, data buffers 10.74, hold buffers 3.30
+     - 25.10
+   * - Clock network: trunks and taps 7.31, local trees and leaf drivers 17.22, gates, muxes and delay cells 2.20
+     - 26.73
    * - SRAM Liberty power
-     - 0.50
-   * - Total (sign-off 125.13)
-     - 125.13
+     - 0.38
+   * - Total (sign-off 126.78)
+     - 126.78
 
 The SRAMs have no power view, so sign-off takes each at its Liberty power, which sits on the clock
 pins and is charged on every edge whether or not the port is selected, plus a fixed 4 mW. Every
@@ -825,11 +828,11 @@ The drop in the chip's grid down to the met5 straps adds to these figures.
 Metal fill
 ----------
 
-met1 to met4 are filled in the block with the platform's fill rules (656,708 shapes on run 047),
+met1 to met4 are filled in the block with the platform's fill rules (572,994 shapes on run 052),
 streamed to the kit's fill layer of each metal in the block's top cell. No fill lies within 70 um
 of the die edge. met5 is not filled, because its straps are the block's supply pins. Chip assembly
 fills met5 together with the top's own straps. The kit's density deck has only upper bounds, over
-the whole die, and the block's filled GDS passed sign-off's DRC with it (run 047).
+the whole die, and the block's filled GDS passed sign-off's DRC with it (run 052).
 
 Spare cells
 -----------
@@ -839,8 +842,8 @@ square grid of 240 um pitch centred on the core. Rows and columns count from the
 grid point of group (row, column) lies at x = 229.97 + 240 × column um and y = 149.76 + 240 × row
 um. Grid points in the channels, the SRAM halos and the channel mouths take no group. 42 groups
 stand in the west part (rows 0 to 6, columns 0 to 5) and 6 in the map's south strip (row 0,
-columns 6 to 11). Each group is placed in one cell row around its grid point, and on run 047 the
-farthest cell lies 15.7 um from its point (make check-floorplan).
+columns 6 to 11). Each group is placed in one cell row around its grid point, and on run 052 the
+farthest cell lies 11.8 um from its point (make check-floorplan).
 
 .. list-table:: Cells of a group
    :header-rows: 1
@@ -869,7 +872,7 @@ Every gate input is tied low on the group's net ``spare_<row>_<column>_tie_lo``,
 is left open. The cells and the tie nets are dont_touch.
 
 Two more groups, ``spare_tracker`` and ``spare_report``, stand at the centre of the registers of the
-tracker's slot queue and of the report unit (within 22.4 and 33.5 um on run 047), where release 1.2's
+tracker's slot queue and of the report unit (within 28.1 and 29.2 um on run 052), where release 1.2's
 eco found no spare within 100 um. Each holds the cells above and two flip-flops
 ``spare_<unit>_flop_<n>`` (``sky130_fd_sc_hd__dfxtp_2``), data on the group's tie net, clocked by a
 leaf of the local hclk tree, outside the scan chains, and not dont_touch.
@@ -922,9 +925,9 @@ with the routed DEF. Each Liberty model is read in a top that holds the block as
 slacks must lie within 20 ps of the flat timing of the routed block on the same parasitics, and its
 slow-corner clock insertion within 20 ps of the late arrival that ``make clock-check`` measures at
 the sink nearest the mean. The SPEF of each corner is extracted by OpenROAD from the routed DEF, as
-sign-off extracts it. On run 047 the LEF and the pin order match the routed DEF, the port slacks of
-every model lie within 10.1 ps of the flat block's (``scan_out[8]`` setup in shift at ss_100C_1v60 is
-the largest difference), and every insertion lies within 3 ps. The LEF's pin shapes, layers and
+sign-off extracts it. On run 052 the LEF and the pin order match the routed DEF, the port slacks of
+every model lie within 7.2 ps of the flat block's (``rpt_data[30]`` setup in mode W at ss_100C_1v60 is
+the largest difference), and every insertion lies within 2 ps. The LEF's pin shapes, layers and
 order equal release 1.2's; only the antenna figures of the pins differ, since they follow the new
 routing behind each pin.
 
@@ -932,7 +935,7 @@ The timing models leave out the constraints' 5% derates on the arcs from a clock
 so a top must apply the design-wide derates to the block's cell as it does to its own cells. Port
 budgets that the constraints give as a maximum delay regardless of clock latency cannot be
 expressed relative to a clock in the models and are not compared by the check (33 port checks in
-each functional model and 378 in each shift model, on run 047).
+each functional model and 378 in each shift model, on run 052).
 
 At release 1.2's commit (41fdcca), its views are built the same way from its layout by ``make
 eco-handoff`` into ``build/handoff_release_1_2/`` and committed under ``views/release_1_2/``. Its LEF and pin table
@@ -944,9 +947,9 @@ Every input port is buffered by a cell placed beside its pin. The 272 buffers ar
 global placement, so the pin capacitance in the models is one cell input and a short wire. The
 repairs after placement may remove such a buffer, so on the routed database every input port whose
 nearest cell stands more than 50 um from its pin, or that meets logic with no buffer, inverter or
-delay cell between, gets a dont_touch ``buf_4`` beside it (35 ports on run 047, the scan inputs,
-``ssb_valid`` and ``fe_rst_n`` among them). Without it a model of run 034 stood 22 ps off flat timing
-on ``scan_in[3]``.
+delay cell between, gets a dont_touch ``buf_4`` beside it (37 ports on run 052, fifteen of the
+sixteen scan inputs and ``fe_rst_n`` among them). Without it a model of run 034 stood 22 ps off flat
+timing on ``scan_in[3]``.
 
 Estimates and open items
 ------------------------
@@ -960,9 +963,9 @@ power view. These figures rest on them and are estimates:
 * the IR drop computed from that power
 
 The SRAM address and mask pins are held to the design's transition limit of 1.0 ns in place of
-their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, sign-off on run 047).
+their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, sign-off on run 052).
 
-.. list-table:: Open items (run 047)
+.. list-table:: Open items (run 052)
    :header-rows: 1
    :widths: 30 70
 
@@ -975,6 +978,15 @@ their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, si
    * - Supply entry
      - IR drop taken with ideal supplies at every met5 strap end, because no bump or pad plan was
        given.
+   * - Clock insertion
+     - Shift insertion is 4.129 ns against the specification's 4.0 ns. hclk ends at 3.975 ns in
+       modes W and N, within the limit. Listed in ``signoff/pending``.
+   * - Starting utilization
+     - 57.6% against the specification's 56% within one point. The die is at its locked area, so
+       the outline cannot grow. Listed in ``signoff/pending``.
+   * - Scan chain balance
+     - The longest chain (1,208 registers, ingress root) is 12.2% over the even split of 1,076.2
+       registers, against at most 5%. Listed in ``signoff/pending``.
    * - Scan capture
      - Not timed and not simulated.
    * - Timing models
@@ -985,20 +997,25 @@ their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, si
        rules. The clock checks, the eco and the hand-off SPEF use OpenROAD's extractor, as sign-off
        does; the flow's own final reports still use the router's.
    * - Spare cells
-     - No ECO has been tried on the layout of run 047.
+     - No ECO has been tried on the layout of run 052.
    * - SRAM clock gating
      - Not proved by the equivalence checker, which compares the macros as black boxes at their
        pins; simulated in every testbench run, with a park edge after each access asserted.
    * - Closed tracker slots
      - Two are queued; a third closing meanwhile is lost and counted once a cycle.
-   * - Group latency
-     - A one-beat group that closes while both banks of the covariance array are full is written
-       up to 30 cycles after its FIFO read, 42 in an SSB group, against 10. Only symbols of one group
-       of one beat, after a short last group or after each other, give such a group.
+   * - One-beat symbols
+     - The estimator takes a group every three cycles, so one-group symbols of one beat sent back to
+       back fill the FIFO and lose beats from the 27th on (make short-groups-probe).
+   * - SERVING writes under traffic
+     - A SERVING write holds the estimator for up to 11 cycles. With two-beat symbols sent back to
+       back, two writes 20 cycles apart lose 5 beats (make short-groups-probe).
    * - Verification
-     - Four mutants survive sign-off's draw. The tracker queue's frame field without reset was
-       proved equal to the design at the tracker's ports on release 1.1's tracker, and on the current
-       one the equivalence checker gave no answer; a new slot's classes taken from the old slot are
-       proved equal at the slot queue's ports with the classes masked by presence; the power path's word address
-       loaded outside a close fails the directed run of short last groups; the map bank select
-       without reset has neither a test nor a proof.
+     - Five mutants survive sign-off's draw on the current RTL. Mutant 1 (the dividers' run left
+       out of the estimator's wait for a new serving signature) is caught by the directed runs of
+       short groups (make short-groups, make short-groups-mutant). For mutant 9 (the tracker
+       queue's frame field without reset) the equivalence checker proved the tracker's ports equal
+       on release 1.1's tracker and gave no answer on the current one. Mutant 11 (the map bank
+       select without reset) has neither a test nor a proof. Mutant 29 (the power path's word
+       address loaded outside a close) is caught by the directed run of short last groups (make
+       group-latency-mutant). Mutant 106 (a new slot's classes taken from the old slot) is proved
+       equal at the slot queue's ports with the classes masked by presence.

@@ -843,11 +843,17 @@ The doubled output nand takes 0.25 ns where one took 0.36 ns with 39 chains, the
 registers now sit behind the gate and one clone, with trees of four and three levels, and hclk's
 sinks span 0.40 ns, against 0.56 ns on run 027. The hclk root still ends 0.25 ns later in shift than in mode W.
 
-Run 046, the layout of the mended RTL, ends hclk at 3.375 to 3.729 ns (skew 0.354), the ingress
-root with the raw roots at 2.851 to 3.237 ns in mode W and 2.877 to 3.261 ns in mode N (skew 0.387),
-and shift at 3.554 to 3.908 ns (skew 0.354), 8 ps over the 3.90 ns aim, on the flow's extraction as
-sign-off extracts. Its placement gave 19 gate clones, 13 region taps and 59 chains. The run records
-of runs 030 to 039 and of runs 040 to 046 give the builds that missed on the way.
+Run 052, the layout of the estimator's rework (RTL of commit 4517707), ends hclk at 3.511 to 3.975
+ns (skew 0.464), the ingress root with its raw-root registers at 2.895 to 3.212 ns in mode W (skew
+0.317) and 2.885 to 3.274 ns in mode N (skew 0.388), and shift at 3.666 to 4.129 ns (skew 0.462), on
+the flow's extraction as sign-off extracts. Shift misses the 4.0 ns limit by 0.129 ns and is listed
+in ``signoff/pending``. hclk ends 75 ps over the 3.90 ns aim, and the hclk and shift skews stand 14
+and 12 ps over the 0.45 ns aim. Run 047, the layout before the rework, had ended shift at 3.908 ns.
+The rework added about 19,000 cells to the frozen outline and moved the placement. The latest sinks
+are registers behind the covariance array's word gates at the west edge, 1,200 to 1,600 um from the
+centre mux, and ``scan_clk`` reaches the centre mux 0.15 ns later than hclk. Run 052's placement
+gave 27 gate clones, 14 region taps and 73 chains. The run records of runs 030 to 039, of runs 040
+to 046 and of runs 048 to 054 give the builds that missed on the way.
 
 The flow's own extraction read 5 to 9% more capacitance than sign-off's with the same rules, so it put
 shift at 4.053 ns on run 027 against sign-off's 4.001 ns. The router's extractor counts the cells' own
@@ -958,13 +964,16 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit dbc3290; a later RTL change needs a reason from a report, a review or a
-failing test. It has changed twice since. At commit d4443b3 a read of a reserved pattern word waits
-three cycles like every table read, as the bench's back-to-back AHB checks required. In run 025 the
-hold bank turns under the estimator's reads, because the global-routing congestion reports of runs
-023 and 024 put their tightest gcells where all 512 hold registers converged on the estimator's two
-selections, and the covariance array's product stages take a gate for each word, because the
-clock check of the first layout with the turning bank measured 4.248 ns of shift insertion behind
-the single gate of the half products. At the floorplan of runs 014 to 017, with the scan flops
+failing test. At commit d4443b3 a read of a reserved pattern word waits three cycles like every
+table read, as the bench's back-to-back AHB checks required. In run 025 the hold bank turns under
+the estimator's reads, because the global-routing congestion reports of runs 023 and 024 put their
+tightest gcells where all 512 hold registers converged on the estimator's two selections, and the
+covariance array's product stages take a gate for each word, because the clock check of the first
+layout with the turning bank measured 4.248 ns of shift insertion behind the single gate of the half
+products. Release 1.2 added the count of lost tracker slots, the work towards release 1.3 gated the
+SRAM ports and the report store for the power goal, commit ff1d8a3 mended the FIFO's write-side
+reset and the short last groups' power after failing reset and latency runs, and commit 4517707
+reworked the estimator after the failing directed runs of short groups. At the floorplan of runs 014 to 017, with the scan flops
 swapped in, the standard cells take
 903,420 um² (75,820 cells, taps not counted) and the SRAMs 2,848,445 um². At 56% starting
 utilization the core is (903,420 + 2,848,445) / 0.56 = 6,699,759 um², and at 1.4 to 1 it is
@@ -977,6 +986,12 @@ the die 3,100 by 2,220 um, 6,882,000 um², within 7 mm². After the RTL change t
 holds 896,624 um² of standard cells, 55.3% (893,992 um² and 55.3% on run 025), and the routed design
 of run 026 is at 59.4% with taps, repair and clock buffers, fillers left out
 (``make check-utilization``).
+
+The estimator's rework (RTL of commit 4517707) brings the floorplan's standard cells to 1,053,415
+um², 57.6% starting utilization, 0.6 points over the tolerance of one point about 56%. The die stays
+at the locked 6,882,000 um², so the outline cannot grow, and the miss is listed in
+``signoff/pending``. The routed design of run 052 is at 62.4% with taps, repair and clock buffers,
+fillers left out.
 
 Pins
 ~~~~
@@ -1239,22 +1254,30 @@ Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
 The hclk pin drives the centre scan mux through one ``buf_16``. The mux's two input nands are
-``nand2_8`` in the layout, and its output nand (``nand2_8``) has a copy on the same inputs. Together
-the two outputs drive one chain to each region tap and each hclk clock gate, the copy those of the
-western half of the endpoints. The regions are found by clustering the ungated hclk registers (13
-taps). A gate chain is one head at the centre. A tap chain adds a repeater halfway out, and the tap
-itself, both ``buf_16``, which drives 0.1 to 0.35 pF about 0.06 ns sooner than a ``clkbuf_16`` at
-the slow corner. A head is a ``clkbuf_16``, whose input loads the mux about half as much as a
-``buf_16``'s, unless the balance weakens it or the trim strengthens it (below).
+``nand2_8`` in the layout, and its output nand (``nand2_8``) has three copies on the same inputs.
+Together the four outputs drive one chain to each region tap and each hclk clock gate, each output
+the chains of one quarter of the endpoints in order of x. On run 052 three outputs drive 19 chains
+each and the fourth 16, 73 in all. Two outputs of 36 chains each took 0.31 to 0.36 ns (run 048), and
+four in place of two cut every hclk path by about 0.09 ns (runs 050 and 052). The regions are found
+by clustering the ungated hclk registers (14 taps on run 052). A gate chain is one head at the
+centre. A tap chain adds a repeater halfway out, and the tap itself, both ``buf_16``, which drives
+0.1 to 0.35 pF about 0.06 ns sooner than a ``clkbuf_16`` at the slow corner. A head is a
+``clkbuf_16``, whose input loads the mux about half as much as a ``buf_16``'s, unless the balance
+weakens it or the routed stage strengthens it (below).
 
 Each gate is placed at the middle of the registers it clocks. A gate whose registers lie more than
-500 um from that middle is cloned: its registers are clustered (k-means, up to six clusters, until
-every register lies within 500 um of its cluster's centre), and each further cluster gets a copy of
+400 um from that middle is cloned: its registers are clustered (k-means, up to six clusters, until
+every register lies within 400 um of its cluster's centre), and each further cluster gets a copy of
 the gate on the same enable and test enable, at the cluster's centre, with a chain of its own. On
 run 028 the covariance array's value, turn and accumulator gates (the last with four clones), the
 ingress reader's output gate and the product and half gates of covariance word 1 were cloned, 9
-clones in all, for 35 gates and 48 chains. The
-tree builder makes the local trees below the taps and gates.
+clones in all, for 35 gates and 48 chains. At 500 um the placement of the estimator's rework left
+two covariance word gates in two clones each, within 480 um of their registers, and their trees of
+four levels set the hclk target (runs 048 and 049). At 400 um run 052 has 27 clones: the covariance
+array's value, turn and accumulator gates, the product and half gates of words 1, 3, 6 and 7, the
+estimator's divider gate and its three sum gates, and the ingress reader's output gate. A radius of
+300 um gave 98 chains and a later shift (run 053). The tree builder makes the local trees below the
+taps and gates.
 
 The clock input of every SRAM clock gate has a driver of its own, fed from one to four stages above
 the nearest leaf of the ungated tree (``SRAM_GATE_LEVELS``): a ``clkbuf`` where those stages keep the
@@ -1283,7 +1306,7 @@ um away by the hclk logic, so each group of them has a ``clkbuf_4`` of its own. 
 database a copy whose net reaches more than 300 um gets a ``nand2_8`` output stage: the ``nand2_4``
 drove 520 um to the far group's buffer with a 1.014 ns edge, over the 1.0 ns limit, and left the
 raw roots 0.4 ns after the ingress root (run 034). With the stronger copy the ingress domains span
-0.19 ns on run 039 and 0.39 ns on run 047.
+0.19 ns on run 039 and 0.32 to 0.39 ns on run 052.
 
 Two ``clkbuf_16`` beside the east pin start the two ``scan_clk`` trunks. One drives the 1,530 um
 trunk to the centre mux on met4 in one stage. The other drives the trunk west to the ingress scan
@@ -1304,19 +1327,27 @@ inputs. In shift the hclk, ingress and raw roots are balanced at their scan mux 
 shift uses, until the latest registers of every root meet. A cell is chosen only where it does not
 overshoot, from delays measured at the slow corner, and each round is timed again before the next.
 
-The tree stage balances on placement estimates, and the routed wires move the chains apart again:
-on run 027 they lengthened the chains by 0.09 ns at the median and the value gate's by 0.20 ns. The
+The tree stage balances on placement estimates, and the routed wires move the chains apart again: on
+run 027 they lengthened the chains by 0.09 ns at the median and the value gate's by 0.20 ns. The
 hclk trunk and shift balances are therefore repeated on the routed database, before the last design
 and timing repair, with the layout extracted as sign-off extracts it (OpenROAD's extractor with the
 kit's slow-corner rules and resistance per via cut). The router's own extractor read the clock nets
-7% heavier than sign-off's (see Insertion delay and skew). First a trim: a chain behind delay cells
-whose latest sink lies more than the tolerance (0.04 ns) past the latest sink of the chains without
-them has its last delay cell swapped for the next faster kind in the balance's list and, once none
-is left, its head made stronger (``clkbuf_8`` to ``clkbuf_16`` to ``buf_16``), up to three steps a
-chain. The balance then brings chains up towards the latest centre, but never past the latest sink.
-The shift trim and balance follow. The ingress balance is not repeated: there the delay of the
-cells it adds cannot be measured, and its rounds moved the root's latest centre 0.09 to 0.2 ns later
-(run 024). The design and timing repair that follows is timed on the same extraction.
+7% heavier than sign-off's (see Insertion delay and skew). First the latest chain is lowered, one
+step at a time: its last delay cell is swapped for the next faster kind in the balance's list or,
+with none left, its head is made stronger (``clkbuf_8`` to ``clkbuf_16`` to ``buf_16``), until the
+latest chain has neither step left. The tree stage weakens a head or adds a delay cell where a chain
+comes out early on placement estimates, and on routed wires such chains can end latest of all (run
+048: the latest twenty chains were behind a ``clkbuf_8`` head or a delay cell and came out 0.25 to
+0.39 ns later than estimated). Then a trim: a chain behind delay cells whose latest sink lies more
+than the tolerance (0.04 ns) past the latest sink of the chains without them gets the same steps, up
+to three a chain. The balance then brings chains up towards the latest window centre that the routed
+chains give before it adds a cell, and keeps that target through its rounds, never past the latest
+sink. A delay cell on routed wires takes more than its guess, so a target taken again in each round
+rose with every overshoot (run 048: 4.08 to 4.47 ns in ten rounds). On run 052 the balances leave 68
+of the 73 heads as ``clkbuf_8`` and five as ``buf_16``. The shift trim and balance follow. The
+ingress balance is not repeated: there the delay of the cells it adds cannot be measured, and its
+rounds moved the root's latest centre 0.09 to 0.2 ns later (run 024). The design and timing repair
+that follows is timed on the same extraction.
 
 .. list-table:: Insertion and skew on run 028, sign-off's slow-corner parasitics with the derates (``make clock-check-signoff``)
    :header-rows: 1
@@ -1375,20 +1406,26 @@ wires (runs record 028):
 Scan chains
 ~~~~~~~~~~~
 
-Sixteen scan chains are stitched by location after global placement, each within one clock root:
-four in the ingress root with 906 registers and twelve in the hclk root with 1,012 or 1,013. Each
-chain is a band of registers taken in a loop that starts and ends on the east side. The fourteen
-raw-root registers are in no chain, no chain ends on a synchronizer stage, and ``scan_en`` is
-distributed by a buffer tree (1,343 nets in run 025, at most 33 loads on each).
+Sixteen scan chains are stitched by location after global placement, each within one clock root,
+and each root takes chains in proportion to its registers. On run 052 three chains in the ingress
+root hold 1,208 registers each and thirteen in the hclk root 1,045 or 1,046. Each chain is a band of
+registers taken in a loop that starts and ends on the east side. The fourteen raw-root registers are
+in no chain, no chain ends on a synchronizer stage, and ``scan_en`` is distributed by a buffer tree
+(1,475 nets on run 052, at most 31 loads on each).
 
 Shift time is set by the longest chain. Within a root the chain lengths differ by at most one
 register, and the longest chain is at most 5% longer than an even split of all chained registers
-over the sixteen chains. Run 026's chains meet both rules: the even split of 15,771 registers is
-986, and the longest chain of 1,013 is 2.8% over it. Chains that cross roots behind lockup latches
-would save under 3% of shift time and are not built. ``make check-scan`` holds both rules.
+over the sixteen chains. Run 026's chains met both rules: the even split of 15,771 registers was
+986, and the longest chain of 1,013 was 2.8% over it. Chains that cross roots behind lockup latches
+would then have saved under 3% of shift time and are not built. ``make check-scan`` holds both
+rules. Run 052's chains miss the second. The estimator's rework brought the hclk root to 13,595
+chained registers against the ingress root's 3,624, so the even split of 17,219 is 1,076.2 and the
+longest chain, 1,208 registers in the ingress root, is 12.2% over it. No split of sixteen
+single-root chains comes within 5% (four ingress and twelve hclk chains would give 1,133 registers,
+5.3% over), and the miss is listed in ``signoff/pending``.
 
 The scan shift simulation (``make scan-shift``) shifts a marker and a 1,024-bit pattern through
-every chain of the routed netlist and passes on run 026. ``make check-scan`` traces the chains from
+every chain of the routed netlist and passes on run 052. ``make check-scan`` traces the chains from
 the routed DEF on its own: sixteen chains, each in one root, every scan flop in one chain, no chain
 ending on a synchronizer stage, ``scan_en`` through a buffer tree of at most 64 loads a net, and the
 flow's chain listing matches. On the first routed netlists it failed the

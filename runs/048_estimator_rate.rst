@@ -104,8 +104,8 @@ as much. Run 051 lowered the latest chains a second time on re-extracted wires a
 delay cells; each stronger head loaded its mux output, and the latest sink ended 16 ps later, so the
 pass was left out.
 
-Run 052 made the mux's output nand four, 18 or 19 chain heads each, and cut every hclk path by about
-0.09 ns: hclk ends at 3.511 to 3.975 ns (skew 0.464), the ingress root at 2.895 to 3.212 ns, and
+Run 052 made the mux's output nand four, 16 to 19 chain heads each, and cut every hclk path by 0.07
+to 0.09 ns: hclk ends at 3.511 to 3.975 ns (skew 0.464), the ingress root at 2.895 to 3.212 ns, and
 shift at 3.666 to 4.129 ns. The latest sinks are registers behind the covariance word gates at the
 west edge, 1,200 to 1,600 um from the centre mux, and ``scan_clk`` reaches the centre 0.15 ns later
 than hclk. Clones within 300 um (run 053) gave 98 chains and were later in shift; the centre scan
@@ -115,5 +115,59 @@ extraction.
 
 Run 052 was built again by ``make final`` at commit 4154cbd, after the flow's changes were committed,
 and came out equal byte for byte (``6_final.def`` md5 27fddaf2..., ``6_final.v`` d888b9e7...).
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/wimble_cli.toml --record`` on run 052, at commit f003d9c:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed, 891 s
+   PASS  power        5 of 5 items passed, 1052 s
+   PASS  ir           2 of 2 items passed, 1594 s
+   PASS  lvs          11 of 11 items passed, 1797 s
+   PASS  mutants      2 of 2 items passed, 1893 s
+   PASS  drc          3 of 3 items passed, 2841 s
+   figures: ... power_mw=126.78 period_ns=10 setup_slack_ns=0.042638 hold_slack_ns=0.1931 ...
+   SIGNOFF PASS wimble_cli: 30 passed; not applicable: frozen, levels, faults, record
+
+.. list-table:: Run 047 against run 052 (sign-off and the project's checks)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 047
+     - Run 052
+   * - Synthesized cells, registers
+     - 74,551, 15,864
+     - 93,726, 17,233
+   * - Power (mW)
+     - 125.13
+     - 126.78
+   * - Setup, hold (ns)
+     - +0.106, +0.222
+     - +0.042, +0.193
+   * - Insertion hclk, shift (ns)
+     - 3.729, 3.908
+     - 3.975, 4.129
+   * - Coverage, lines and branches
+     - 98.0%, 95.1%
+     - 96.8%, 94.0%
+   * - Mutants caught, whole draw and control
+     - 27 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - Utilization, starting and final
+     - 55.3%, 59.5%
+     - 57.6%, 62.4%
+   * - IR drop
+     - 0.025%
+     - 0.024%
+
+The project's own checks on run 052: the clock check on the flow's extraction and on sign-off's SPEF
+gives the same figures, and passes with the shift miss listed; utilization and scan chains pass with
+their misses listed; the floorplan, scan shift (16 of 16), netlist mode switch (8.138 ns), final
+equivalence, hand-off (port slacks within 7.2 ps, insertion within 2 ps) and power breakdown (equal
+to sign-off's) checks pass, as do the RTL's simulations and proofs.
 
 Not checked here: scan capture, and the SRAM paths beyond their typical view, as for every run.

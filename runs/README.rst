@@ -38,8 +38,15 @@ Standard cells exclude the 11 SRAMs; the last columns leave out buffers and tie 
      - 11,952
      - 45,085
      - 518,569
+   * - 6 (estimator's rework, 4517707)
+     - 93,737
+     - 93,726
+     - 951,389
+     - 17,233
+     - 92,776
+     - 937,792
 
-At ``PAIRS`` = 6 the block stays below the first plan of 86,000 cells (about 76,000 after the first synthesis), and ``PAIRS`` = 1 is 39% smaller.
+At ``PAIRS`` = 6 the block stayed below the first plan of 86,000 cells (about 76,000 after the first synthesis), and ``PAIRS`` = 1 is 39% smaller. The estimator's rework, which takes a group every three cycles, brings ``PAIRS`` = 6 to 93,737 cells.
 
 Layout
 ------
@@ -327,10 +334,35 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 0
      - 0
      - 4,024,473 (59%)
+   * - `048 to 051 <048_estimator_rate.rst>`_
+     - GDS, the estimator's rework; the routed clock stage changed in three ways, each missing hclk and
+       shift insertion
+     - -0.064 to -0.007 (hclk, router's extraction)
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not counted
+   * - `052 <048_estimator_rate.rst>`_
+     - GDS, four hclk mux outputs, gate clones within 400 um; shift insertion missed (4.129 ns)
+     - 0.042 (hclk, extracted)
+     - 0
+     - 0.193 (extracted)
+     - 0
+     - 0
+     - 4,160,600 (62%)
+   * - `053, 054 <048_estimator_rate.rst>`_
+     - clones within 300 um (stopped in the eco), the centre scan trunk on met3 as well
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not counted
 
 Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
 routed figures carry the extracted wires.
 From run 008 on, timing is the worst over the three modes (``func_w``, ``func_n``, ``scan_shift``), each read from its own constraints.
 Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks. From run 026 on it is that of the final global route, by OpenROAD's global router, whose guides detailed routing follows.
 
-``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote its ``wimble_cli`` rows on run 047 (commit f1a7b2a), and sign-off's record check compares each later whole run's main figures with them; the ``wimble_cli_eco`` rows are release 1.2's (run 029).
+``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote its ``wimble_cli`` rows on run 052 (commit f003d9c, layout of 4154cbd), and sign-off's record check compares each later whole run's main figures with them; the ``wimble_cli_eco`` rows are release 1.2's (run 029).

@@ -9,64 +9,69 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 
 ![routed layout](doc/layout.png)
 
-The sources hold release 1.2's function (the lost-slot count, ID 0x5743_0102) with two repairs, and
-the testbench and its cases are locked with the limits. The FIFO's write side takes the hclk reset
-as well as `fe_rst_n`, so that `ahb_hresetn` alone brings the ingress up from any power-up state, and
-a power path forms every group's power byte from its close, so that a short last group's byte no
-longer waits for the estimator. The repaired RTL is laid out again (run 047, the layout of commit
-f1a7b2a) with the clock gates of the work toward release 1.3: every SRAM port in use takes its clock
-through a gate on its select (with one park edge after each access), and the report unit's record
-store through a gate on its push, on release 1.2's outline, pins and pin order. Run 047 was built
-by `make final` in a clean build folder at that commit, and a whole
-`signoff run signoff/wimble_cli.toml --record` on it ended SIGNOFF PASS with 30 checks passed
-(frozen, levels, faults and record not applicable) and wrote the `wimble_cli` rows of
-`runs/signoff.csv`. Sign-off's power figure is 125.13 mW on run 047 (122.83 mW on run 039, 178.41 mW
-on release 1.2's run 029), against the goal of at most 160.5 mW. Release 1.3 itself (the release
-run, its tag and the fresh-clone runs) is not made yet, so the last release is 1.2 (commit 41fdcca,
-tag `v1.2`). The releases, and how each rebuilds from its commit, are in `doc/releases.rst`; a
-sign-off run at the commit of release 1.0, 1.1 or 1.2 now fails its lock check, because the
-testbench was locked after them. Run 039, the layout before the repairs, rebuilds byte for byte from
-commit 30b95a2 with `make final` (done again in a clean folder for this work); the new layout needs
-every stage of the flow, so no eco script or patch was set aside.
+The sources hold release 1.2's function (the lost-slot count, ID 0x5743_0102) with three repairs, and
+the testbench and its cases are locked with the limits. The FIFO's write side takes the hclk reset as
+well as `fe_rst_n`; a power path forms every group's power byte from its close; and the estimator takes
+a group every three cycles, so that a short group no longer stalls the ingress. For the last, the
+estimator reads the hold bank three words a cycle against a register cache of the serving signature,
+keeps the open occurrence's sums in registers and forms signatures two quotient bits a cycle, and the
+reader moves a beat out of the FIFO only when the covariance array will take it at the next edge. The
+reworked RTL (commit 4517707) synthesizes to 93,737 cells (74,562 before) and is laid out as run 052
+(the layout of commit 4154cbd, rebuilt byte for byte by `make final`), on release 1.2's outline, pins
+and pin order. A whole `signoff run signoff/wimble_cli.toml --record` on run 052 ended SIGNOFF PASS with 30 checks passed (frozen, levels, faults and record not applicable) and
+wrote the `wimble_cli` rows of `runs/signoff.csv`. Three targets of the project's own stay missed and
+are listed in `signoff/pending`: shift insertion (4.129 ns against 4.0 ns), the starting utilization
+(57.6% against 56% within one point) and the scan chain balance (the longest chain 12.2% over the even
+split against 5%); the added cells on the frozen outline are the cause of all three. Release 1.3
+itself (the release run, its tag and the fresh-clone runs) is not made yet, so the last release is 1.2
+(commit 41fdcca, tag `v1.2`). The releases, and how each rebuilds from its commit, are in
+`doc/releases.rst`. Runs 039 and 047 rebuild from commits 30b95a2 and f1a7b2a; the rework needs every
+stage from synthesis on, so no eco script or patch was set aside.
 
 ## Targets and results
 
-Layout figures are those of run 047, the layout of commit f1a7b2a, with the RTL of commit ff1d8a3
-(record in `runs/047_rtl_repairs.rst`; the power recovery before the repairs is in
-`runs/039_power_recovery.rst`, with the breakdown of run 029 in `runs/029_power_breakdown.rst`).
-Records of the runs are in `runs/`.
+Layout figures are those of run 052, the layout of commit 4154cbd, with the RTL of commit 4517707
+(record in `runs/048_estimator_rate.rst`; run 047's in `runs/047_rtl_repairs.rst`). Records of the
+runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload in `func_w` at the typical corner | at most 160.5 mW, aimed at 151.6 mW (10% and 15% below release 1.2's 178.41 mW) | 125.13 mW, of which 44 mW is the SRAMs' fixed allowance; an estimate, since the SRAMs have only a typical view and the Liberty charges a deselected clock edge as a selected one (specification, Power) | sign-off `power` and `goals`, run 047 |
-| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0, setup aimed at +0.05 ns | setup +0.106 ns, hold +0.222 ns (66 of 66 items); paths through SRAM pins are estimates, since the SRAMs have a typical view only, derated by 10% | sign-off `slack`, run 047 |
-| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,694 | sign-off `bench`, run 047 |
-| Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 cycles from the FIFO read to the map's bank pins for every group of the testbench runs and of the directed run of short last groups (RTL assertion on every aligned group); missed by a one-beat group that closes while both banks are full: up to 30 cycles, 42 in an SSB group, listed in `signoff/pending` | testbench, `make group-latency`, `make group-latency-burst`, RTL of ff1d8a3 |
-| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows, also with either reset in each step of a switch | `make mode-switch`, `make resets`, `make mode-switch-netlist`, run 047 |
-| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 047 |
-| Insertion delay, slow corner with the derates | 4.0 ns, aimed at 3.90 ns | hclk 3.729 ns, ingress 3.265 ns, shift 3.908 ns (8 ps over the aim) | `make clock-check`, run 047 |
-| Skew per domain, slow corner | 0.6 ns, aimed at 0.45 ns | hclk 0.354 ns, clk_w 0.388 ns, clk_n 0.388 ns, shift 0.354 ns | `make clock-check`, run 047 |
-| Synthesized cells, `PAIRS` = 6 | about 76,000 planned; the size check's ceiling is 172,000 | 74,551 (73,766 without buffers and ties) | sign-off `size`, run 047 |
-| Die | 1.4:1, at most 6,882,000 um² (a goal of the limits) | 3,100 x 2,220 um, 6.882 mm², the outline of release 1.2 | sign-off `goals`, run 047 |
-| Pins and pin order | those of release 1.2 | equal; the LEF differs from release 1.2's only in the pins' antenna figures | `make handoff`, run 047 |
-| Starting and final utilization, fillers left out | 56%; final at most 70% | 55.3% starting, 59.5% final | `make check-utilization`, run 047 |
-| Spare cells for ECOs | about 0.5% of the cells on a regular grid, and within reach of the tracker's and the report unit's control logic | 48 grid groups, 384 cells, the farthest 15.7 um from its point; two more groups with two flip-flops each on the local hclk tree, within 22.4 um of the centre of the tracker's slot-queue registers and 33.5 um of the report unit's | `make check-floorplan`, run 047 |
-| Global routing overflow, router DRC, antennas | none | 0, 0, 0 | run 047; sign-off `routing`, `antenna` |
-| DRC and LVS (sign-off's decks) | clean | clean: DRC 3 of 3 items with the kit's 236 rules and its density rules, 656,708 fill shapes on met1 to met4, LVS 11 of 11 items; the SRAMs are the kit's black boxes | sign-off, run 047 |
-| Static IR drop | 3% per rail | 0.025% (0.45 mV, VDD; VSS 0.025%) (ideal supplies at every met5 strap end, since no bump plan is given) | sign-off `ir`, run 047 |
-| Scan chains | 16, each in one root; within a root at most one register apart; the longest at most 5% over the even split | 16; 4 x 906 and 12 x 1,018 or 1,019; the longest 2.9% over the split | `make check-scan`, run 047 |
-| Hand-off views against the layout | LEF and pins as placed; models within 20 ps of flat timing and of the clock check | LEF and pin order match the routed DEF; port slacks within 10.1 ps, insertion within 3 ps | `make handoff-check`, run 047 |
+| Power, workload in `func_w` at the typical corner | at most 160.5 mW, aimed at 151.6 mW (10% and 15% below release 1.2's 178.41 mW) | 126.78 mW (125.13 mW on run 047, 178.41 mW on release 1.2's run 029), of which 44 mW is the SRAMs' fixed allowance; an estimate, since the SRAMs have only a typical view and the Liberty charges a deselected clock edge as a selected one (specification, Power) | sign-off `power` and `goals`, run 052 |
+| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0, setup aimed at +0.05 ns | setup +0.042 ns, 8 ps short of the aim, hold +0.193 ns (66 of 66 items); paths through SRAM pins are estimates, since the SRAMs have a typical view only, derated by 10% | sign-off `slack`, run 052 |
+| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,683 | sign-off `bench`, run 052 |
+| Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 cycles from the FIFO read to the map's bank pins, the macro writing at the tenth edge, for every aligned group of the testbench runs (RTL assertion), of the short last groups after 72-beat groups and of the 62 settings of short groups sent quickly; no beat waits in the ingress output register | testbench, `make group-latency`, `make short-groups`, RTL of 4517707 |
+| Beats lost to overflow with short groups sent back to back | none | none in 62 settings (one-beat bursts, one-beat symbols every 16 edges through an SSB formation, 40 symbols back to back with SSB marks on every index at G 1 with L 2 to 27 and G 2 and 3 with L 1 to 10, and at `PAIRS` = 1); FIFO backlog at most 13 beats; one-group symbols of one beat sent back to back lose beats from the 27th (weaknesses) | `make short-groups`, `make short-groups-probe`, RTL of 4517707 |
+| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows, also with either reset in each step of a switch | `make mode-switch`, `make resets`, `make mode-switch-netlist`, run 052 |
+| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 052 |
+| Insertion delay, slow corner with the derates | 4.0 ns, aimed at 3.90 ns | hclk 3.975 ns, ingress 3.274 ns, shift 4.129 ns, over the limit and listed in `signoff/pending` | `make clock-check`, run 052 |
+| Skew per domain, slow corner | 0.6 ns, aimed at 0.45 ns | hclk 0.464 ns, clk_w 0.317 ns, clk_n 0.388 ns, shift 0.462 ns | `make clock-check`, run 052 |
+| Synthesized cells, `PAIRS` = 6 | about 76,000 planned; the size check's ceiling is 172,000 | 93,726 (92,765 without buffers and ties) | sign-off `size`, run 052 |
+| Die | 1.4:1, at most 6,882,000 um² (a goal of the limits) | 3,100 x 2,220 um, 6.882 mm², the outline of release 1.2 | sign-off `goals`, run 052 |
+| Pins and pin order | those of release 1.2 | equal; the LEF differs from release 1.2's only in the pins' antenna figures | `make handoff`, run 052 |
+| Starting and final utilization, fillers left out | 56% within one point; final at most 70% | 57.6% starting, listed in `signoff/pending`; 62.4% final | `make check-utilization`, run 052 |
+| Spare cells for ECOs | about 0.5% of the cells on a regular grid, and within reach of the tracker's and the report unit's control logic | 48 grid groups, 384 cells, the farthest 11.8 um from its point; two more groups of ten cells, within 28.1 um of the centre of the tracker's slot-queue registers and 29.2 um of the report unit's | `make check-floorplan`, run 052 |
+| Global routing overflow, router DRC, antennas | none | 0, 0, 0 | run 052; sign-off `routing`, `antenna` |
+| DRC and LVS (sign-off's decks) | clean | clean: DRC 3 of 3 items with the kit's 236 rules and its density rules, 572,994 fill shapes on met1 to met4, LVS 11 of 11 items; the SRAMs are the kit's black boxes | sign-off, run 052 |
+| Static IR drop | 3% per rail | 0.024% (0.44 mV, the larger rail) (ideal supplies at every met5 strap end, since no bump plan is given) | sign-off `ir`, run 052 |
+| Scan chains | 16, each in one root; within a root at most one register apart; the longest at most 5% over the even split | 16; 3 x 1,208 and 13 x 1,045 or 1,046; the longest 12.2% over the split, listed in `signoff/pending` | `make check-scan`, run 052 |
+| Hand-off views against the layout | LEF and pins as placed; models within 20 ps of flat timing and of the clock check | LEF and pin order match the routed DEF; port slacks within 7.2 ps, insertion within 2 ps | `make handoff-check`, run 052 |
 
 ## Status
 
 Closed:
 - RTL of every unit at full size (`PAIRS` = 6), the reference model and its generated cases, with
   release 1.2's function in the sources; the testbench's twelve runs pass against the locked cases.
-- The two repairs: after `ahb_hresetn` alone from a random power-up state the ingress comes up (the
+- The repairs: after `ahb_hresetn` alone from a random power-up state the ingress comes up (the
   reset simulation applies that reset alone first, and failed before the repair at seeds 66 and
-  118), and a short last group's power is written within the bound (`make group-latency`, short last
-  groups of 1 to 10 beats after 72-beat groups, which failed before the repair in all 40 symbols).
-  The RTL's latency assertion is armed for every aligned group.
+  118); a short last group's power is written within the bound (`make group-latency`, short last
+  groups of 1 to 10 beats after 72-beat groups, which failed before the repair in all 40 symbols);
+  and the estimator takes a group every three cycles, so that no group waits in the ingress output
+  register and short groups sent back to back lose no beat (`make short-groups`, 62 settings, which
+  lose beats in 52 and miss the latency in three before the rework). The RTL's latency assertion is
+  armed for every aligned group and now fails with one register added before the map (it had
+  allowed two cycles more than the bound).
+- The revised plan of the estimator reviewed against the requirements (ER-1 to ER-10 in the design
+  review); its three serious cases were already ruled out by the RTL and are now stated in the plan.
 - The power breakdown of release 1.2 (`make power-breakdown`, whose total equals sign-off's) and the
   datapath toggles by beat (`make power-toggles`), from which the changes were chosen.
 - The clock gates of release 1.3, reviewed against the requirements before the RTL change (PG-1 to
@@ -84,25 +89,31 @@ Closed:
   scan shift on the netlist, the hand-off views, the power breakdown.
 
 Open:
-- The group latency of a one-beat group that closes while the hold bank and the accumulating bank
-  are both full: its beat waits in the ingress output register until the estimator releases the hold
-  bank, and its power reaches the bank pins up to 30 cycles after the FIFO read, 42 in an SSB group
-  (`make group-latency-burst`, a probe outside CI). Only symbols of one group of one beat, after a
-  short last group or after each other, give such a group. Listed in `signoff/pending`.
+- Shift insertion: 4.129 ns against the 4.0 ns limit on run 052 (hclk 3.975 ns, 75 ps over the 3.90
+  ns aim), listed in `signoff/pending`. The estimator's rework added 19,000 cells to the frozen outline
+  and moved the placement; seven builds (runs 048 to 054) brought shift from 5.021 ns down to 4.129 ns
+  (record of runs 048 to 054). The latest sinks are registers behind the covariance array's word
+  gates at the west edge, and `scan_clk` reaches the centre mux 0.15 ns after hclk.
+- Starting utilization 57.6% against 56% within one point, and the scan chain balance (the longest
+  chain 12.2% over the even split against 5%): both follow from the same added cells, since the die
+  stands at the locked limit and the ingress root keeps its 3,624 registers; listed in
+  `signoff/pending`, and the utilization and scan checks pass only while they are listed.
 - Release 1.3: `signoff run --release`, the tag, a fresh clone's `.ci/run` and `make signoff`, and a
   fresh clone of release 1.2's commit rebuilding run 029 byte for byte. A fresh clone of commit
   52c061c ran `.ci/run` with an empty HOME and CI=true to the end with no failure, in 44 minutes on
-  eight threads (14 over the 30-minute aim; 31.5 minutes for commit 8de6b63), and rebuilt run 047 byte
-  for byte; its `make signoff` was not run. The
-  integration notes give run 047's figures; their SSB read latency was measured in release 1.1's
+  eight threads (14 over the 30-minute aim), and rebuilt run 047 byte for byte; no fresh clone of the
+  estimator's rework was run. The integration notes' SSB read latency was measured in release 1.1's
   bench run and not again.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
   boxes at their pins, and the gates change exactly what their clock pins see.
 - Shift insertion stands 8 ps over the 3.90 ns aim (within the 4.0 ns limit).
-- Sign-off draws its mutants from the RTL, so the repairs brought a new draw. Its survivors are 9
+- Sign-off draws its mutants from the RTL, so the rework brought a new draw, at the bar of 26 of 30.
+  Its survivors are 1 (the dividers' run left out of the estimator's wait for a new serving
+  signature: the locked testbench has no group within nine cycles of a formation, and
+  `make short-groups` fails on it, `make short-groups-mutant`), 9
   (the tracker queue's frame without reset: proved equal on release 1.1's tracker in 729 s, run 028;
   on the current tracker, which holds release 1.2's lost-slot count, `make mutant-proof-9` ended
-  with no answer after 2,911 s on three threads and 2,932 s on four, so it stands unproved), 16 (equivalent by sign-off's own test), 28
+  with no answer after 2,911 s on three threads and 2,932 s on four, so it stands unproved), 29
   (the power path's word address loaded in every cycle but that of a close: the locked testbench has
   no one-beat group after a group of another word, and `make group-latency` fails on it,
   `make group-latency-mutant`), 106 (a slot opened by another slot's symbol takes the old classes but
@@ -116,33 +127,27 @@ Open:
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
 
 Weaknesses found and not mended:
-- Mutant 109 of release 1.2's draw (the estimator's group slot taken in every cycle), which the draw
-  on the current RTL does not hold, has no proof, with two answers. At the estimator's own ports it is not equivalent, since its group slot input may change
-  while a group is held. Joined with the covariance array at the hold bank, the equivalence checker
-  stopped with no answer after 1,589 s (release 1.1). The second route states the property that makes
-  the mutant harmless as a check, that the covariance array's group slot holds while the estimator
-  holds a group, bound into the estimator in every testbench run (`make group-slot-check`, which
-  fails on a planted fault that moves the slot during a hold), and proves the estimator behind a
-  register that holds the slot over the same window, since the equivalence checker takes no
-  assumption on an input (`tests/mutant_proofs/wimble_estimator_held_slot.sv`); that proof also
-  ended with no answer, after 1,045 s, while the same edit on the group symbol is found different in
-  7 s (`make mutant-proof-group_slot`). The sign-off bench cannot carry the check, since sign-off
-  refuses a bench that reaches inside the design. In shift both designs move the
-  same chain bits, but a capture cycle after a shift can load a group slot that differs from the held
-  context, and the mutant then captures the context: that changes the expected test response, not
-  the function. The mutant 9 proof rests on the let-offs in `tools/README.rst`.
+- Mutant 109 of release 1.2's draw (the estimator's group slot taken in every cycle) has no proof.
+  Its register does not exist in the reworked estimator, which reads the hold bank's context while
+  it reads a group; the two proof routes (`make mutant-proof-group_slot`, with no answer after 1,045
+  s on release 1.2's RTL) run at commit 92c8af9 only (`tools/README.rst`). The property they rested
+  on, that the group slot holds while the estimator reads a group, is checked in every testbench run
+  (`make group-slot-check`). The mutant 9 proof rests on the let-offs in `tools/README.rst`.
 - The clock structure is sensitive to placement. Two trial builds whose only change was before or at
   placement (port buffers held dont_touch, and a repeater behind the raw-root copies) moved the
   placement and missed hclk insertion (4.026 and 4.018 ns) and ingress skew (0.66 to 0.93 ns); the
   same two fixes made on the routed database (the port eco) kept run 034's placement and tree. The
   repaired RTL's placement gave 13 region taps in place of 15 and missed insertion with run 039's
   flow (run 040: hclk 4.003 ns, shift 4.233 ns); five more builds led to the SRAM feed rule of
-  run 047 (record of runs 040 to 047). The
-  routed trim cannot take a delay cell out, and trim and balance steps are coarse (0.02 to 0.32 ns)
-  against a 0.04 ns tolerance.
-- Twice the width and spacing on the clock trunks was judged on the router's extraction only, and
-  the centre `scan_clk` trunk runs on met4 alone, against met4's direction; neither was measured on
-  sign-off's extraction.
+  run 047 (record of runs 040 to 047). The estimator's rework moved it again (run 048: hclk 4.694 ns
+  with run 047's flow), and the routed chains came out 0.25 ns later than their placement estimates at
+  the median and up to 0.39 ns later. The routed stage lowers its latest chains and keeps its first
+  target, but cannot take a delay cell out (removing the fastest ones on re-extracted wires gained
+  nothing, run 051), and trim and balance steps are coarse (0.02 to 0.32 ns) against a 0.04 ns
+  tolerance.
+- Twice the width and spacing on the clock trunks was judged on the router's extraction only. The
+  centre `scan_clk` trunk runs on met4 alone, against met4's direction; with met3 as well it put
+  shift 0.03 ns later (run 054).
 - The flow's reports of the final stage time the layout on the router's extraction, which reads 9%
   more capacitance than sign-off's on the data nets; only the eco and the clock check use OpenROAD's.
 - Timing and antenna repair work on the flow's own global routes; the final global route is
@@ -161,14 +166,14 @@ Weaknesses found and not mended:
   its rounds repeat `report_drops`'s.
 - Below `PAIRS` = 6 only the `ssb_sweep`, `interferer` and `workload` runs are made, at each size
   from 1 to 5 (`make pairs`); the other eight runs and the netlists below 6 are not simulated. The RTL's assertions on
-  the hold bank count its turns, not its contents, which only the testbench's map and register
-  checks compare.
+  the hold bank check that no transfer comes during a turn and that no beat meets a waiting group, not
+  its contents, which only the testbenches' map and register checks compare.
 - The tracker queues two closed slots; a third closing meanwhile is lost and counted once a cycle
   (releases 1.0 and 1.1 did not count it).
 - `rtl/wimble_report.sv` reads entry 7 of a 7-entry store in one expression (never reached after
   reset).
 - The RTL's latency assertion counts a last beat's wait in the ingress output register only up to 15
-  cycles, so for a longer wait it reports 15; `make group-latency-burst` measures the whole wait. The
+  cycles and fails at 7 or more, where the power would be late anyway; no beat waits there now. The
   RTL's assertions can fire before the first reset when the simulation starts from random register
   values. The random-start reset simulation holds them off until the first reset has acted; other
   benches that start from random values would need the same.
@@ -178,12 +183,21 @@ Weaknesses found and not mended:
   silicon the clear acts on the level. The writer's reset register has no reset and its clock stops
   in reset, so at the first ingress edge after a release the writer acts once on its old state before
   the reset takes hold; the handshake then clears the pointer, and no run showed a fault.
-- Runs of one-group symbols of 2 to 12 beats stall the reader for 18 to 33 cycles, beyond the 8
-  cycles that the FIFO's depth allows for, and lose beats to overflow, counted and reported
-  (`make group-latency-burst`).
+- The estimator takes a group every three cycles, so one-group symbols of one beat sent back to back
+  (one every 1.63 cycles in mode W, 2.17 in mode N) fill the FIFO, and beats are lost from the 27th
+  such symbol on, counted and reported (`make short-groups-probe`). Every symbol of two beats or
+  more is taken as fast as it comes.
+- A SERVING write that selects an index with a valid signature holds the estimator up to 11 cycles
+  while the cache loads. With symbols of two beats sent back to back, a write within a wait for a new
+  serving signature, or two writes within about 150 cycles, can lose beats: two writes 20 cycles apart
+  lost 5 (`make short-groups-probe`, ER-4). The interface asks for SERVING to be written between
+  bursts; a shadow cache would remove the wait. The budget's worst single stall (13 cycles) is the
+  directed runs' measurement, not a bound derived from the RTL.
+- Sign-off's mutant check stands at its bar (26 of 30 caught in the whole draw): one more survivor
+  in a later draw fails it.
 - The SRAM clock feeds are chosen on placement estimates with a delay model fitted on two points
   (runs 042 and 044); the routed balance can raise an early SRAM pin but not lower a late one.
-- The netlist mode-switch run observes the array's ready net, found by its function, but no delay;
+- The netlist mode-switch run observes the array's ready register, but no delay;
   scan capture is neither timed nor simulated, and the scan shift simulation covers no shift timing.
 - The reset simulations judge lost and duplicated beats per symbol at the ports, and a reset gap
   excuses whole symbols (about half of those sent in the crossing run).
@@ -193,7 +207,8 @@ Weaknesses found and not mended:
 The test command is `make ci`. It runs the model's checks and the tests of the project's layout
 scripts, `signoff run` for lock, design, bench, coverage and mutants, the mode-switch, reset and
 four-state simulations, the directed run of short last groups and its mutant (`make group-latency`,
-`make group-latency-mutant`), the testbench at `PAIRS` = 1 to 5, the group slot check on every testbench
+`make group-latency-mutant`), the directed runs of short groups sent quickly and their mutant
+(`make short-groups`, `make short-groups-mutant`), the testbench at `PAIRS` = 1 to 5, the group slot check on every testbench
 run (`make group-slot-check`), the proofs of the gated units (`make gating-proofs`), the flow at full size through detailed routing, the eco stage, fill
 and GDS, the floorplan check, `signoff run --early` on the placed design, equivalence of the placed
 and final netlists, and on the routed layout sign-off's placement, macros, grid, routing, antenna,
@@ -211,7 +226,7 @@ path-classes` and `make clock-check-signoff` read a whole sign-off run's output 
 default `build/signoff/wimble_cli`). Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco`, `make final`, `make image`, `make check-floorplan`, `make
 clock-check`, `make check-utilization`, `make check-scan`, `make function`, `make mode-switch`,
-`make xcheck`, `make resets`, `make group-latency`, `make group-latency-burst`, `make pairs`, `make scan-shift`, `make mode-switch-netlist`, `make
+`make xcheck`, `make resets`, `make group-latency`, `make group-latency-burst`, `make short-groups`, `make short-groups-probe`, `make pairs`, `make scan-shift`, `make mode-switch-netlist`, `make
 early`, `make equiv`, `make mutant-proofs`, `make gating-proofs`, `make power-breakdown` and `make
 power-toggles`. `build/` holds every result and can be emptied.
 
