@@ -1149,7 +1149,7 @@ before:
      - the bank's registered select ``bank_cs``
    * - ``u_estimator.u_signature``
      - 0 (write), 1 (read)
-     - ``write_enable``, ``read_enable``, both registers
+     - ``write_enable``, decoded from the write buffer's count register, and ``read_enable``, a register
    * - ``u_tracker.u_metrics``
      - 0 (write), 1 (read)
      - ``metric_write`` (a register), the branch unit's third-stage valid (a register)
@@ -1502,17 +1502,23 @@ each size from 1 to 5, and a changed expected map word fails its run.
 
 The group-power latency of every aligned group is checked by an assertion in the RTL in every
 simulation of the RTL, and ``make group-latency`` runs short last groups of 1 to 10 beats after
-72-beat groups. The mode-switch
+72-beat groups. ``make short-groups`` runs 62 settings of short groups sent quickly, each from its own
+power-up, against cases that the model generates from a seed under ``build/``: three one-beat
+symbols on consecutive ``clk_w`` edges, one-beat symbols every 16 edges through SSB 0 and its
+formation, 40 symbols back to back with SSB marks on every index (G 1 with L 2 to 27, G 2 and G 3 with
+L 1 to 10, and G 1 with L 2 to 12 at ``PAIRS`` = 1), and two SERVING writes during two-beat symbols. Each
+setting checks that no beat is lost or waits in the ingress output register, that every aligned
+group's power is at the bank pins 8 cycles after the array takes its last beat, and every map byte
+and SYMBOL record against the model; it fails on the RTL before the estimator's rework in every setting
+(52 of them with beats lost), and with one register added before the map. ``make short-groups-probe`` reports longer runs
+outside CI. The mode-switch
 simulation runs W to N, N to W to N with the second MODE write four cycles after the first, and N to
 W with a late CONFIRM, in four-state simulation. It measures every phase of the muxed ingress clock
 against 8.1 ns and follows each beat by a serial number in its data. The same bench runs on the
 routed netlist without delays (``make mode-switch-netlist``), with the PDK's functional cell models
 and ``test_mode``, ``scan_en`` and ``scan_in`` held at 0. There the muxed clock is observed at the
-output NAND of the ingress root mux, the stream at the reader's output registers, and the array's
-ready at its own net. Synthesis renames that net, so the run script finds it by its function: every
-net whose cone reaches only the nine array registers that form ready is evaluated over all their
-values, and the net nearest the forming gate is observed. The run fails when no net matches, as it
-did on a copy of the netlist with that gate changed. The netlist run checks no delay. The four-state
+output NAND of the ingress root mux, and the stream and the array's ready at their registers, which
+the run script finds by name and fails without. The netlist run checks no delay. The four-state
 simulation checks that no control output is unknown once reset has acted.
 
 The reset simulations (``make resets``) run on the RTL in three parts, each at the minimum reset

@@ -66,8 +66,8 @@ Closed:
   118); a short last group's power is written within the bound (`make group-latency`, short last
   groups of 1 to 10 beats after 72-beat groups, which failed before the repair in all 40 symbols);
   and the estimator takes a group every three cycles, so that no group waits in the ingress output
-  register and short groups sent back to back lose no beat (`make short-groups`, 62 settings, which
-  lose beats in 52 and miss the latency in three before the rework). The RTL's latency assertion is
+  register and short groups sent back to back lose no beat (`make short-groups`, 62 settings, all of
+  which fail before the rework, 52 of them with beats lost). The RTL's latency assertion is
   armed for every aligned group and now fails with one register added before the map (it had
   allowed two cycles more than the bound).
 - The revised plan of the estimator reviewed against the requirements (ER-1 to ER-10 in the design
