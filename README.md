@@ -106,7 +106,6 @@ Open:
   bench run and not again.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
   boxes at their pins, and the gates change exactly what their clock pins see.
-- Shift insertion stands 8 ps over the 3.90 ns aim (within the 4.0 ns limit).
 - Sign-off draws its mutants from the RTL, so the rework brought a new draw, at the bar of 26 of 30.
   Its survivors are 1 (the dividers' run left out of the estimator's wait for a new serving
   signature: the locked testbench has no group within nine cycles of a formation, and
