@@ -17,7 +17,7 @@ estimator reads the hold bank three words a cycle against a register cache of th
 keeps the open occurrence's sums in registers and forms signatures two quotient bits a cycle, and the
 reader moves a beat out of the FIFO only when the covariance array will take it at the next edge. The
 reworked RTL (commit 4517707) synthesizes to 93,737 cells (74,562 before) and is laid out as run 052
-(the layout of commit 4154cbd, rebuilt byte for byte by `make final`), on release 1.2's outline, pins
+(the layout of commit 4154cbd, rebuilt byte for byte by `make final` and by a fresh clone's CI), on release 1.2's outline, pins
 and pin order. A whole `signoff run signoff/wimble_cli.toml --record` on run 052 ended SIGNOFF PASS with 30 checks passed (frozen, levels, faults and record not applicable) and
 wrote the `wimble_cli` rows of `runs/signoff.csv`. Three targets of the project's own stay missed and
 are listed in `signoff/pending`: shift insertion (4.129 ns against 4.0 ns), the starting utilization
@@ -100,10 +100,10 @@ Open:
   `signoff/pending`, and the utilization and scan checks pass only while they are listed.
 - Release 1.3: `signoff run --release`, the tag, a fresh clone's `.ci/run` and `make signoff`, and a
   fresh clone of release 1.2's commit rebuilding run 029 byte for byte. A fresh clone of commit
-  52c061c ran `.ci/run` with an empty HOME and CI=true to the end with no failure, in 44 minutes on
-  eight threads (14 over the 30-minute aim), and rebuilt run 047 byte for byte; no fresh clone of the
-  estimator's rework was run. The integration notes' SSB read latency was measured in release 1.1's
-  bench run and not again.
+  c2b894c ran `.ci/run` with an empty HOME and CI=true (environment cleared but PATH, PDK_ROOT and
+  FLOW_HOME) to the end with no failure, in 46 minutes on eight threads (16 over the 30-minute aim),
+  and rebuilt run 052 byte for byte (`6_final.def` md5 27fddaf2); its `make signoff` was not run.
+  The integration notes' SSB read latency was measured in release 1.1's bench run and not again.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
   boxes at their pins, and the gates change exactly what their clock pins see.
 - Sign-off draws its mutants from the RTL, so the rework brought a new draw, at the bar of 26 of 30.
