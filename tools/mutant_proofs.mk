@@ -1,7 +1,7 @@
 MUTANT_DIR ?= build/mutant_proofs
 MUTANT_BUDGET ?= 3600
 MUTANT_THREADS ?= 4
-MUTANT_PROOFS ?= 9 106
+MUTANT_PROOFS ?= 9 106 11 11_loaded
 
 # mutants by their number in sign-off's mutant check: the file, pairs of old and new text for the edit,
 # the unit proved and its extra sources
@@ -61,6 +61,56 @@ mutant_91_unit := wimble_tracker
 mutant_91_parameters :=
 mutant_91_sources :=
 
+# 11: the map's bank select keeps its value through a reset. The select's write enable is still
+# reset, so the accesses that a stale select adds in reset and at the first edge after it are reads,
+# whose data reach no output: the register unit takes rd_data only with rd_done, and every rd_done
+# follows a read issued after the reset, which loads the macro's output anew. The proof takes the
+# map with its read data shown only with rd_done, and a two-word memory model in place of each SRAM
+# wrapper and its macro, since the checker compares macros as black boxes at their pins
+mutant_11_file := wimble_map.sv
+mutant_11_edits := "        bank_cs[bank] <= 1'b0;\n" ""
+mutant_11_unit := wimble_map_observed
+mutant_11_parameters :=
+mutant_11_rtl := rtl/wimble_map.sv
+mutant_11_sources := tests/mutant_proofs/wimble_map_observed.sv tests/mutant_proofs/wimble_sram_512x32_model.sv
+# the map reads scan_en only at the wrappers' test pins, which the model leaves out
+mutant_11_constants := none
+
+# the same select without its reset as a register with no reset at all, which loads its input in reset
+mutant_11_loaded_file := wimble_map.sv
+mutant_11_loaded_edits := "        bank_cs[bank] <= 1'b0;\n" "" \
+	"        bank_cs[bank] <= write_select | read_select;\n" "" \
+	"    always_ff @(posedge clk) begin\n      if (write_select) begin\n" \
+	"    always_ff @(posedge clk) begin\n      bank_cs[bank] <= write_select | read_select;\n    end\n\n    always_ff @(posedge clk) begin\n      if (write_select) begin\n"
+mutant_11_loaded_unit := wimble_map_observed
+mutant_11_loaded_parameters :=
+mutant_11_loaded_rtl := rtl/wimble_map.sv
+mutant_11_loaded_sources := $(mutant_11_sources)
+mutant_11_loaded_constants := none
+
+# mutant 11 at the map's own ports, where rd_data shows in every cycle: the stale reads change it until
+# the next read, so the proof must fail on it
+mutant_11_unmasked_file := wimble_map.sv
+mutant_11_unmasked_edits := $(mutant_11_edits)
+mutant_11_unmasked_unit := wimble_map
+mutant_11_unmasked_parameters :=
+mutant_11_unmasked_rtl := rtl/wimble_map.sv
+mutant_11_unmasked_sources := tests/mutant_proofs/wimble_sram_512x32_model.sv
+mutant_11_unmasked_constants := none
+
+# the select and its write enable both kept through a reset let a write that the reset cut short
+# complete; not equivalent, so the proof must fail on it
+mutant_11_write_file := wimble_map.sv
+mutant_11_write_edits := "        bank_cs[bank] <= 1'b0;\n        bank_we[bank] <= 1'b0;\n" ""
+mutant_11_write_unit := wimble_map_observed
+mutant_11_write_parameters :=
+mutant_11_write_rtl := rtl/wimble_map.sv
+mutant_11_write_sources := $(mutant_11_sources)
+mutant_11_write_constants := none
+
+# the RTL that a proof reads: all of it, unless a mutant names its own files
+mutant_rtl = $(or $(mutant_$*_rtl),$(RTL))
+
 # inputs held constant in each proof: scan_en at 0, unless a mutant names others or none
 mutant_constants = $(if $(filter none,$(mutant_$*_constants)),,$(or $(mutant_$*_constants),scan_en: 0))
 
@@ -85,14 +135,14 @@ mutant-proof-%: views
 	cp $(MUTANT_LIBS) $(MUTANT_DIR)/$*/in/
 
 # mutated copy of the committed rtl
-	cp $(RTL) $(mutant_$*_sources) $(MUTANT_DIR)/$*/rtl/
+	cp $(mutant_rtl) $(mutant_$*_sources) $(MUTANT_DIR)/$*/rtl/
 	$(PYTHON) scripts/replace_once.py $(MUTANT_DIR)/$*/rtl/$(mutant_$*_file) $(mutant_$*_edits)
 	diff rtl/$(mutant_$*_file) $(MUTANT_DIR)/$*/rtl/$(mutant_$*_file) >$(MUTANT_DIR)/$*/mutant.diff; test $$? -eq 1
 
 # reference from the committed rtl
 	gatesyn ref --top $(mutant_$*_unit) $(foreach parameter,$(mutant_$*_parameters),-G $(parameter)) \
 		$(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --threads $(MUTANT_THREADS) \
-		--findings $(MUTANT_DIR)/$*/ref_findings.txt -o $(MUTANT_DIR)/$*/in/ref.v $(RTL) $(mutant_$*_sources) \
+		--findings $(MUTANT_DIR)/$*/ref_findings.txt -o $(MUTANT_DIR)/$*/in/ref.v $(mutant_rtl) $(mutant_$*_sources) \
 		>$(MUTANT_DIR)/$*/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/$*/ref.log; exit 1; }
 
 # mutated unit, synthesized with its stages as hints
@@ -105,7 +155,7 @@ mutant-proof-%: views
 	SYNTH_CELL_LEF=$(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
 	SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
 	SYNTH_TOP=$(mutant_$*_unit) \
-	SYNTH_RTL="$(addprefix $(MUTANT_DIR)/$*/rtl/,$(notdir $(RTL) $(mutant_$*_sources)))" \
+	SYNTH_RTL="$(addprefix $(MUTANT_DIR)/$*/rtl/,$(notdir $(mutant_rtl) $(mutant_$*_sources)))" \
 	SYNTH_NETLIST=$(MUTANT_DIR)/$*/in/mutant.v \
 	gatesyn tools/mutant_synth.tcl >$(MUTANT_DIR)/$*/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$*/synth.log; exit 1; }
 
