@@ -1015,7 +1015,9 @@ their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, si
        short groups (make short-groups, make short-groups-mutant). For mutant 9 (the tracker
        queue's frame field without reset) the equivalence checker proved the tracker's ports equal
        on release 1.1's tracker and gave no answer on the current one. Mutant 11 (the map bank
-       select without reset) has neither a test nor a proof. Mutant 29 (the power path's word
+       select without reset) adds only reads in reset, whose data no output uses; it is proved
+       equal on the map with its read data shown only with ``rd_done`` and a two-word memory
+       model in place of each SRAM (make mutant-proof-11). Mutant 29 (the power path's word
        address loaded outside a close) is caught by the directed run of short last groups (make
        group-latency-mutant). Mutant 106 (a new slot's classes taken from the old slot) is proved
        equal at the slot queue's ports with the classes masked by presence.

@@ -117,10 +117,14 @@ Open:
   no one-beat group after a group of another word, and `make group-latency` fails on it,
   `make group-latency-mutant`), 106 (a slot opened by another slot's symbol takes the old classes but
   not their presence bits: proved equivalent on the slot queue with its classes masked by presence,
-  `make mutant-proof-106`) and 11 (the map bank select without reset): held through a reset, a stale select repeats its access on the park edges that
-  the reset opens, and a power-up select with random request registers may write one word. The
-  testbench never reads a map word after a reset before writing it, so it cannot see that; neither
-  a better test nor a proof was made (the testbench is locked).
+  `make mutant-proof-106`) and 11 (the map bank select without reset): its write enable is still
+  reset, so the accesses that a stale select adds in and just after a reset are reads whose data no
+  output uses. It is proved equivalent on the map with its read data shown only with `rd_done`, as
+  the register unit takes them, and a two-word memory model in place of each SRAM wrapper
+  (`make mutant-proof-11`, 31 s, and the select with no reset at all, `make mutant-proof-11_loaded`;
+  both fail at the map's own ports or with the write enable's reset removed too). The model leaves
+  out the clock gates and holds two of a bank's 512 words, and the checker cannot see the macros'
+  select pins, which the mutant does change in reset.
 - met5 is not filled: its straps are the block's supply pins, and chip assembly fills met5 with the
   top's own straps. The kit's density deck has no minimum and no windows.
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
