@@ -627,8 +627,8 @@ A transfer gives the position (frame, slot, symbol) of the first symbol start re
 after the cycle in which it is accepted. A symbol start is read from the FIFO on the 5th or 6th
 hclk edge after the ingress edge that captured it at the pins in mode W, and on the 6th or 7th in
 mode N. These ranges were measured without delays over 100 symbol starts in each mode (testbench run
-``restart``, in sign-off's bench on run 028), and a synchronizer stage that resolves late in
-silicon adds one edge. The cell searcher should therefore send in the middle of the symbol before
+``restart``, in sign-off's bench of the run 052 sign-off, on the RTL of commit 4517707), and a
+synchronizer stage that resolves late in silicon adds one edge. The cell searcher should therefore send in the middle of the symbol before
 the one that it names.
 
 After ``ahb_hresetn`` the position counters restart and the block is not aligned. ``ssb_ready`` is

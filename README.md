@@ -103,7 +103,6 @@ Open:
   c2b894c ran `.ci/run` with an empty HOME and CI=true (environment cleared but PATH, PDK_ROOT and
   FLOW_HOME) to the end with no failure, in 46 minutes on eight threads (16 over the 30-minute aim),
   and rebuilt run 052 byte for byte (`6_final.def` md5 27fddaf2); its `make signoff` was not run.
-  The integration notes' SSB read latency was measured in release 1.1's bench run and not again.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
   boxes at their pins, and the gates change exactly what their clock pins see.
 - Sign-off draws its mutants from the RTL, so the rework brought a new draw, at the bar of 26 of 30.
