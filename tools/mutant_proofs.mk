@@ -1,7 +1,7 @@
 MUTANT_DIR ?= build/mutant_proofs
 MUTANT_BUDGET ?= 3600
 MUTANT_THREADS ?= 4
-MUTANT_PROOFS ?= 9 106 11 11_loaded
+MUTANT_PROOFS ?= 9 9_framed 106 11 11_loaded
 
 # mutants by their number in sign-off's mutant check: the file, pairs of old and new text for the edit,
 # the unit proved and its extra sources
@@ -14,6 +14,25 @@ mutant_9_edits := "        queue_frame[e]   <= '0;\n" ""
 mutant_9_unit := wimble_tracker
 mutant_9_parameters :=
 mutant_9_sources :=
+
+# 9 on the slot queue with the head's frame shown only while the head is valid: the tracker reads the
+# frame only in its TRACE state, between taking a valid head and releasing it
+mutant_9_framed_file := wimble_tracker_slots.sv
+mutant_9_framed_edits := $(mutant_9_edits)
+mutant_9_framed_unit := wimble_tracker_slots_framed
+mutant_9_framed_parameters :=
+mutant_9_framed_sources := tests/mutant_proofs/wimble_tracker_slots_framed.sv
+# the slot queue has no scan enable to hold
+mutant_9_framed_constants := none
+
+# 9 at the slot queue's own ports, where the head's frame shows in every cycle, is not equivalent; the
+# proof must fail on it
+mutant_9_unmasked_file := wimble_tracker_slots.sv
+mutant_9_unmasked_edits := $(mutant_9_edits)
+mutant_9_unmasked_unit := wimble_tracker_slots
+mutant_9_unmasked_parameters :=
+mutant_9_unmasked_sources :=
+mutant_9_unmasked_constants := none
 
 # group_slot, mutant 109 of the draw on release 1.2's RTL: group_slot is loaded in every cycle, which matters only if grp_slot changes while a group is held;
 # the covariance array holds it then, as the group slot check asserts in every testbench run, so the
