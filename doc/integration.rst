@@ -1014,7 +1014,9 @@ their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, si
        out of the estimator's wait for a new serving signature) is caught by the directed runs of
        short groups (make short-groups, make short-groups-mutant). For mutant 9 (the tracker
        queue's frame field without reset) the equivalence checker proved the tracker's ports equal
-       on release 1.1's tracker and gave no answer on the current one. Mutant 11 (the map bank
+       on release 1.1's tracker and gave no answer on the current one; it is proved equal on the
+       slot queue with the head's frame shown only while the head is valid, as the tracker reads
+       it (make mutant-proof-9_framed). Mutant 11 (the map bank
        select without reset) adds only reads in reset, whose data no output uses; it is proved
        equal on the map with its read data shown only with ``rd_done`` and a two-word memory
        model in place of each SRAM (make mutant-proof-11). Mutant 29 (the power path's word

@@ -111,7 +111,9 @@ Open:
   `make short-groups` fails on it, `make short-groups-mutant`), 9
   (the tracker queue's frame without reset: proved equal on release 1.1's tracker in 729 s, run 028;
   on the current tracker, which holds release 1.2's lost-slot count, `make mutant-proof-9` ended
-  with no answer after 2,911 s on three threads and 2,932 s on four, so it stands unproved), 29
+  with no answer after 2,911 s on three threads and 2,932 s on four; proved equivalent in 2 s on the
+  slot queue with the head's frame shown only while the head is valid, since the tracker reads it
+  only between taking a valid head and releasing it, `make mutant-proof-9_framed`), 29
   (the power path's word address loaded in every cycle but that of a close: the locked testbench has
   no one-beat group after a group of another word, and `make group-latency` fails on it,
   `make group-latency-mutant`), 106 (a slot opened by another slot's symbol takes the old classes but
