@@ -99,10 +99,11 @@ Open:
   stands at the locked limit and the ingress root keeps its 3,624 registers; listed in
   `signoff/pending`, and the utilization and scan checks pass only while they are listed.
 - Release 1.3: `signoff run --release`, the tag, a fresh clone's `.ci/run` and `make signoff`, and a
-  fresh clone of release 1.2's commit rebuilding run 029 byte for byte. A fresh clone of commit
-  c2b894c ran `.ci/run` with an empty HOME and CI=true (environment cleared but PATH, PDK_ROOT and
-  FLOW_HOME) to the end with no failure, in 46 minutes on eight threads (16 over the 30-minute aim),
-  and rebuilt run 052 byte for byte (`6_final.def` md5 27fddaf2); its `make signoff` was not run.
+  fresh clone of release 1.2's commit rebuilding run 029 byte for byte. Fresh clones of commits
+  c2b894c and 52cfd87 ran `.ci/run` with an empty HOME and CI=true (environment cleared but PATH,
+  PDK_ROOT and FLOW_HOME) to the end with no failure, in 46 and 50 minutes on eight threads (16 and
+  20 over the 30-minute aim), and rebuilt run 052 byte for byte (`6_final.def` md5 27fddaf2); their
+  `make signoff` was not run.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
   boxes at their pins, and the gates change exactly what their clock pins see.
 - Sign-off draws its mutants from the RTL, so the rework brought a new draw, at the bar of 26 of 30.
