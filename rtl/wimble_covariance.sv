@@ -43,6 +43,9 @@ module wimble_covariance #(
   output logic [511:0] grp_values,
   input  logic         grp_rotate,
   input  logic         release_soon,
+  input  logic         fast_ready,
+  input  logic         stays_unaligned,
+  output logic         close_in_flight,
 
   output logic         close_valid,
   output logic [4:0]   close_index,
@@ -56,8 +59,8 @@ module wimble_covariance #(
 
   localparam int VALUES = 4 + 2 * PAIRS;
   localparam int CONTEXT_BITS = 48;
-  // the estimator takes three words of the hold bank a cycle
-  localparam int LANES = 3;
+  // the estimator takes four words of the hold bank a cycle
+  localparam int LANES = 4;
   // positions in the context of the aligned flag and the map base
   localparam int CONTEXT_ALIGNED = 47;
   localparam int CONTEXT_MAP_BASE = 16;
@@ -133,6 +136,8 @@ module wimble_covariance #(
   logic [4:0]  stage3_group;
   logic [4:0]  stage4_group;
   logic [1:0]  closes_next;
+  logic [2:0]  unaligned_cycles;
+  logic        fast_path;
   logic [2:0]  places_taken;
   logic        hold_next;
   logic        bank_full_next;
@@ -152,8 +157,8 @@ module wimble_covariance #(
   logic [CONTEXT_BITS-1:0] hold_context;
   logic [32 * VALUES - 1:0] bank_values;
 
-  logic [VALUES / 2 - 1:0] half_clocks;
   logic [VALUES / 2 - 1:0] product_clocks;
+  logic [VALUES / 2 - 1:0] bin_clocks;
   logic        value_clock;
   logic        accumulate_clock;
   logic        hold_clock;
@@ -240,7 +245,25 @@ module wimble_covariance #(
   assign hold_next = transfer | (grp_valid & !grp_release);
   assign bank_full_next = (stage4_valid & stage4_close & !hold_free) | (bank_full & !hold_free);
   assign places_taken = 3'(hold_next) + 3'(bank_full_next) + 3'(closes_next);
-  assign beat_ready_next = places_taken <= 3'(1) + 3'(hold_next & release_soon);
+  assign beat_ready_next = (places_taken <= 3'(1) + 3'(hold_next & release_soon)) | fast_path;
+
+  // Once the block has stayed unaligned for as long as a beat takes from the accept to the accumulating
+  // bank, every group in flight is unaligned. The estimator then takes each group in the cycle the hold
+  // bank offers it, as long as it promises to, so every close goes to the hold bank at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unaligned_cycles <= 3'd0;
+    end else if (!stays_unaligned) begin
+      unaligned_cycles <= 3'd0;
+    end else if (unaligned_cycles != 3'd4) begin
+      unaligned_cycles <= unaligned_cycles + 3'd1;
+    end
+  end
+
+  // a close in the product stages or waiting in the accumulating bank needs the hold bank within three cycles
+  assign close_in_flight = (stage2_valid & stage2_close) | (stage3_valid & stage3_close) | (stage4_valid & stage4_close) | bank_full;
+
+  assign fast_path = stays_unaligned & unaligned_cycles == 3'd4 & !(grp_valid & grp_aligned) & !bank_full & !bank_full_next & fast_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,7 +287,7 @@ module wimble_covariance #(
   end
 
   // pipeline tags
-  always_ff @(posedge half_clocks[0]) begin
+  always_ff @(posedge product_clocks[0]) begin
     stage2_close <= head_close;
     stage2_first <= head_beat == 7'd0;
     stage2_start <= start;
@@ -272,7 +295,7 @@ module wimble_covariance #(
     stage2_group <= head_group;
   end
 
-  always_ff @(posedge product_clocks[0]) begin
+  always_ff @(posedge bin_clocks[0]) begin
     stage3_close <= stage2_close;
     stage3_first <= stage2_first;
     stage3_start <= stage2_start;
@@ -360,21 +383,21 @@ module wimble_covariance #(
   assign close_powers = bank_values[127:0];
 
   // stage clock gates
-  // the two product stages take a gate for each word of two values, since one gate for the whole
+  // the product and bin stages take a gate for each word of two values, since one gate for the whole
   // array drove over 2,000 registers through a tree deeper than any other branch of hclk
   for (genvar word = 0; word < VALUES / 2; word++) begin : g_word
-    wimble_clock_gate #(.TEST(1)) u_gate_half (
+    wimble_clock_gate #(.TEST(1)) u_gate_product (
       .clk(clk),
       .enable(counted),
       .test_enable(scan_en),
-      .gclk(half_clocks[word])
+      .gclk(product_clocks[word])
     );
 
-    wimble_clock_gate #(.TEST(1)) u_gate_product (
+    wimble_clock_gate #(.TEST(1)) u_gate_bin (
       .clk(clk),
       .enable(stage2_valid),
       .test_enable(scan_en),
-      .gclk(product_clocks[word])
+      .gclk(bin_clocks[word])
     );
   end
 
@@ -417,8 +440,7 @@ module wimble_covariance #(
       localparam int RIGHT = 96 * (term / 2) + right_offset(value, term % 2);
 
       wimble_covariance_product u_product (
-        .half_clock(half_clocks[value / 2]),
-        .product_clock(product_clocks[value / 2]),
+        .clk(product_clocks[value / 2]),
         .multiplicand(beat_data[LEFT +: 12]),
         .multiplier(beat_data[RIGHT +: 12]),
         .product(product[term])
@@ -426,6 +448,7 @@ module wimble_covariance #(
     end
 
     wimble_covariance_sum #(.SUBTRACT(value >= 4 && value % 2 == 1)) u_sum (
+      .bin_clock(bin_clocks[value / 2]),
       .clk(value_clock),
       .first_bin_a(product[0]),
       .first_bin_b(product[1]),

@@ -22,6 +22,8 @@ module wimble_estimator #(
   input  logic [511:0] grp_values,
   output logic         grp_rotate,
   output logic         release_soon,
+  output logic         fast_ready,
+  input  logic         close_in_flight,
 
   input  logic         close_valid,
   input  logic [4:0]   close_index,
@@ -55,11 +57,13 @@ module wimble_estimator #(
 
   localparam int VALUES = 4 + 2 * PAIRS;
   localparam int WORDS = 2 + PAIRS;
-  localparam int LANES = 3;
+  localparam int LANES = 4;
   localparam int PASSES = (WORDS + LANES - 1) / LANES;
   // each group takes two map writes, so a group holds the bank for two cycles at least
   localparam int GROUP_CYCLES = PASSES < 2 ? 2 : PASSES;
   localparam int DIVIDE_STEPS = 8;
+  // an unaligned group taken at once needs an entry at once, and the array counts on four of them in a row
+  localparam int QUEUE_DEPTH = 4;
 
   // record fields of a group, from frame to the groups count
   typedef struct packed {
@@ -85,11 +89,18 @@ module wimble_estimator #(
   logic        active;
   logic [1:0]  pass;
   logic        can_run;
+  logic        direct_path;
+  logic        take_direct;
+  logic        take_passes;
   logic        take;
   logic        in_pass;
   logic [1:0]  current_pass;
+  logic        passes_done;
   logic        last_cycle;
   logic        lanes_on;
+  logic [1:0]  pending;
+  logic [1:0]  pending_next;
+  logic        active_next;
 
   // learning decision
   logic        learning;
@@ -108,6 +119,7 @@ module wimble_estimator #(
   logic [4:0]  expect_group;
 
   // total and level
+  logic [33:0] take_total;
   logic [33:0] group_total;
   logic [7:0]  log_input_power;
   logic [7:0]  level;
@@ -118,9 +130,11 @@ module wimble_estimator #(
   logic [32 * VALUES - 1:0] sums;
   logic [32 * WORDS - 1:0]  cache;
   logic        [2:0]  serving_now;
+  logic        [2:0]  applied_index;
+  logic        [2:0]  effective_index;
+  logic               use_now;
   logic        [2:0]  cache_index;
   logic               cache_loaded;
-  logic               cache_ready;
   logic               serving_busy;
 
   // removal
@@ -128,11 +142,11 @@ module wimble_estimator #(
   logic signed [40:0] even_high [LANES];
   logic signed [41:0] odd_low [LANES];
   logic signed [40:0] odd_high [LANES];
-  logic signed [51:0] lane_sum [LANES];
-  logic               multiply_valid [2];
-  logic               multiply_first [2];
-  logic               multiply_final [2];
-  logic signed [51:0] pass_sum;
+  logic signed [53:0] alpha_base;
+  logic signed [53:0] pass_sum;
+  logic               multiply_valid;
+  logic               multiply_first;
+  logic               multiply_final;
   logic signed [53:0] alpha_sum;
   logic               alpha_done;
   logic signed [41:0] difference;
@@ -151,14 +165,19 @@ module wimble_estimator #(
   logic               slot_read;
   group_fields_t      pass_fields;
 
-  // removals waiting for the map port
-  removal_t    queue [2];
-  logic [1:0]  queue_count;
-  logic        queue_head;
-  logic        queue_tail;
+  // removals waiting for the map port and the record path
+  removal_t    queue [QUEUE_DEPTH];
+  logic [2:0]  queue_count;
+  logic [2:0]  queue_count_next;
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  removal_t    push_entry;
   removal_t    head;
+  logic        head_valid;
   logic        issue;
+  logic        push_direct;
   logic        push;
+  logic        record_free;
 
   // power path
   logic        power_write;
@@ -179,7 +198,7 @@ module wimble_estimator #(
   logic        divider_clock;
   logic signed [15:0] quotient [VALUES];
 
-  // signature writes
+  // signature writes, and the staging of a reloaded signature
   logic [32 * WORDS - 1:0] buffer;
   logic [2:0]  buffer_index;
   logic [3:0]  buffer_count;
@@ -189,18 +208,24 @@ module wimble_estimator #(
   logic [7:0]  write_address;
   logic [31:0] write_data;
 
-  // cache reload after a change of the serving index
-  logic        reload_needed;
+  // reload of the serving signature after a change of the serving index
+  logic        reload_wanted;
   logic        reload_forward;
+  logic        reload_staged;
+  logic        reload_start;
   logic        reload_active;
   logic [3:0]  reload_step;
   logic [2:0]  reload_index;
+  logic        staged;
+  logic [2:0]  staged_index;
   logic        read_enable;
   logic [7:0]  read_address;
   logic        read_valid [2];
   logic [2:0]  read_word [3];
-  logic        reload_start;
   logic        read_return;
+  logic        read_idle;
+  logic        copy_allowed;
+  logic        copy_now;
   logic        handoff;
   logic        handoff_cache;
   logic [31:0] read_data;
@@ -212,42 +237,52 @@ module wimble_estimator #(
   logic        divide_active_next;
   logic        divide_done_next;
   logic [7:0]  sig_valid_next;
-  logic [2:0]  cache_index_next;
-  logic        cache_loaded_next;
   logic        serving_busy_next;
-  logic        cache_ready_next;
   logic        can_run_next;
 
   // record and symbol
-  logic        record_due;
   group_fields_t record_fields;
   logic [1:0]  symbol_class;
-  logic [1:0]  record_class;
 
-  // group passes: a group starts when no wait holds, turns the bank between passes and is released in
-  // its last cycle, so the bank is free again GROUP_CYCLES cycles after the start
-  assign can_run = !serving_busy & cache_ready & !(form_request & !form_load);
-  assign take = grp_valid & !active & can_run;
-  assign in_pass = take | active;
-  assign current_pass = active ? pass : 2'd0;
-  assign last_cycle = in_pass & (current_pass == 2'(GROUP_CYCLES - 1));
+  // An unaligned group needs no removal. While another group closes behind it, and with no group of
+  // passes before it in the pipeline, it is taken and released in one cycle and its entry goes to the
+  // queue at once; otherwise it takes the passes, so that entries stay in group order and a symbol's
+  // record keeps the latency of an aligned one. A group of passes reserves its entry when it starts.
+  assign can_run = !serving_busy & !(form_request & !form_load) & 3'(queue_count) + 3'(pending) < 3'(QUEUE_DEPTH);
+  assign direct_path = !grp_aligned & pending == 2'd0 & close_in_flight;
+  assign take_direct = grp_valid & !active & direct_path & queue_count < 3'(QUEUE_DEPTH);
+  assign take_passes = grp_valid & !active & !direct_path & can_run;
+  assign take = take_direct | take_passes;
+  assign in_pass = take_passes | active;
+  assign current_pass = pass;
+  assign passes_done = in_pass & (current_pass == 2'(GROUP_CYCLES - 1));
+  assign last_cycle = take_direct | passes_done;
   assign lanes_on = in_pass & (current_pass < 2'(PASSES));
   assign grp_release = last_cycle;
   assign grp_rotate = in_pass & (current_pass < 2'(PASSES - 1));
+  assign active_next = in_pass & !passes_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       pass <= 2'd0;
+      pending <= 2'd0;
     end else begin
-      active <= in_pass & !last_cycle;
-      pass <= in_pass ? current_pass + 2'd1 : 2'd0;
+      active <= active_next;
+      pass <= active_next ? current_pass + 2'd1 : 2'd0;
+      pending <= pending_next;
     end
   end
 
+  assign pending_next = pending + 2'(take_passes) - 2'(alpha_done);
+
   // a bank loaded in this cycle is released within GROUP_CYCLES cycles of the next, if the wait
   // conditions are clear then; the array counts on it for a beat it takes in the next cycle
-  assign release_soon = (in_pass & !last_cycle) | can_run_next;
+  assign release_soon = active_next | can_run_next;
+
+  // with no group of passes under way and an empty queue, the next four unaligned groups are each taken
+  // in the cycle the bank offers them
+  assign fast_ready = pending_next == 2'd0 & !active_next & queue_count_next == 3'd0;
 
   // learning decision at the start of a group
   assign learning = grp_aligned & grp_ssb & grp_index >= grp_ssb_first & grp_index <= grp_ssb_last;
@@ -279,34 +314,36 @@ module wimble_estimator #(
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (take_passes) begin
       seq_learn <= opening | matching;
       seq_clear <= opening;
       seq_form <= forming;
-      seq_use <= sig_valid[serving_now];
-      group_total <= 34'(grp_values[31:0]) + 34'(grp_values[63:32]) + 34'(grp_values[95:64]) + 34'(grp_values[127:96]);
+      seq_use <= use_now;
+      group_total <= take_total;
     end
   end
 
-  assign learn_now = take ? (opening | matching) : seq_learn;
-  assign clear_now = take ? opening : seq_clear;
+  assign learn_now = take_passes ? (opening | matching) : seq_learn;
+  assign clear_now = take_passes ? opening : seq_clear;
 
-  // symbol level, in group order, in the second cycle of each group
+  // symbol level, in group order, as each group is taken
+  assign take_total = 34'(grp_values[31:0]) + 34'(grp_values[63:32]) + 34'(grp_values[95:64]) + 34'(grp_values[127:96]);
+
   wimble_estimator_log8 u_power_log (
-    .value(group_total[33:2]),
+    .value(take_total[33:2]),
     .log_value(log_input_power)
   );
 
   assign level_new = (grp_index == 5'd0 || log_input_power > level) ? log_input_power : level;
-  assign level_after = (active && pass == 2'd1) ? level_new : level;
+  assign level_after = take ? level_new : level;
 
   always_ff @(posedge clk) begin
-    if (active && pass == 2'd1) begin
+    if (take) begin
       level <= level_new;
     end
   end
 
-  // sums of the open occurrence: word w is on lane w mod 3 in pass w / 3
+  // sums of the open occurrence: word w is on lane w mod 4 in pass w / 4
   logic [PASSES - 1:0] sum_clocks;
 
   for (genvar step = 0; step < PASSES; step++) begin : g_sum_gate
@@ -334,7 +371,7 @@ module wimble_estimator #(
     assign sums[32 * value +: 32] = total;
   end
 
-  // removal: three words a pass, two values a word, against the cached serving signature
+  // removal: four words a pass, two values a word, against the cached serving signature
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [32:0] even_operand;
     logic signed [32:0] odd_operand;
@@ -375,8 +412,6 @@ module wimble_estimator #(
       .low_part(odd_low[lane]),
       .high_part(odd_high[lane])
     );
-
-    assign lane_sum[lane] = (52'(even_high[lane]) <<< 8) + 52'(even_low[lane]) + (52'(odd_high[lane]) <<< 8) + 52'(odd_low[lane]);
   end
 
   wimble_clock_gate #(.TEST(1)) u_gate_multiply (
@@ -386,28 +421,29 @@ module wimble_estimator #(
     .gclk(multiply_clock)
   );
 
+  assign alpha_base = multiply_first ? 54'sd0 : alpha_sum;
+  // the two parts of each product are summed with the other lanes' and the total so far
+  assign pass_sum = alpha_base
+                    + (54'(even_high[0]) <<< 8) + 54'(even_low[0]) + (54'(odd_high[0]) <<< 8) + 54'(odd_low[0])
+                    + (54'(even_high[1]) <<< 8) + 54'(even_low[1]) + (54'(odd_high[1]) <<< 8) + 54'(odd_low[1])
+                    + (54'(even_high[2]) <<< 8) + 54'(even_low[2]) + (54'(odd_high[2]) <<< 8) + 54'(odd_low[2])
+                    + (54'(even_high[3]) <<< 8) + 54'(even_low[3]) + (54'(odd_high[3]) <<< 8) + 54'(odd_low[3]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiply_valid[0] <= 1'b0;
-      multiply_valid[1] <= 1'b0;
+      multiply_valid <= 1'b0;
       alpha_done <= 1'b0;
     end else begin
-      multiply_valid[0] <= lanes_on;
-      multiply_valid[1] <= multiply_valid[0];
-      alpha_done <= multiply_valid[1] & multiply_final[1];
+      multiply_valid <= lanes_on;
+      alpha_done <= multiply_valid & multiply_final;
     end
   end
 
   always_ff @(posedge clk) begin
-    multiply_first[0] <= current_pass == 2'd0;
-    multiply_final[0] <= current_pass == 2'(PASSES - 1);
-    multiply_first[1] <= multiply_first[0];
-    multiply_final[1] <= multiply_final[0];
-    if (multiply_valid[0]) begin
-      pass_sum <= lane_sum[0] + lane_sum[1] + lane_sum[2];
-    end
-    if (multiply_valid[1]) begin
-      alpha_sum <= multiply_first[1] ? 54'(pass_sum) : alpha_sum + 54'(pass_sum);
+    multiply_first <= current_pass == 2'd0;
+    multiply_final <= current_pass == 2'(PASSES - 1);
+    if (multiply_valid) begin
+      alpha_sum <= pass_sum;
     end
   end
 
@@ -431,7 +467,7 @@ module wimble_estimator #(
       slot_write <= 1'b0;
       slot_read <= 1'b0;
     end else begin
-      if (last_cycle) begin
+      if (passes_done) begin
         slot_write <= !slot_write;
       end
       if (alpha_done) begin
@@ -448,7 +484,7 @@ module wimble_estimator #(
     group_fields_t fields;
 
     always_ff @(posedge clk) begin
-      if (last_cycle && slot_write == 1'(index)) begin
+      if (passes_done && slot_write == 1'(index)) begin
         total <= group_total;
         use_signature <= seq_use;
         fields <= pass_fields;
@@ -484,33 +520,40 @@ module wimble_estimator #(
     .log_value(log_input_interference)
   );
 
-  // removal queue in front of the map port, where a power write goes first
-  assign push = alpha_done;
-  assign head = queue[queue_head];
-  assign issue = queue_count != 2'd0 & !power_write & (!head.fields.last | (!record_due & (!rec_valid | rec_ready)));
+  // removal queue in front of the map port, where a power write goes first, and of the record path. An
+  // entry pushed into the empty queue may leave in the same cycle.
+  assign push_direct = take_direct & grp_last;
+  assign push = push_direct | alpha_done;
+  assign push_entry = push_direct ? '{fields: pass_fields, interference: 8'd0}
+                                  : '{fields: read_fields, interference: log_input_interference};
+  assign head = queue_count == 3'd0 ? push_entry : queue[queue_head];
+  assign head_valid = queue_count != 3'd0 | push;
+  assign record_free = !rec_valid | rec_ready;
+  assign issue = head_valid & !(head.fields.aligned & power_write) & (!head.fields.last | record_free);
+  assign queue_count_next = queue_count + 3'(push) - 3'(issue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
-      queue_head <= 1'b0;
-      queue_tail <= 1'b0;
+      queue_count <= 3'd0;
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
     end else begin
-      queue_count <= queue_count + 2'(push) - 2'(issue);
+      queue_count <= queue_count_next;
       if (push) begin
-        queue_tail <= !queue_tail;
+        queue_tail <= queue_tail + 2'd1;
       end
       if (issue) begin
-        queue_head <= !queue_head;
+        queue_head <= queue_head + 2'd1;
       end
     end
   end
 
-  for (genvar index = 0; index < 2; index++) begin : g_queue
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
     removal_t entry;
 
     always_ff @(posedge clk) begin
-      if (push && queue_tail == 1'(index)) begin
-        entry <= '{fields: read_fields, interference: log_input_interference};
+      if (push && queue_tail == 2'(index)) begin
+        entry <= push_entry;
       end
     end
 
@@ -565,7 +608,7 @@ module wimble_estimator #(
     if (form_load) begin
       form_request_next = 1'b0;
     end
-    if (last_cycle && seq_form) begin
+    if (passes_done && seq_form) begin
       form_request_next = 1'b1;
       form_index_next = occurrence_index;
     end
@@ -629,7 +672,8 @@ module wimble_estimator #(
     );
   end
 
-  // the quotients go to the write buffer and, for the serving index or the cached one, to the cache
+  // the quotients go to the write buffer and, for the index written or the one in force, to the cache; a
+  // cached copy of another index is dropped
   always_comb begin
     sig_valid_next = sig_valid;
     if (form_load && form_empty) begin
@@ -659,9 +703,10 @@ module wimble_estimator #(
     end
   end
 
+  // the buffer also stages a reloaded signature, word by word, so that the cache changes between groups
   wimble_clock_gate #(.TEST(1)) u_gate_buffer (
     .clk(clk),
-    .enable(handoff),
+    .enable(handoff | read_return),
     .test_enable(scan_en),
     .gclk(buffer_clock)
   );
@@ -670,7 +715,11 @@ module wimble_estimator #(
     logic [31:0] data;
 
     always_ff @(posedge buffer_clock) begin
-      data <= {quotient[2 * word + 1], quotient[2 * word]};
+      if (handoff) begin
+        data <= {quotient[2 * word + 1], quotient[2 * word]};
+      end else if (read_word[2] == 3'(word)) begin
+        data <= read_data;
+      end
     end
 
     assign buffer[32 * word +: 32] = data;
@@ -688,38 +737,33 @@ module wimble_estimator #(
     end
   end
 
-  // serving signature cache; a reload waits for the group in its passes, which reads the cache
-  assign serving_busy = (form_request | divide_active | divide_done) & form_index == serving_now;
-  assign cache_ready = !sig_valid[serving_now] | (cache_loaded & cache_index == serving_now);
-  assign reload_needed = !cache_ready & !serving_busy & !active;
-  assign reload_forward = reload_needed & buffer_count != 4'd0 & buffer_index == serving_now;
-  assign reload_start = reload_needed & !reload_forward & !(reload_active & reload_index == serving_now);
-  assign handoff = divide_done & buffer_count == 4'd0;
-  assign handoff_cache = handoff & (form_index == serving_now | form_index == cache_index);
-  assign read_return = read_valid[1] & reload_active & reload_index == serving_now & reload_needed;
+  // Serving signature in force. A SERVING write that selects an index with a valid signature takes effect
+  // once that signature is in the cache; until then the groups use the one in force. A formation of the
+  // index in force, or of the index written, holds the groups until its quotients reach the cache.
+  assign effective_index = (!sig_valid[serving_now] || (cache_loaded && cache_index == serving_now)) ? serving_now : applied_index;
+  assign use_now = sig_valid[effective_index] & cache_loaded & cache_index == effective_index;
+  assign serving_busy = (form_request | divide_active | divide_done) & (form_index == serving_now | form_index == applied_index);
 
-  always_comb begin
-    cache_index_next = cache_index;
-    cache_loaded_next = cache_loaded;
-    if (handoff_cache) begin
-      cache_index_next = form_index;
-      cache_loaded_next = 1'b1;
-    end else if (reload_forward) begin
-      cache_index_next = serving_now;
-      cache_loaded_next = 1'b1;
-    end else if (reload_start) begin
-      cache_index_next = serving_now;
-      cache_loaded_next = 1'b0;
-    end else if (read_return && read_word[2] == 3'(WORDS - 1) && reload_index == cache_index) begin
-      cache_loaded_next = 1'b1;
-    end
-  end
+  // the cache changes only where no group is between its first and last pass
+  assign copy_allowed = !(in_pass & current_pass < 2'(PASSES - 1));
+  assign handoff = divide_done & buffer_count == 4'd0;
+  assign handoff_cache = handoff & (form_index == serving_now | form_index == applied_index);
+  assign reload_wanted = sig_valid[serving_now] & !(cache_loaded & cache_index == serving_now) & !serving_busy;
+  assign reload_forward = reload_wanted & buffer_count != 4'd0 & buffer_index == serving_now;
+  assign reload_staged = reload_wanted & staged & staged_index == serving_now;
+  assign copy_now = (reload_forward | reload_staged) & copy_allowed & !handoff_cache;
+  assign read_idle = !read_enable & !read_valid[0] & !read_valid[1];
+  assign reload_start = reload_wanted & !reload_forward & !reload_staged & !reload_active & read_idle & buffer_count == 4'd0 & !divide_done;
+  assign read_return = read_valid[1] & reload_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       serving_now <= 3'd0;
+      applied_index <= 3'd0;
       cache_index <= 3'd0;
       cache_loaded <= 1'b0;
+      staged <= 1'b0;
+      staged_index <= 3'd0;
       reload_active <= 1'b0;
       reload_step <= 4'd0;
       reload_index <= 3'd0;
@@ -728,14 +772,28 @@ module wimble_estimator #(
       read_valid[1] <= 1'b0;
     end else begin
       serving_now <= cfg_serving;
-      cache_index <= cache_index_next;
-      cache_loaded <= cache_loaded_next;
+      applied_index <= effective_index;
+      if (handoff_cache) begin
+        cache_index <= form_index;
+        cache_loaded <= 1'b1;
+      end else if (copy_now) begin
+        cache_index <= serving_now;
+        cache_loaded <= 1'b1;
+      end else if (handoff && form_index == cache_index) begin
+        cache_loaded <= 1'b0;
+      end
+      if (handoff || copy_now || reload_start) begin
+        staged <= 1'b0;
+      end else if (read_return && read_word[2] == 3'(WORDS - 1)) begin
+        staged <= 1'b1;
+        staged_index <= reload_index;
+      end
       read_enable <= 1'b0;
       if (reload_start) begin
         reload_active <= 1'b1;
         reload_index <= serving_now;
         reload_step <= 4'd0;
-      end else if (reload_active && !reload_needed) begin
+      end else if (reload_active && (handoff || !reload_wanted || reload_index != serving_now)) begin
         reload_active <= 1'b0;
       end else if (reload_active && reload_step != 4'(WORDS)) begin
         read_enable <= 1'b1;
@@ -757,7 +815,7 @@ module wimble_estimator #(
 
   wimble_clock_gate #(.TEST(1)) u_gate_cache (
     .clk(clk),
-    .enable(handoff_cache | reload_forward | read_return),
+    .enable(handoff_cache | copy_now),
     .test_enable(scan_en),
     .gclk(cache_clock)
   );
@@ -768,10 +826,8 @@ module wimble_estimator #(
     always_ff @(posedge cache_clock) begin
       if (handoff_cache) begin
         data <= {quotient[2 * word + 1], quotient[2 * word]};
-      end else if (reload_forward) begin
+      end else begin
         data <= buffer[32 * word +: 32];
-      end else if (read_word[2] == 3'(word)) begin
-        data <= read_data;
       end
     end
 
@@ -792,12 +848,12 @@ module wimble_estimator #(
     .rdata1(read_data)
   );
 
-  // next state of the conditions that let a group start
-  assign serving_busy_next = (form_request_next | divide_active_next | divide_done_next) & form_index_next == cfg_serving;
-  assign cache_ready_next = !sig_valid_next[cfg_serving] | (cache_loaded_next & cache_index_next == cfg_serving);
-  assign can_run_next = !serving_busy_next & cache_ready_next & !form_request_next;
+  // next state of the conditions that let a group of passes start
+  assign serving_busy_next = (form_request_next | divide_active_next | divide_done_next) & (form_index_next == cfg_serving | form_index_next == effective_index);
+  assign can_run_next = !serving_busy_next & !form_request_next & 3'(queue_count_next) + 3'(pending_next) < 3'(QUEUE_DEPTH);
 
-  // record and symbol, after the interference of a symbol's last group
+  // record and symbol, as a symbol's last entry leaves the queue; the class takes THRESH as the record
+  // is offered
   always_ff @(posedge clk) begin
     if (issue && head.fields.last) begin
       record_fields <= head.fields;
@@ -816,34 +872,20 @@ module wimble_estimator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_due <= 1'b0;
       rec_valid <= 1'b0;
       sym_valid <= 1'b0;
     end else begin
-      sym_valid <= 1'b0;
+      sym_valid <= issue & head.fields.last;
       if (issue && head.fields.last) begin
-        record_due <= 1'b1;
-      end else if (record_due && !rec_valid) begin
-        record_due <= 1'b0;
-      end
-      if (record_due && !rec_valid) begin
         rec_valid <= 1'b1;
-        sym_valid <= 1'b1;
-      end else if (rec_valid && rec_ready) begin
+      end else if (rec_ready) begin
         rec_valid <= 1'b0;
       end
     end
   end
 
-  // the fields hold while the record waits, since the next record is due only once it has left
-  always_ff @(posedge clk) begin
-    if (record_due && !rec_valid) begin
-      record_class <= symbol_class;
-    end
-  end
-
   assign rec_data = {4'd2, 8'd0, 2'd0, record_fields.frame, record_fields.slot, record_fields.symbol, record_fields.aligned,
-                     record_fields.ssb, record_fields.ssb_index, record_fields.level, record_class, 11'd0, record_fields.groups};
+                     record_fields.ssb, record_fields.ssb_index, record_fields.level, symbol_class, 11'd0, record_fields.groups};
   assign sym_aligned = record_fields.aligned;
   assign sym_frame = record_fields.frame;
   assign sym_slot = record_fields.slot;
@@ -853,9 +895,12 @@ module wimble_estimator #(
   // hazards the sequence rules out
   always_ff @(posedge clk) begin
     if (rst_n && push) begin
-      assert (queue_count != 2'd2 || issue) else $error("removal queue full at a push");
+      assert (queue_count != 3'(QUEUE_DEPTH) || issue) else $error("removal queue full at a push");
     end
-    if (rst_n && last_cycle && seq_form) begin
+    if (rst_n && push_direct) begin
+      assert (!alpha_done) else $error("two removals pushed in one cycle");
+    end
+    if (rst_n && passes_done && seq_form) begin
       assert (!form_request || form_load) else $error("second formation before the first was taken");
     end
     if (rst_n && handoff) begin
@@ -863,6 +908,9 @@ module wimble_estimator #(
     end
     if (rst_n && read_enable && write_enable) begin
       assert (read_address != write_address) else $error("signature read and write at one address");
+    end
+    if (rst_n && (handoff_cache || copy_now) && in_pass) begin
+      assert (current_pass == 2'(PASSES - 1) || current_pass >= 2'(PASSES)) else $error("cache changed between the passes of a group");
     end
   end
 
