@@ -297,7 +297,7 @@ clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # project checks and continuous integration
-.PHONY: model-test function mode-switch xcheck resets group-latency group-latency-burst group-latency-mutant short-groups short-groups-probe short-groups-mutant pairs early ci-equiv ci scan-shift mode-switch-netlist \
+.PHONY: model-test function mode-switch xcheck resets group-latency group-latency-burst group-latency-mutant short-groups short-groups-probe short-groups-full short-groups-mutant pairs early ci-equiv ci scan-shift mode-switch-netlist \
 	signoff-layout ci-layout signoff
 
 model-test:
@@ -335,6 +335,11 @@ short-groups:
 short-groups-probe:
 	SIM="$(SIM)" PYTHON=$(PYTHON) RTL_DIR=$(or $(RTL_DIR),rtl) RUN=probe OUT=build/short_groups_probe sh tests/short_groups/run_short_groups.sh
 
+# one-beat symbols back to back in both modes with no overflow, bursts of them at PAIRS = 1 after transfers,
+# whose losses are counted and checked against the records and map writes, and SERVING written under traffic
+short-groups-full:
+	SIM="$(SIM)" PYTHON=$(PYTHON) RTL_DIR=$(or $(RTL_DIR),rtl) RUN=full OUT=build/short_groups_full sh tests/short_groups/run_short_groups.sh
+
 # mutant 1 of sign-off's draw leaves the dividers' run out of the estimator's wait for a new serving
 # signature, so that the next group may use the old one, which only a group that follows the formation
 # within nine cycles shows; the locked testbench has none, so the short-groups run must fail on it
@@ -344,8 +349,8 @@ short-groups-mutant:
 	mkdir -p $(SHORT_GROUPS_MUTANT)/rtl
 	cp $(RTL) $(SHORT_GROUPS_MUTANT)/rtl/
 	$(PYTHON) scripts/replace_once.py $(SHORT_GROUPS_MUTANT)/rtl/wimble_estimator.sv \
-		"  assign serving_busy = (form_request | divide_active | divide_done) & form_index == serving_now;\n" \
-		"  assign serving_busy = (form_request | divide_done) & form_index == serving_now;\n"
+		"  assign serving_busy = (form_request | divide_active | divide_done) & (form_index == serving_now | form_index == applied_index);\n" \
+		"  assign serving_busy = (form_request | divide_done) & (form_index == serving_now | form_index == applied_index);\n"
 	@if SIM="$(SIM)" PYTHON=$(PYTHON) RTL_DIR=$(SHORT_GROUPS_MUTANT)/rtl OUT=$(SHORT_GROUPS_MUTANT)/run \
 		sh tests/short_groups/run_short_groups.sh > $(SHORT_GROUPS_MUTANT)/run.txt 2>&1; then \
 		echo "short-groups run passed on the mutant: the run does not catch it"; exit 1; \
@@ -413,7 +418,7 @@ ci-layout: final
 	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-ci: model-test gating-proofs function mode-switch xcheck resets group-latency group-latency-mutant short-groups short-groups-mutant pairs group-slot-check place check-floorplan early ci-equiv ci-layout
+ci: model-test gating-proofs function mode-switch xcheck resets group-latency group-latency-mutant short-groups short-groups-full short-groups-mutant pairs group-slot-check place check-floorplan early ci-equiv ci-layout
 
 # a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
 # target fails at the end if any of them failed

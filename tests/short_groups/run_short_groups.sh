@@ -1,7 +1,8 @@
 #!/bin/sh
 # SIM comes from the make include in tools/. RTL_DIR may name another copy of the RTL, CASES a folder of
 # cases made beforehand (for example an altered copy) and SETTINGS the names of the settings to run.
-# RUN=probe runs the probe settings, which report figures and give no verdict.
+# RUN=probe runs the probe settings, which report figures and give no verdict. RUN=full runs the settings
+# in phases: one-beat symbols in both modes, bursts whose losses are counted, and SERVING written under traffic.
 set -u
 cd "$(dirname "$0")/../.."
 : "${SIM:?SIM must name the simulator command}"
@@ -18,8 +19,13 @@ case $run in
     settings=tests/cases/short_groups/probe.txt
     plusargs=+probe
     ;;
+  full)
+    out=${OUT:-build/short_groups_full}
+    settings=tests/cases/short_groups/full.txt
+    plusargs=""
+    ;;
   *)
-    echo "short groups check failed: RUN=$run, expected check or probe"
+    echo "short groups check failed: RUN=$run, expected check, probe or full"
     exit 1
     ;;
 esac
