@@ -297,7 +297,7 @@ clean:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 
 # project checks and continuous integration
-.PHONY: model-test function mode-switch xcheck resets group-latency group-latency-burst group-latency-mutant short-groups short-groups-probe short-groups-full short-groups-mutant pairs early ci-equiv ci scan-shift mode-switch-netlist \
+.PHONY: model-test function mode-switch xcheck resets group-latency group-latency-burst group-latency-mutant short-groups short-groups-probe short-groups-full short-groups-full-mutants short-groups-mutant pairs early ci-equiv ci scan-shift mode-switch-netlist \
 	signoff-layout ci-layout signoff
 
 model-test:
@@ -358,7 +358,33 @@ short-groups-mutant:
 	@grep -E "SHORT GROUPS FAIL" $(SHORT_GROUPS_MUTANT)/run.txt | head -5
 	@echo "short-groups run fails on the mutant, as it must"
 
-# mutant 29 of sign-off's draw loads the power path's word address in every cycle but that of a close, which
+# three survivors of sign-off's draw that the locked testbench cannot see, since it never writes SERVING
+# under traffic nor leaves more than one entry in the removal queue: the cached copy of a reformed index
+# kept (102), queue entry 1 written at every push to another entry (103) and a reloaded signature never
+# copied to the cache (104); the full-rate run must fail on each
+SHORT_GROUPS_FULL_MUTANTS := build/short_groups_full_mutants
+short-groups-full-mutants:
+	rm -rf $(SHORT_GROUPS_FULL_MUTANTS)
+	mkdir -p $(SHORT_GROUPS_FULL_MUTANTS)/102 $(SHORT_GROUPS_FULL_MUTANTS)/103 $(SHORT_GROUPS_FULL_MUTANTS)/104
+	for mutant in 102 103 104; do cp $(RTL) $(SHORT_GROUPS_FULL_MUTANTS)/$$mutant/; done
+	$(PYTHON) scripts/replace_once.py $(SHORT_GROUPS_FULL_MUTANTS)/102/wimble_estimator.sv \
+		"      end else if (handoff && form_index == cache_index) begin" "      end else if (handoff && 1'b0) begin"
+	$(PYTHON) scripts/replace_once.py $(SHORT_GROUPS_FULL_MUTANTS)/103/wimble_estimator.sv \
+		"      if (push && queue_tail == 3'(index)) begin" \
+		"      if (push && ((index == 1) ? queue_tail != 3'(index) : queue_tail == 3'(index))) begin"
+	$(PYTHON) scripts/replace_once.py $(SHORT_GROUPS_FULL_MUTANTS)/104/wimble_estimator.sv \
+		"  assign copy_allowed = !(in_pass & current_pass < 2'(PASSES - 1));" "  assign copy_allowed = !(1'b1);"
+	@for mutant in 102 103 104; do \
+		if SIM="$(SIM)" PYTHON=$(PYTHON) RTL_DIR=$(SHORT_GROUPS_FULL_MUTANTS)/$$mutant RUN=full \
+			OUT=$(SHORT_GROUPS_FULL_MUTANTS)/$$mutant/run sh tests/short_groups/run_short_groups.sh \
+			> $(SHORT_GROUPS_FULL_MUTANTS)/$$mutant/run.txt 2>&1; then \
+			echo "full-rate run passed on mutant $$mutant: the run does not catch it"; exit 1; \
+		fi; \
+		grep -E "^SHORT GROUPS FAIL" $(SHORT_GROUPS_FULL_MUTANTS)/$$mutant/run.txt | cut -c1-120; \
+	done
+	@echo "full-rate run fails on mutants 102, 103 and 104, as it must"
+
+# mutant 28 of sign-off's draw loads the power path's word address in every cycle but that of a close, which
 # only a one-beat group after a group of another word shows; the locked testbench has none, so the
 # group-latency run must fail on it
 GROUP_LATENCY_MUTANT := build/group_latency_mutant
@@ -372,10 +398,10 @@ group-latency-mutant:
 		"  always_ff @(posedge clk) begin\n    if (!close_valid) begin\n      total_address <= close_map_base + 12'(close_index[4:1]);\n    end\n  end\n\n  wimble_estimator_log8 u_power_log (\n"
 	@if SIM="$(SIM)" RTL_DIR=$(GROUP_LATENCY_MUTANT)/rtl OUT=$(GROUP_LATENCY_MUTANT)/run sh tests/group_latency/run_group_latency.sh \
 		>$(GROUP_LATENCY_MUTANT)/run.txt 2>&1; then \
-		echo "group-latency run passed on mutant 29: the run does not catch it"; exit 1; \
+		echo "group-latency run passed on mutant 28: the run does not catch it"; exit 1; \
 	fi
 	@grep -E "FAIL|mismatch|reads" $(GROUP_LATENCY_MUTANT)/run.txt | head -5
-	@echo "group-latency run fails on mutant 29, as it must"
+	@echo "group-latency run fails on mutant 28, as it must"
 
 # the testbench on the RTL at PAIRS = 1, against cases that the model generates at that size
 # the three runs at every size below the block's: PAIRS = 1 to 5
@@ -418,7 +444,7 @@ ci-layout: final
 	$(MAKE) --no-print-directory signoff-layout clock-check check-utilization check-scan scan-shift mode-switch-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
-ci: model-test gating-proofs function mode-switch xcheck resets group-latency group-latency-mutant short-groups short-groups-full short-groups-mutant pairs group-slot-check place check-floorplan early ci-equiv ci-layout
+ci: model-test gating-proofs function mode-switch xcheck resets group-latency group-latency-mutant short-groups short-groups-full short-groups-full-mutants short-groups-mutant pairs group-slot-check place check-floorplan early ci-equiv ci-layout
 
 # a whole sign-off run and every check of the project's own, from a clean checkout; each runs, and the
 # target fails at the end if any of them failed

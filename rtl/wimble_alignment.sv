@@ -32,7 +32,6 @@ module wimble_alignment (
   output logic [4:0]  ctx_ssb_last,
 
   output logic        aligned,
-  output logic        stays_unaligned,
   output logic [9:0]  pos_frame,
   output logic [4:0]  pos_slot,
   output logic [3:0]  pos_symbol,
@@ -49,7 +48,6 @@ module wimble_alignment (
 
   // ALIGN record register
   logic apply;
-  logic transfer_waiting;
   logic record_busy;
 
   assign record_busy = apply || (rec_valid && !rec_ready);
@@ -75,7 +73,6 @@ module wimble_alignment (
     .gap            (beat_gap),
     .record_busy    (record_busy),
     .apply          (apply),
-    .waiting        (transfer_waiting),
     .pending_frame  (pending_frame),
     .pending_slot   (pending_slot),
     .pending_symbol (pending_symbol),
@@ -177,9 +174,6 @@ module wimble_alignment (
   assign ssb_index    = apply ? sent_ssb_index : count_ssb_index;
   assign ssb_sub      = apply ? sent_ssb_sub : count_ssb_sub;
   assign next_aligned = apply || (aligned && !beat_gap);
-
-  // no symbol that starts in this cycle or the next can be aligned
-  assign stays_unaligned = !aligned && !transfer_waiting && !(ssb_valid && ssb_ready);
 
   // counters and alignment state
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,7 +13,6 @@ module wimble_alignment_link (
   input  logic       record_busy,
 
   output logic       apply,
-  output logic       waiting,
   output logic [9:0] pending_frame,
   output logic [4:0] pending_slot,
   output logic [3:0] pending_symbol,
@@ -44,7 +43,6 @@ module wimble_alignment_link (
   // a gap comes first, so it cancels a transfer that was waiting for this start
   assign cancel = pending && gap;
   assign apply  = pending && !gap && symbol_start;
-  assign waiting = pending;
 
   assign discard      = cancel || (accept && (held || !in_range));
   assign pending_next = take || (pending && !cancel && !apply);

@@ -135,8 +135,6 @@ module wimble_cli
   logic [511:0] grp_values;
   logic         grp_rotate;
   logic         release_soon;
-  logic         fast_ready;
-  logic         stays_unaligned;
   logic         close_in_flight;
   logic         close_valid;
   logic [4:0]   close_index;
@@ -257,7 +255,6 @@ module wimble_cli
     .ctx_ssb_first    (ctx_ssb_first),
     .ctx_ssb_last     (ctx_ssb_last),
     .aligned          (aligned),
-    .stays_unaligned  (stays_unaligned),
     .pos_frame        (pos_frame),
     .pos_slot         (pos_slot),
     .pos_symbol       (pos_symbol),
@@ -308,8 +305,6 @@ module wimble_cli
     .grp_values     (grp_values),
     .grp_rotate     (grp_rotate),
     .release_soon   (release_soon),
-    .fast_ready     (fast_ready),
-    .stays_unaligned(stays_unaligned),
     .close_in_flight(close_in_flight),
     .close_valid    (close_valid),
     .close_index    (close_index),
@@ -343,7 +338,6 @@ module wimble_cli
     .grp_values    (grp_values),
     .grp_rotate    (grp_rotate),
     .release_soon  (release_soon),
-    .fast_ready    (fast_ready),
     .close_in_flight(close_in_flight),
     .close_valid   (close_valid),
     .close_index   (close_index),

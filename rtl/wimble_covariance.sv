@@ -43,8 +43,6 @@ module wimble_covariance #(
   output logic [511:0] grp_values,
   input  logic         grp_rotate,
   input  logic         release_soon,
-  input  logic         fast_ready,
-  input  logic         stays_unaligned,
   output logic         close_in_flight,
 
   output logic         close_valid,
@@ -119,25 +117,17 @@ module wimble_covariance #(
 
   logic        stage2_valid;
   logic        stage3_valid;
-  logic        stage4_valid;
   logic        stage2_close;
   logic        stage3_close;
-  logic        stage4_close;
   logic        stage2_first;
   logic        stage3_first;
-  logic        stage4_first;
   logic        stage2_start;
   logic        stage3_start;
-  logic        stage4_start;
   logic        stage2_last;
   logic        stage3_last;
-  logic        stage4_last;
   logic [4:0]  stage2_group;
   logic [4:0]  stage3_group;
-  logic [4:0]  stage4_group;
   logic [1:0]  closes_next;
-  logic [2:0]  unaligned_cycles;
-  logic        fast_path;
   logic [2:0]  places_taken;
   logic        hold_next;
   logic        bank_full_next;
@@ -151,13 +141,11 @@ module wimble_covariance #(
 
   logic [CONTEXT_BITS-1:0] context_in;
   logic [CONTEXT_BITS-1:0] stage3_context;
-  logic [CONTEXT_BITS-1:0] stage4_context;
   logic [CONTEXT_BITS-1:0] open_context;
   logic [CONTEXT_BITS-1:0] closing_context;
   logic [CONTEXT_BITS-1:0] hold_context;
   logic [32 * VALUES - 1:0] bank_values;
 
-  logic [VALUES / 2 - 1:0] product_clocks;
   logic [VALUES / 2 - 1:0] bin_clocks;
   logic        value_clock;
   logic        accumulate_clock;
@@ -238,32 +226,17 @@ module wimble_covariance #(
   end
 
   // a beat is taken in the cycle after beat_ready_next, once the reader has moved it into its output
-  // register, and reaches the accumulating bank three cycles later. By then the closes ahead of it and the
+  // register, and reaches the accumulating bank two cycles later. By then the closes ahead of it and the
   // groups in the two banks must leave the accumulating bank free, counting the release that the
   // estimator promises within that time.
-  assign closes_next = 2'(counted & head_close) + 2'(stage2_valid & stage2_close) + 2'(stage3_valid & stage3_close);
+  assign closes_next = 2'(counted & head_close) + 2'(stage2_valid & stage2_close);
   assign hold_next = transfer | (grp_valid & !grp_release);
-  assign bank_full_next = (stage4_valid & stage4_close & !hold_free) | (bank_full & !hold_free);
+  assign bank_full_next = (stage3_valid & stage3_close & !hold_free) | (bank_full & !hold_free);
   assign places_taken = 3'(hold_next) + 3'(bank_full_next) + 3'(closes_next);
-  assign beat_ready_next = (places_taken <= 3'(1) + 3'(hold_next & release_soon)) | fast_path;
+  assign beat_ready_next = places_taken <= 3'(1) + 3'(hold_next & release_soon);
 
-  // Once the block has stayed unaligned for as long as a beat takes from the accept to the accumulating
-  // bank, every group in flight is unaligned. The estimator then takes each group in the cycle the hold
-  // bank offers it, as long as it promises to, so every close goes to the hold bank at once.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unaligned_cycles <= 3'd0;
-    end else if (!stays_unaligned) begin
-      unaligned_cycles <= 3'd0;
-    end else if (unaligned_cycles != 3'd4) begin
-      unaligned_cycles <= unaligned_cycles + 3'd1;
-    end
-  end
-
-  // a close in the product stages or waiting in the accumulating bank needs the hold bank within three cycles
-  assign close_in_flight = (stage2_valid & stage2_close) | (stage3_valid & stage3_close) | (stage4_valid & stage4_close) | bank_full;
-
-  assign fast_path = stays_unaligned & unaligned_cycles == 3'd4 & !(grp_valid & grp_aligned) & !bank_full & !bank_full_next & fast_ready;
+  // a close in the value stage or at the accumulating bank, or waiting there, needs the hold bank within two cycles
+  assign close_in_flight = (stage2_valid & stage2_close) | (stage3_valid & stage3_close) | bank_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,16 +251,14 @@ module wimble_covariance #(
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
     end else begin
       stage2_valid <= counted;
       stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
     end
   end
 
   // pipeline tags
-  always_ff @(posedge product_clocks[0]) begin
+  always_ff @(posedge bin_clocks[0]) begin
     stage2_close <= head_close;
     stage2_first <= head_beat == 7'd0;
     stage2_start <= start;
@@ -295,20 +266,12 @@ module wimble_covariance #(
     stage2_group <= head_group;
   end
 
-  always_ff @(posedge bin_clocks[0]) begin
+  always_ff @(posedge value_clock) begin
     stage3_close <= stage2_close;
     stage3_first <= stage2_first;
     stage3_start <= stage2_start;
     stage3_last <= stage2_last;
     stage3_group <= stage2_group;
-  end
-
-  always_ff @(posedge value_clock) begin
-    stage4_close <= stage3_close;
-    stage4_first <= stage3_first;
-    stage4_start <= stage3_start;
-    stage4_last <= stage3_last;
-    stage4_group <= stage3_group;
   end
 
   // symbol context, valid from the cycle after the start beat is accepted
@@ -319,18 +282,15 @@ module wimble_covariance #(
       stage3_context <= context_in;
     end
     if (stage3_valid && stage3_start) begin
-      stage4_context <= stage3_context;
-    end
-    if (stage4_valid && stage4_start) begin
-      open_context <= stage4_context;
+      open_context <= stage3_context;
     end
   end
 
-  assign closing_context = stage4_start ? stage4_context : open_context;
+  assign closing_context = stage3_start ? stage3_context : open_context;
 
   // bank control
   assign hold_free = !grp_valid | grp_release;
-  assign direct = stage4_valid & stage4_close & hold_free;
+  assign direct = stage3_valid & stage3_close & hold_free;
   assign transfer = direct | (bank_full & hold_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -349,19 +309,19 @@ module wimble_covariance #(
     if (rst_n && grp_rotate) begin
       assert (!transfer) else $error("hold bank loaded while it turns");
     end
-    if (rst_n && stage4_valid && bank_full) begin
-      assert (hold_free && !stage4_close) else $error("beat reached the accumulating bank while it holds a closed group");
+    if (rst_n && stage3_valid && bank_full) begin
+      assert (hold_free && !stage3_close) else $error("beat reached the accumulating bank while it holds a closed group");
     end
   end
 
   always_ff @(posedge accumulate_clock) begin
-    bank_group <= stage4_group;
-    bank_last <= stage4_last;
+    bank_group <= stage3_group;
+    bank_last <= stage3_last;
   end
 
   always_ff @(posedge hold_clock) begin
-    grp_index <= direct ? stage4_group : bank_group;
-    grp_last <= direct ? stage4_last : bank_last;
+    grp_index <= direct ? stage3_group : bank_group;
+    grp_last <= direct ? stage3_last : bank_last;
     hold_context <= direct ? closing_context : open_context;
   end
 
@@ -373,7 +333,7 @@ module wimble_covariance #(
     if (!rst_n) begin
       close_valid <= 1'b0;
     end else begin
-      close_valid <= stage4_valid & stage4_close;
+      close_valid <= stage3_valid & stage3_close;
     end
   end
 
@@ -383,19 +343,12 @@ module wimble_covariance #(
   assign close_powers = bank_values[127:0];
 
   // stage clock gates
-  // the product and bin stages take a gate for each word of two values, since one gate for the whole
+  // the bin stage takes a gate for each word of two values, since one gate for the whole
   // array drove over 2,000 registers through a tree deeper than any other branch of hclk
   for (genvar word = 0; word < VALUES / 2; word++) begin : g_word
-    wimble_clock_gate #(.TEST(1)) u_gate_product (
-      .clk(clk),
-      .enable(counted),
-      .test_enable(scan_en),
-      .gclk(product_clocks[word])
-    );
-
     wimble_clock_gate #(.TEST(1)) u_gate_bin (
       .clk(clk),
-      .enable(stage2_valid),
+      .enable(counted),
       .test_enable(scan_en),
       .gclk(bin_clocks[word])
     );
@@ -403,14 +356,14 @@ module wimble_covariance #(
 
   wimble_clock_gate #(.TEST(1)) u_gate_value (
     .clk(clk),
-    .enable(stage3_valid),
+    .enable(stage2_valid),
     .test_enable(scan_en),
     .gclk(value_clock)
   );
 
   wimble_clock_gate #(.TEST(1)) u_gate_accumulator (
     .clk(clk),
-    .enable(stage4_valid),
+    .enable(stage3_valid),
     .test_enable(scan_en),
     .gclk(accumulate_clock)
   );
@@ -440,7 +393,6 @@ module wimble_covariance #(
       localparam int RIGHT = 96 * (term / 2) + right_offset(value, term % 2);
 
       wimble_covariance_product u_product (
-        .clk(product_clocks[value / 2]),
         .multiplicand(beat_data[LEFT +: 12]),
         .multiplier(beat_data[RIGHT +: 12]),
         .product(product[term])
@@ -461,7 +413,7 @@ module wimble_covariance #(
       .accumulate_clock(accumulate_clock),
       .hold_clock(turn_clock),
       .value(beat_value),
-      .first(stage4_first),
+      .first(stage3_first),
       .direct(direct),
       .rotate(grp_rotate),
       .next_hold(grp_values[32 * ((value + 2 * LANES) % VALUES) +: 32]),

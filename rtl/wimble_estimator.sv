@@ -22,7 +22,6 @@ module wimble_estimator #(
   input  logic [511:0] grp_values,
   output logic         grp_rotate,
   output logic         release_soon,
-  output logic         fast_ready,
   input  logic         close_in_flight,
 
   input  logic         close_valid,
@@ -62,8 +61,9 @@ module wimble_estimator #(
   // each group takes two map writes, so a group holds the bank for two cycles at least
   localparam int GROUP_CYCLES = PASSES < 2 ? 2 : PASSES;
   localparam int DIVIDE_STEPS = 8;
-  // an unaligned group taken at once needs an entry at once, and the array counts on four of them in a row
-  localparam int QUEUE_DEPTH = 4;
+  // a group of passes holds its entry from its start to its issue, four cycles at the least, so three
+  // entries keep groups starting every second cycle while a power write or a record delays an issue
+  localparam int QUEUE_DEPTH = 3;
 
   // record fields of a group, from frame to the groups count
   typedef struct packed {
@@ -169,8 +169,8 @@ module wimble_estimator #(
   removal_t    queue [QUEUE_DEPTH];
   logic [2:0]  queue_count;
   logic [2:0]  queue_count_next;
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
   removal_t    push_entry;
   removal_t    head;
   logic        head_valid;
@@ -279,10 +279,6 @@ module wimble_estimator #(
   // a bank loaded in this cycle is released within GROUP_CYCLES cycles of the next, if the wait
   // conditions are clear then; the array counts on it for a beat it takes in the next cycle
   assign release_soon = active_next | can_run_next;
-
-  // with no group of passes under way and an empty queue, the next four unaligned groups are each taken
-  // in the cycle the bank offers them
-  assign fast_ready = pending_next == 2'd0 & !active_next & queue_count_next == 3'd0;
 
   // learning decision at the start of a group
   assign learning = grp_aligned & grp_ssb & grp_index >= grp_ssb_first & grp_index <= grp_ssb_last;
@@ -535,15 +531,15 @@ module wimble_estimator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
     end else begin
       queue_count <= queue_count_next;
       if (push) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail == 3'(QUEUE_DEPTH - 1) ? 3'd0 : queue_tail + 3'd1;
       end
       if (issue) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head == 3'(QUEUE_DEPTH - 1) ? 3'd0 : queue_head + 3'd1;
       end
     end
   end
@@ -552,7 +548,7 @@ module wimble_estimator #(
     removal_t entry;
 
     always_ff @(posedge clk) begin
-      if (push && queue_tail == 2'(index)) begin
+      if (push && queue_tail == 3'(index)) begin
         entry <= push_entry;
       end
     end
@@ -850,7 +846,7 @@ module wimble_estimator #(
 
   // next state of the conditions that let a group of passes start
   assign serving_busy_next = (form_request_next | divide_active_next | divide_done_next) & (form_index_next == cfg_serving | form_index_next == effective_index);
-  assign can_run_next = !serving_busy_next & !form_request_next & 3'(queue_count_next) + 3'(pending_next) < 3'(QUEUE_DEPTH);
+  assign can_run_next = !serving_busy_next & !form_request_next & queue_count + 3'(push) + 3'(pending_next) < 3'(QUEUE_DEPTH);
 
   // record and symbol, as a symbol's last entry leaves the queue; the class takes THRESH as the record
   // is offered
