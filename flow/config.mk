@@ -108,6 +108,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # eco on the routed database: the clock balance and the repairs again, timed on extracted wires, whose
 # figures lie close to sign-off's, so hold keeps a smaller margin than before routing
 export ECO_HOLD_MARGIN = 0.1
+# the shift balance on the routed database raises each root to this much short of the latest
+export SHIFT_ECO_RESERVE = 0.10
 # an input port whose nearest cell stands farther from its pin gets a buffer beside the pin, and a raw-root
 # copy whose net reaches farther gets a stronger output nand
 export PORT_BUFFER_REACH_UM = 50

@@ -345,7 +345,13 @@ foreach {name mux} {hclk u_hclk_mux ingress u_ingress.u_root_mux raw_w raw_w_cop
 # cell swapped for the next faster kind, up to three times; the balance below adds back what a swap took too much
 trim_delays shift $groups scan_shift_slow {^shift_} [expr {-$::env(CTS_BALANCE_TOLERANCE)}]
 
-balance_groups shift_eco $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE) latest
+# The balance aims every root's latest sink at SHIFT_ECO_RESERVE short of the latest one as the trim leaves it,
+# and keeps that target through its rounds. A delay cell ahead of a scan mux input took up to twice its guess
+# on routed wires, and with a target taken again in each round the roots raised one another from 4.23 to
+# 4.59 ns in three rounds (run 057)
+set shift_latest [tcl::mathfunc::max {*}[lmap group $groups {lindex [group_window [lindex $group 2] scan_shift_slow] 1}]]
+balance_groups shift_eco $groups scan_shift_slow $::env(CTS_BALANCE_TOLERANCE) latest $::env(SHIFT_ECO_RESERVE) \
+    $shift_latest
 set_mode func_w
 track_cells
 utl::info FLW 986 "clock eco: [llength $::eco_cells] delay cells, [release_wires] nets to route again"
