@@ -52,24 +52,24 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/sky130_sram_2kbyte_1r
 set_max_transition 1.0 [current_design]
 
 # hclk interfaces, from the mean clock arrival at the registers
-# the register nearest the mean hclk arrival (u_covariance.g_value[12].g_term[2].u_product.high_part[12]$_DFF_P_/CLK) is reached at 1.247 ns early and 1.378 ns late
+# the register nearest the mean hclk arrival (u_report.store[1][52]$_DFFE_PP_/CLK) is reached at 1.219 ns early and 1.348 ns late
 # at ff_n40C_1v95. Inputs add that arrival to their budget and outputs take it off. An output also gets back the
 # spread of the tree that its registers share with that register, which the timer credits as well
 
-set_input_delay -max 6.878 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
-set_input_delay -min 1.247 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
-set_output_delay -max 3.722 -clock hclk $ahb_outputs
-set_output_delay -min -1.347 -clock hclk $ahb_outputs
+set_input_delay -max 6.848 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
+set_input_delay -min 1.219 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
+set_output_delay -max 3.751 -clock hclk $ahb_outputs
+set_output_delay -min -1.318 -clock hclk $ahb_outputs
 
-set_input_delay -max 5.378 -clock hclk $ssb_inputs
-set_input_delay -min 1.247 -clock hclk $ssb_inputs
-set_output_delay -max 2.722 -clock hclk $ssb_outputs
-set_output_delay -min -1.347 -clock hclk $ssb_outputs
+set_input_delay -max 5.348 -clock hclk $ssb_inputs
+set_input_delay -min 1.219 -clock hclk $ssb_inputs
+set_output_delay -max 2.741 -clock hclk $ssb_outputs
+set_output_delay -min -1.308 -clock hclk $ssb_outputs
 
-set_input_delay -max 5.878 -clock hclk $report_inputs
-set_input_delay -min 1.247 -clock hclk $report_inputs
-set_output_delay -max 3.222 -clock hclk $report_outputs
-set_output_delay -min -1.347 -clock hclk $report_outputs
+set_input_delay -max 5.848 -clock hclk $report_inputs
+set_input_delay -min 1.219 -clock hclk $report_inputs
+set_output_delay -max 3.241 -clock hclk $report_outputs
+set_output_delay -min -1.308 -clock hclk $report_outputs
 
 # ingress, from the front end's clock edge at the pin
 set_input_delay -max $ingress_valid_ns -clock $ingress_clock $ingress_inputs

@@ -52,24 +52,24 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/sky130_sram_2kbyte_1r
 set_max_transition 1.0 [current_design]
 
 # hclk interfaces, from the mean clock arrival at the registers
-# the register nearest the mean hclk arrival (u_covariance.g_value[0].g_term[3].u_product.product[11]$_DFF_P_/CLK) is reached at 3.411 ns early and 3.770 ns late
+# the register nearest the mean hclk arrival (u_estimator.g_sum[0].total[16]$_DFF_P_/CLK) is reached at 3.314 ns early and 3.663 ns late
 # at ss_100C_1v60. Inputs add that arrival to their budget and outputs take it off. An output also gets back the
 # spread of the tree that its registers share with that register, which the timer credits as well
 
-set_input_delay -max 9.270 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
-set_input_delay -min 3.411 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
-set_output_delay -max 1.477 -clock hclk $ahb_outputs
-set_output_delay -min -3.658 -clock hclk $ahb_outputs
+set_input_delay -max 9.163 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
+set_input_delay -min 3.314 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
+set_output_delay -max 1.606 -clock hclk $ahb_outputs
+set_output_delay -min -3.583 -clock hclk $ahb_outputs
 
-set_input_delay -max 7.770 -clock hclk $ssb_inputs
-set_input_delay -min 3.411 -clock hclk $ssb_inputs
-set_output_delay -max 0.477 -clock hclk $ssb_outputs
-set_output_delay -min -3.658 -clock hclk $ssb_outputs
+set_input_delay -max 7.663 -clock hclk $ssb_inputs
+set_input_delay -min 3.314 -clock hclk $ssb_inputs
+set_output_delay -max 0.582 -clock hclk $ssb_outputs
+set_output_delay -min -3.559 -clock hclk $ssb_outputs
 
-set_input_delay -max 8.270 -clock hclk $report_inputs
-set_input_delay -min 3.411 -clock hclk $report_inputs
-set_output_delay -max 1.005 -clock hclk $report_outputs
-set_output_delay -min -3.686 -clock hclk $report_outputs
+set_input_delay -max 8.163 -clock hclk $report_inputs
+set_input_delay -min 3.314 -clock hclk $report_inputs
+set_output_delay -max 1.082 -clock hclk $report_outputs
+set_output_delay -min -3.559 -clock hclk $report_outputs
 
 # ingress, from the front end's clock edge at the pin
 set_input_delay -max $ingress_valid_ns -clock $ingress_clock $ingress_inputs

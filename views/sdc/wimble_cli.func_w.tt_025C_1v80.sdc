@@ -52,24 +52,24 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/sky130_sram_2kbyte_1r
 set_max_transition 1.0 [current_design]
 
 # hclk interfaces, from the mean clock arrival at the registers
-# the register nearest the mean hclk arrival (u_map.u_bank_3.rdata0[22]$_DFF_P_/CLK) is reached at 1.884 ns early and 2.082 ns late
+# the register nearest the mean hclk arrival (u_covariance.g_value[9].u_sum.second_bin[2]$_DFF_P_/CLK) is reached at 1.832 ns early and 2.025 ns late
 # at tt_025C_1v80. Inputs add that arrival to their budget and outputs take it off. An output also gets back the
 # spread of the tree that its registers share with that register, which the timer credits as well
 
-set_input_delay -max 7.582 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
-set_input_delay -min 1.884 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
-set_output_delay -max 3.069 -clock hclk $ahb_outputs
-set_output_delay -min -2.035 -clock hclk $ahb_outputs
+set_input_delay -max 7.525 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
+set_input_delay -min 1.832 -clock hclk [concat $ahb_inputs [get_ports ahb_hresetn]]
+set_output_delay -max 3.123 -clock hclk $ahb_outputs
+set_output_delay -min -1.981 -clock hclk $ahb_outputs
 
-set_input_delay -max 6.082 -clock hclk $ssb_inputs
-set_input_delay -min 1.884 -clock hclk $ssb_inputs
-set_output_delay -max 2.069 -clock hclk $ssb_outputs
-set_output_delay -min -2.035 -clock hclk $ssb_outputs
+set_input_delay -max 6.025 -clock hclk $ssb_inputs
+set_input_delay -min 1.832 -clock hclk $ssb_inputs
+set_output_delay -max 2.123 -clock hclk $ssb_outputs
+set_output_delay -min -1.981 -clock hclk $ssb_outputs
 
-set_input_delay -max 6.582 -clock hclk $report_inputs
-set_input_delay -min 1.884 -clock hclk $report_inputs
-set_output_delay -max 2.569 -clock hclk $report_outputs
-set_output_delay -min -2.035 -clock hclk $report_outputs
+set_input_delay -max 6.525 -clock hclk $report_inputs
+set_input_delay -min 1.832 -clock hclk $report_inputs
+set_output_delay -max 2.623 -clock hclk $report_outputs
+set_output_delay -min -1.981 -clock hclk $report_outputs
 
 # ingress, from the front end's clock edge at the pin
 set_input_delay -max $ingress_valid_ns -clock $ingress_clock $ingress_inputs
