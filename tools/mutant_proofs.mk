@@ -1,7 +1,7 @@
 MUTANT_DIR ?= build/mutant_proofs
 MUTANT_BUDGET ?= 3600
 MUTANT_THREADS ?= 4
-MUTANT_PROOFS ?= 9 9_framed 106 11 11_loaded
+MUTANT_PROOFS ?= 9 9_framed 108 11 11_loaded
 
 # mutants by their number in sign-off's mutant check: the file, pairs of old and new text for the edit,
 # the unit proved and its extra sources
@@ -53,27 +53,27 @@ mutant_group_slot_symbol_unit := wimble_estimator_held_slot
 mutant_group_slot_symbol_parameters := PAIRS=$(PAIRS)
 mutant_group_slot_symbol_sources := tests/mutant_proofs/wimble_estimator_held_slot.sv
 
-# 106: a slot opened by a symbol of another slot takes the old slot's classes in place of zeros, but not
-# their presence bits. The tracker reads a class only with its presence bit, so the proof takes the slot
-# queue with each class shown only where its symbol is present; on the whole tracker the equivalence
-# checker ended with no answer after 2,264 s
-mutant_106_file := wimble_tracker_slots.sv
-mutant_106_edits := "    merged_class   = (open_valid && !other_slot) ? open_class : '0;\n" "    merged_class   = open_valid ? open_class : '0;\n"
-mutant_106_unit := wimble_tracker_slots_present
-mutant_106_parameters :=
-mutant_106_sources := tests/mutant_proofs/wimble_tracker_slots_present.sv
+# 108 (106 in the draw on the RTL of commit 4517707): a slot opened by a symbol of another slot takes the
+# old slot's classes in place of zeros, but not their presence bits. The tracker reads a class only with its
+# presence bit, so the proof takes the slot queue with each class shown only where its symbol is present;
+# on the whole tracker the equivalence checker ended with no answer after 2,264 s
+mutant_108_file := wimble_tracker_slots.sv
+mutant_108_edits := "    merged_class   = (open_valid && !other_slot) ? open_class : '0;\n" "    merged_class   = open_valid ? open_class : '0;\n"
+mutant_108_unit := wimble_tracker_slots_present
+mutant_108_parameters :=
+mutant_108_sources := tests/mutant_proofs/wimble_tracker_slots_present.sv
 # the slot queue has no scan enable to hold
-mutant_106_constants := none
+mutant_108_constants := none
 
 # the same edit on the presence bits is not equivalent; the proof must fail on it
-mutant_106_present_file := wimble_tracker_slots.sv
-mutant_106_present_edits := "    merged_present = (open_valid && !other_slot) ? open_present : '0;\n" "    merged_present = open_valid ? open_present : '0;\n"
-mutant_106_present_unit := wimble_tracker_slots_present
-mutant_106_present_parameters :=
-mutant_106_present_sources := tests/mutant_proofs/wimble_tracker_slots_present.sv
-mutant_106_present_constants := none
+mutant_108_present_file := wimble_tracker_slots.sv
+mutant_108_present_edits := "    merged_present = (open_valid && !other_slot) ? open_present : '0;\n" "    merged_present = open_valid ? open_present : '0;\n"
+mutant_108_present_unit := wimble_tracker_slots_present
+mutant_108_present_parameters :=
+mutant_108_present_sources := tests/mutant_proofs/wimble_tracker_slots_present.sv
+mutant_108_present_constants := none
 
-# 91, caught by the ssb_sweep run (107 in the draw on release 1.2's RTL), is not equivalent; the proof must fail on it
+# 91, caught by the tracker run (107 in the draw on release 1.2's RTL), is not equivalent; the proof must fail on it
 mutant_91_file := wimble_tracker_slots.sv
 mutant_91_edits := "    merged_class   = (open_valid && !other_slot) ? open_class : '0;\n" "    merged_class   = '0;\n"
 mutant_91_unit := wimble_tracker
