@@ -2,40 +2,40 @@ module wimble_power_toggles;
 
   localparam int VALUES = 4 + 2 * wimble_pkg::PAIRS_DEFAULT;
   localparam int STORE_DEPTH = wimble_pkg::QUEUE_DEPTH - 1;
+  localparam int LANES = 4;
 
   // register groups
   localparam int INGRESS_CAPTURE    = 0;
   localparam int INGRESS_FIFO       = 1;
   localparam int INGRESS_OUTPUT     = 2;
-  localparam int HALF_PRODUCTS      = 3;
-  localparam int PRODUCTS           = 4;
-  localparam int BEAT_SUMS          = 5;
-  localparam int ACCUMULATORS       = 6;
-  localparam int HOLD_BANK          = 7;
-  localparam int GROUP_ARRIVAL      = 8;
-  localparam int MULTIPLIER_HALVES  = 9;
-  localparam int MULTIPLIER_RESULTS = 10;
-  localparam int ALPHA              = 11;
-  localparam int SIGNATURE_WRITE    = 12;
-  localparam int DIVIDERS           = 13;
-  localparam int MAP_PORT           = 14;
-  localparam int MAP_REQUESTS       = 15;
-  localparam int TRACKER_TABLES     = 16;
-  localparam int TRACKER_STEP       = 17;
-  localparam int REPORT_QUEUE       = 18;
-  localparam int GROUPS             = 19;
+  localparam int BIN_SUMS           = 3;
+  localparam int BEAT_SUMS          = 4;
+  localparam int ACCUMULATORS       = 5;
+  localparam int HOLD_BANK          = 6;
+  localparam int GROUP_ARRIVAL      = 7;
+  localparam int MULTIPLIER_HALVES  = 8;
+  localparam int MULTIPLIER_RESULTS = 9;
+  localparam int ALPHA              = 10;
+  localparam int SIGNATURE_WRITE    = 11;
+  localparam int DIVIDERS           = 12;
+  localparam int MAP_PORT           = 13;
+  localparam int MAP_REQUESTS       = 14;
+  localparam int TRACKER_TABLES     = 15;
+  localparam int TRACKER_STEP       = 16;
+  localparam int REPORT_QUEUE       = 17;
+  localparam int GROUPS             = 18;
 
   // groups in the order above, with the signal that marks a beat at each
   string group_name [GROUPS] = '{"ingress capture", "ingress fifo entries", "ingress output register",
-    "covariance half products", "covariance products", "covariance beat sums", "covariance accumulators",
+    "covariance bin sums", "covariance beat sums", "covariance accumulators",
     "hold bank", "estimator group registers", "estimator multiplier parts", "estimator occurrence sums",
-    "estimator pass sum and alpha", "estimator cache, buffer", "estimator dividers", "estimator map write port",
+    "estimator alpha sum", "estimator cache, buffer", "estimator dividers", "estimator map write port",
     "map bank requests", "tracker tables", "tracker step pipeline", "report queue"};
   string group_marker [GROUPS] = '{"valid_q", "write", "load", "counted", "stage2_valid", "stage3_valid",
-    "stage4_valid", "transfer", "take|second cycle", "lanes_on", "learning pass",
-    "multiply_valid[0,1]", "handoff|cache load", "divider enable", "wr_valid", "bank write or read",
+    "transfer", "take", "lanes_on", "learning pass",
+    "multiply_valid", "handoff|copy_now|read_return", "divider enable", "wr_valid", "bank write or read",
     "tbl_write", "step running", "push or take"};
-  string group_clock [GROUPS] = '{"ingress", "ingress", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk",
+  string group_clock [GROUPS] = '{"ingress", "ingress", "hclk", "hclk", "hclk", "hclk", "hclk",
     "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk", "hclk"};
 
   int     group_bits [GROUPS] = '{default: 0};
@@ -113,19 +113,13 @@ module wimble_power_toggles;
   wire [192:0] output_now = {wimble_cli_tb.dut.u_ingress.u_reader.beat_sym_start,
                              wimble_cli_tb.dut.u_ingress.u_reader.beat_data};
 
-  wire [VALUES*4*36-1:0] half_now;
-  wire [VALUES*4*24-1:0] product_now;
+  wire [VALUES*50-1:0]   bin_now;
   wire [VALUES*26-1:0]   sum_now;
   wire [VALUES*32-1:0]   total_now;
 
   for (genvar value = 0; value < VALUES; value++) begin : g_value
-    for (genvar term = 0; term < 4; term++) begin : g_term
-      assign half_now[36*(4*value+term) +: 36] =
-        {wimble_cli_tb.dut.u_covariance.g_value[value].g_term[term].u_product.high_part,
-         wimble_cli_tb.dut.u_covariance.g_value[value].g_term[term].u_product.low_part};
-      assign product_now[24*(4*value+term) +: 24] =
-        wimble_cli_tb.dut.u_covariance.g_value[value].g_term[term].u_product.product;
-    end
+    assign bin_now[50*value +: 50] = {wimble_cli_tb.dut.u_covariance.g_value[value].u_sum.first_bin,
+                                      wimble_cli_tb.dut.u_covariance.g_value[value].u_sum.second_bin};
     assign sum_now[26*value +: 26] = wimble_cli_tb.dut.u_covariance.g_value[value].u_sum.value;
     assign total_now[32*value +: 32] = wimble_cli_tb.dut.u_covariance.g_value[value].u_accumulator.total;
   end
@@ -135,16 +129,16 @@ module wimble_power_toggles;
                            wimble_cli_tb.dut.u_covariance.hold_context,
                            wimble_cli_tb.dut.u_covariance.grp_values};
 
-  wire [43:0] arrival_now = {wimble_cli_tb.dut.u_estimator.group_total,
+  wire [45:0] arrival_now = {wimble_cli_tb.dut.u_estimator.group_total,
                              wimble_cli_tb.dut.u_estimator.seq_learn,
                              wimble_cli_tb.dut.u_estimator.seq_clear,
                              wimble_cli_tb.dut.u_estimator.seq_form,
                              wimble_cli_tb.dut.u_estimator.seq_use,
                              wimble_cli_tb.dut.u_estimator.level};
 
-  wire [3*166-1:0] halves_now;
+  wire [LANES*166-1:0] halves_now;
 
-  for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign halves_now[166*lane +: 166] = {wimble_cli_tb.dut.u_estimator.g_lane[lane].u_even_multiplier.low_part,
                                           wimble_cli_tb.dut.u_estimator.g_lane[lane].u_even_multiplier.high_part,
                                           wimble_cli_tb.dut.u_estimator.g_lane[lane].u_odd_multiplier.low_part,
@@ -153,8 +147,7 @@ module wimble_power_toggles;
 
   wire [32*VALUES-1:0] results_now = wimble_cli_tb.dut.u_estimator.sums;
 
-  wire [105:0] alpha_now = {wimble_cli_tb.dut.u_estimator.pass_sum,
-                            wimble_cli_tb.dut.u_estimator.alpha_sum};
+  wire [53:0] alpha_now = wimble_cli_tb.dut.u_estimator.alpha_sum;
 
   wire [2*32*(2+wimble_pkg::PAIRS_DEFAULT)-1:0] signature_now = {wimble_cli_tb.dut.u_estimator.cache,
                                                                  wimble_cli_tb.dut.u_estimator.buffer};
@@ -238,17 +231,15 @@ module wimble_power_toggles;
     enable_next = '0;
 
     beat_next[INGRESS_OUTPUT] = wimble_cli_tb.dut.u_ingress.u_reader.load;
-    beat_next[HALF_PRODUCTS] = wimble_cli_tb.dut.u_covariance.counted;
-    beat_next[PRODUCTS] = wimble_cli_tb.dut.u_covariance.stage2_valid;
-    beat_next[BEAT_SUMS] = wimble_cli_tb.dut.u_covariance.stage3_valid;
-    beat_next[ACCUMULATORS] = wimble_cli_tb.dut.u_covariance.stage4_valid;
+    beat_next[BIN_SUMS] = wimble_cli_tb.dut.u_covariance.counted;
+    beat_next[BEAT_SUMS] = wimble_cli_tb.dut.u_covariance.stage2_valid;
+    beat_next[ACCUMULATORS] = wimble_cli_tb.dut.u_covariance.stage3_valid;
     enable_next = beat_next;
 
     beat_next[HOLD_BANK] = wimble_cli_tb.dut.u_covariance.transfer;
     enable_next[HOLD_BANK] = wimble_cli_tb.dut.u_covariance.transfer | wimble_cli_tb.dut.u_covariance.grp_rotate;
 
-    beat_next[GROUP_ARRIVAL] = wimble_cli_tb.dut.u_estimator.take
-                             | (wimble_cli_tb.dut.u_estimator.active & wimble_cli_tb.dut.u_estimator.pass == 2'd1);
+    beat_next[GROUP_ARRIVAL] = wimble_cli_tb.dut.u_estimator.take;
     enable_next[GROUP_ARRIVAL] = beat_next[GROUP_ARRIVAL];
 
     beat_next[MULTIPLIER_HALVES] = wimble_cli_tb.dut.u_estimator.lanes_on;
@@ -257,10 +248,10 @@ module wimble_power_toggles;
     beat_next[MULTIPLIER_RESULTS] = wimble_cli_tb.dut.u_estimator.in_pass & wimble_cli_tb.dut.u_estimator.learn_now;
     enable_next[MULTIPLIER_RESULTS] = beat_next[MULTIPLIER_RESULTS];
 
-    beat_next[ALPHA] = wimble_cli_tb.dut.u_estimator.multiply_valid[0] | wimble_cli_tb.dut.u_estimator.multiply_valid[1];
+    beat_next[ALPHA] = wimble_cli_tb.dut.u_estimator.multiply_valid;
     enable_next[ALPHA] = beat_next[ALPHA];
 
-    beat_next[SIGNATURE_WRITE] = wimble_cli_tb.dut.u_estimator.handoff | wimble_cli_tb.dut.u_estimator.reload_forward
+    beat_next[SIGNATURE_WRITE] = wimble_cli_tb.dut.u_estimator.handoff | wimble_cli_tb.dut.u_estimator.copy_now
                                | wimble_cli_tb.dut.u_estimator.read_return;
     enable_next[SIGNATURE_WRITE] = beat_next[SIGNATURE_WRITE];
 
@@ -287,15 +278,14 @@ module wimble_power_toggles;
   endfunction
 
   logic [192:0]           output_before;
-  logic [VALUES*4*36-1:0] half_before;
-  logic [VALUES*4*24-1:0] product_before;
+  logic [VALUES*50-1:0]   bin_before;
   logic [VALUES*26-1:0]   sum_before;
   logic [VALUES*32-1:0]   total_before;
   logic [565:0]           hold_before;
-  logic [43:0]            arrival_before;
-  logic [3*166-1:0]       halves_before;
+  logic [45:0]            arrival_before;
+  logic [LANES*166-1:0]   halves_before;
   logic [32*VALUES-1:0]   results_before;
-  logic [105:0]           alpha_before;
+  logic [53:0]            alpha_before;
   logic [2*32*(2+wimble_pkg::PAIRS_DEFAULT)-1:0] signature_before;
   logic [VALUES*53-1:0]   divider_before;
   logic [47:0]            port_before;
@@ -312,8 +302,7 @@ module wimble_power_toggles;
     if (hclk_counting && core_rst_n === 1'b1) begin
       hclk_cycles++;
       tally(INGRESS_OUTPUT, $bits(output_now), beat, enable, output_now, output_before);
-      tally(HALF_PRODUCTS, $bits(half_now), beat, enable, half_now, half_before);
-      tally(PRODUCTS, $bits(product_now), beat, enable, product_now, product_before);
+      tally(BIN_SUMS, $bits(bin_now), beat, enable, bin_now, bin_before);
       tally(BEAT_SUMS, $bits(sum_now), beat, enable, sum_now, sum_before);
       tally(ACCUMULATORS, $bits(total_now), beat, enable, total_now, total_before);
       tally(HOLD_BANK, $bits(hold_now), beat, enable, hold_now, hold_before);
@@ -332,8 +321,7 @@ module wimble_power_toggles;
     hclk_counting = core_rst_n === 1'b1;
 
     output_before = output_now;
-    half_before = half_now;
-    product_before = product_now;
+    bin_before = bin_now;
     sum_before = sum_now;
     total_before = total_now;
     hold_before = hold_now;
