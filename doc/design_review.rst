@@ -586,7 +586,9 @@ Estimator rate
 The revised sections (the estimator taking a group every three cycles, the signature cache, the sums in
 registers, the dividers and write buffer, the removal queue, the array's ``beat_ready_next`` rule with the
 estimator's release promise, and the reader's read under it) were reviewed against the requirements by a
-reviewer who had only those and the plan, with a cycle model of the plan's text.
+reviewer who had only those and the plan, with a cycle model of the plan's text. The later revision (four
+words a pass, unaligned groups taken in one cycle, SERVING without a hold, reserved removal entries and the
+array's shorter pipeline) has had no such review; the fixes below say where it changed them.
 
 .. list-table::
    :header-rows: 1
@@ -610,22 +612,27 @@ reviewer who had only those and the plan, with a cycle model of the plan's text.
      - A SERVING write seen in the cycle after a promise makes the promised group wait for the cache.
      - serious
      - The estimator takes SERVING one cycle after the register, so the promise for the next cycle
-       knows the index, and a load starts only once no group is in its passes (stated).
-     - ``make short-groups`` setting ``f_g1_l03`` (two SERVING writes under traffic)
+       knows the index. Since the later revision no group waits for a SERVING write: the new
+       signature is staged in the write buffer and copied to the cache between groups (stated).
+     - ``make short-groups`` setting ``f_g1_l03`` and ``make short-groups-full`` (SERVING written 1 to
+       4 times under traffic)
    * - ER-3
      - A SERVING write during the serving index's division: the cache could take part of the old
        index's load and part of the new quotients.
      - serious
-     - The cached index is set when a load starts, a division's result goes to the cache only for the
-       cached index, and a later write restarts the load (stated; the RTL does so).
-     - ``make short-groups`` (map bytes against the model around SERVING writes); the probe's SERVING rows
+     - A load now goes to the write buffer, and the cache takes it whole between groups. A division's
+       result goes to the cache only for the index written or the one in force, and a cached copy of
+       any other index that forms again is dropped (stated; the RTL does so).
+     - ``make short-groups`` and ``make short-groups-full`` (map bytes against the model around SERVING
+       writes, setting ``cache_drop``), ``make short-groups-full-mutants``
    * - ER-4
      - A SERVING write just after the serving index's formation adds a load to its wait: a stall of
        about 20 cycles, beyond the FIFO's depth with groups of under three beats back to back.
      - minor
-     - Not mended: the budget now gives the single wait (13 cycles) and the lengthened stall (up to
-       22), and the interface asks for SERVING to be written between bursts.
-     - ``make short-groups-probe`` (two writes 20 cycles apart lose 5 beats); listed as a weakness
+     - Mended in the later revision: a SERVING write holds no group, so a formation's wait (at most
+       12 cycles, derived in Ingress FIFO depth) is the reader's longest stall.
+     - ``make short-groups-full`` (SERVING written 1 to 4 times, 20 to 100 cycles apart, during
+       two-beat symbols, aligned and not, with no beat lost)
    * - ER-5
      - The last pass's third position at ``PAIRS`` = 6 presents word 0 again, which would count the
        powers twice.

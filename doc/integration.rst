@@ -16,14 +16,14 @@ netlist, SPEF and stand-alone constraints for each mode, with a pin table (see H
 Registers, map words, report records and the rules of each port are specified in the Wimble-CLI
 interface.
 
-The figures in these notes are those of run 052, the layout of release 1.3's work: release 1.2's
-function with three repairs (the FIFO's write side takes the hclk reset too, every group's power byte
-is formed from its close, and the estimator takes a group every three cycles while a beat is read from
-the FIFO only when the covariance array will take it), with clock gates on every SRAM port in use and
-on the report unit's record store, on a new layout of release 1.2's outline, pins and pin order. A
-whole sign-off run on it is recorded in ``runs/signoff.csv``. Release 1.2 (run 029, commit 41fdcca)
-was an eco on release 1.1's layout (run 028); its views are under ``views/release_1_2/`` at that
-commit. The views under ``views/`` are run 052's.
+The figures in these notes are those of run 059, the layout of release 1.3's work: release 1.2's
+function with four repairs (the FIFO's write side takes the hclk reset too, every group's power byte
+is formed from its close, a beat is read from the FIFO only when the covariance array will take it,
+and the estimator takes groups at the ingress rate and holds none for a SERVING write), with clock
+gates on every SRAM port in use and on the report unit's record store, on a new layout of release
+1.2's outline, pins and pin order. A whole sign-off run on it is recorded in ``runs/signoff.csv``.
+Release 1.2 (run 029, commit 41fdcca) was an eco on release 1.1's layout (run 028); its views are
+under ``views/release_1_2/`` at that commit. The views under ``views/`` are run 059's.
 
 .. list-table:: Block summary
    :header-rows: 1
@@ -53,7 +53,7 @@ Pins
 
 The block has 418 signal pins, on the west, south and east edges, and none on the north edge.
 West and east pins are met3 shapes of 0.8 um (into the die) by 0.3 um, and south pins are met2
-shapes of 0.14 um by 0.49 um (into the die). Positions are the pin centres from run 052's routed
+shapes of 0.14 um by 0.49 um (into the die). Positions are the pin centres from run 059's routed
 DEF, measured along the edge: from the south on the west and east edges, and from the west on the
 south edge. A bus is given in one row in the order of position, and ``ing_data[0:95]`` has bit 0
 at the first position. Empty slots of the pitch separate the groups. The committed pin table under
@@ -364,7 +364,7 @@ with the kit's slow-corner rules (make clock-check) and on sign-off's slow-corne
 clock-check-signoff). The limits are the specification's 4.0 ns of insertion and 0.6 ns of skew in
 each domain.
 
-.. list-table:: Insertion and skew, first to last sink (run 052)
+.. list-table:: Insertion and skew, first to last sink (run 059)
    :header-rows: 1
    :widths: 14 22 16 48
 
@@ -374,43 +374,42 @@ each domain.
      - Insertion (ns), the flow's extraction and sign-off's SPEF alike
    * - ``func_w``
      - ``hclk``
-     - 13,621 (22)
-     - 3.511 to 3.975, skew 0.464
+     - 10,704 (22)
+     - 3.431 to 3.816, skew 0.385
    * - ``func_w``
      - ``clk_w``, ingress root
      - 3,631 (0)
-     - 2.895 to 3.212, skew 0.317
+     - 3.143 to 3.421, skew 0.277
    * - ``func_w``
      - ``clk_n``, raw root
      - 7 (0)
-     - 3.191 to 3.274, skew 0.083
+     - 3.343 to 3.434, skew 0.091
    * - ``func_n``
      - ``hclk``
-     - 13,621 (22)
-     - 3.511 to 3.975, skew 0.464
+     - 10,704 (22)
+     - 3.431 to 3.816, skew 0.385
    * - ``func_n``
      - ``clk_n``, ingress root
      - 3,631 (0)
-     - 2.885 to 3.274, skew 0.388
+     - 3.164 to 3.442, skew 0.277
    * - ``func_n``
      - ``clk_w``, raw root
      - 7 (0)
-     - 3.133 to 3.212, skew 0.079
+     - 3.284 to 3.396, skew 0.111
    * - ``scan_shift``
      - ``scan_clk``
-     - 17,259 (22)
-     - 3.666 to 4.129, skew 0.462
+     - 14,342 (22)
+     - 3.702 to 4.292, skew 0.589
 
 Skew is within 0.6 ns in every domain, and insertion within 4.0 ns in modes W and N. Shift
-insertion reaches 4.129 ns, 0.129 ns over the limit, and is listed in ``signoff/pending`` (see Open
-items). The ingress domains stay within the 3.90 ns that the fabric and the cell searcher may take as
-the block's figure, and hclk ends 75 ps over it. The 22 SRAM clock pins stand behind their own clock
-gates (see the specification's Power section). The earliest hclk sink is the port 0 pin of map bank
-2, and the latest are registers of the covariance array's products behind its word gates at the west
-edge, 1,200 to 1,600 um from the centre mux. Shift has the least margin: the hclk root ends 0.15 ns
-later in shift than in mode W, because the trunk of the east ``scan_clk`` pin runs 1,530 um against
-the 1,110 um from the south ``hclk`` pin. The flow extracts the clock trees with OpenROAD's
-extractor, as sign-off does, so both checks read the same figures.
+insertion reaches 4.292 ns, 0.292 ns over the limit, and is listed in ``signoff/pending`` (see Open
+items). hclk and the ingress domains stay within the 3.90 ns that the fabric and the cell searcher may
+take as the block's figure. The 22 SRAM clock pins stand behind their own clock gates (see the
+specification's Power section). The earliest hclk sink is the port 0 pin of map bank 3, and the latest
+are registers of the tracker's traceback. The latest sinks of all are registers of the ingress FIFO,
+whose entry gates' trees span the FIFO's 407 um of width: the ingress root ends at 3.42 ns in modes W
+and N and, behind the 1.33 ns ``scan_clk`` trunk west, at 4.29 ns in shift. The flow extracts the
+clock trees with OpenROAD's extractor, as sign-off does, so both checks read the same figures.
 
 Balancing
 ~~~~~~~~~
@@ -420,7 +419,7 @@ tree must therefore clock the fabric's and the cell searcher's port registers at
 stays within the specification's insertion limit of 4.0 ns. The ingress and scan budgets count from
 the clock edge at the pin, so the front end and the tester need no balancing with the block.
 
-.. list-table:: Late arrival at the register nearest the mean (hand-off views, run 052)
+.. list-table:: Late arrival at the register nearest the mean (hand-off views, run 059)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -431,28 +430,28 @@ the clock edge at the pin, so the front end and the tester need no balancing wit
      - ff_n40C_1v95 (ns)
    * - ``hclk``
      - ``func_w``, ``func_n``
-     - 3.772
-     - 2.083
-     - 1.378
+     - 3.665
+     - 2.026
+     - 1.348
    * - ``clk_w``
      - ``func_w``
-     - 3.031
-     - 1.640
-     - 1.091
+     - 3.276
+     - 1.768
+     - 1.170
    * - ``clk_n``
      - ``func_n``
-     - 3.021
-     - 1.635
-     - 1.089
+     - 3.298
+     - 1.778
+     - 1.176
    * - ``scan_clk``
      - ``scan_shift``
-     - 3.905
+     - 3.989
      -
-     - 1.436
+     - 1.469
 
 These are the arrivals that the timing models give as the block's insertion, and that the
-stand-alone constraints write as numbers for the hclk budgets. They lie within 2 ps of flat timing
-of the routed block on the same parasitics (make handoff-check, run 052).
+stand-alone constraints write as numbers for the hclk budgets. They lie within 3 ps of flat timing
+of the routed block on the same parasitics (make handoff-check, run 059).
 
 Port budgets
 ------------
@@ -606,7 +605,7 @@ it has, and one with no switch in progress is ignored. A MODE write during a swi
 (STATUS bit 2) and starts a new switch when the window closes, unless it equals the mode then in
 force, when it does nothing; STATUS bit 2 still shows it until the close.
 
-.. list-table:: Mode switch (make mode-switch and make mode-switch-netlist, run 052)
+.. list-table:: Mode switch (make mode-switch and make mode-switch-netlist, run 059)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -627,7 +626,7 @@ A transfer gives the position (frame, slot, symbol) of the first symbol start re
 after the cycle in which it is accepted. A symbol start is read from the FIFO on the 5th or 6th
 hclk edge after the ingress edge that captured it at the pins in mode W, and on the 6th or 7th in
 mode N. These ranges were measured without delays over 100 symbol starts in each mode (testbench run
-``restart``, in sign-off's bench of the run 052 sign-off, on the RTL of commit 4517707), and a
+``restart``, in sign-off's bench of the run 059 sign-off, on the RTL of commit 2d5abfb), and a
 synchronizer stage that resolves late in silicon adds one edge. The cell searcher should therefore send in the middle of the symbol before
 the one that it names.
 
@@ -684,7 +683,7 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by 
 within one clock root, and each starts and ends on the east side. No chain ends on a synchronizer
 stage.
 
-.. list-table:: Scan chains (make check-scan on run 052)
+.. list-table:: Scan chains (make check-scan on run 059)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -693,42 +692,42 @@ stage.
      - Registers
    * - 0
      - hclk
-     - 1,045
-   * - 1 to 3
+     - 889
+   * - 1
      - hclk
-     - 1,046
+     - 890
+   * - 2
+     - ingress
+     - 906
+   * - 3
+     - hclk
+     - 890
    * - 4
      - ingress
-     - 1,208
-   * - 5
+     - 906
+   * - 5 to 7
      - hclk
-     - 1,045
-   * - 6, 7
-     - hclk
-     - 1,046
+     - 890
    * - 8
-     - ingress
-     - 1,208
+     - hclk
+     - 889
    * - 9
+     - ingress
+     - 906
+   * - 10, 11
      - hclk
-     - 1,046
-   * - 10
-     - hclk
-     - 1,045
-   * - 11
-     - hclk
-     - 1,046
+     - 890
    * - 12
      - ingress
-     - 1,208
+     - 906
    * - 13 to 15
      - hclk
-     - 1,046
+     - 890
 
-The chains hold 17,219 registers (the park registers of the SRAM wrappers and their assertion
-registers included), 3,624 in three ingress chains and 13,595 in thirteen hclk chains. The longest
-chain has 1,208, and a pattern takes 1,208 shift cycles, 48.32 us at 25 MHz. The scan shift
-simulation passed on all 16 chains of the routed netlist (make scan-shift, run 052).
+The chains hold 14,302 registers (the park registers of the SRAM wrappers and their assertion
+registers included), 3,624 in four ingress chains and 10,678 in twelve hclk chains. The longest
+chain has 906, 1.4% over the even split, and a pattern takes 906 shift cycles, 36.24 us at 25 MHz.
+The scan shift simulation passed on all 16 chains of the routed netlist (make scan-shift, run 059).
 
 The fourteen registers of the two raw roots are in no chain. They are the glitch-free mux's
 registers, clocked ahead of the mux, and scan does not observe them.
@@ -754,7 +753,7 @@ x 10.12 um to x 3,089.82 um. ``VSS`` and ``VDD`` alternate, so neighbouring stra
 apart and each net repeats every 27.2 um. The vertical met4 straps below them, 1.6 um wide at a
 27.14 um pitch, are not pins.
 
-.. list-table:: Supply pins (run 052's routed DEF, as on run 028)
+.. list-table:: Supply pins (run 059's routed DEF, as on run 028)
    :header-rows: 1
    :widths: 16 16 22 22 24
 
@@ -774,7 +773,7 @@ apart and each net repeats every 27.2 um. The vertical met4 straps below them, 1
      - 2,186.88
      - 27.2
 
-.. list-table:: Power and IR drop (sign-off, run 052)
+.. list-table:: Power and IR drop (sign-off, run 059)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -783,13 +782,13 @@ apart and each net repeats every 27.2 um. The vertical met4 straps below them, 1
      - Measured
    * - Power, workload in ``func_w`` at ``tt_025C_1v80``
      - at most 160.5 mW
-     - 126.78 mW (estimate); release 1.2 took 178.41 mW, run 047 125.13 mW
+     - 114.55 mW (estimate); release 1.2 took 178.41 mW, run 052 126.78 mW
    * - Static IR drop, ``VDD``
      - 3%
-     - 0.024%, 0.440 mV (estimate)
+     - 0.029%, 0.513 mV (estimate)
    * - Static IR drop, ``VSS``
      - 3%
-     - 0.023%, 0.416 mV (estimate)
+     - 0.033%, 0.590 mV (estimate)
 
 .. list-table:: Power by group (make power-breakdown on the same run, mW)
    :header-rows: 1
@@ -800,15 +799,15 @@ apart and each net repeats every 27.2 um. The vertical met4 straps below them, 1
    * - SRAM fixed allowance, 11 x 4 mW
      - 44.00
    * - Registers, their clock pins included
-     - 30.58
-   * - Logic 11.06, data buffers 10.74, hold buffers 3.30
-     - 25.10
-   * - Clock network: trunks and taps 7.31, local trees and leaf drivers 17.22, gates, muxes and delay cells 2.20
-     - 26.73
+     - 22.21
+   * - Logic 10.68, data buffers 11.98, hold buffers 1.71
+     - 24.37
+   * - Clock network: trunks and taps 7.11, local trees and leaf drivers 14.58, gates, muxes, delay cells and other clock cells 1.95
+     - 23.64
    * - SRAM Liberty power
-     - 0.38
-   * - Total (sign-off 126.78)
-     - 126.78
+     - 0.34
+   * - Total (sign-off 114.55)
+     - 114.55
 
 The SRAMs have no power view, so sign-off takes each at its Liberty power, which sits on the clock
 pins and is charged on every edge whether or not the port is selected, plus a fixed 4 mW. Every
@@ -828,11 +827,11 @@ The drop in the chip's grid down to the met5 straps adds to these figures.
 Metal fill
 ----------
 
-met1 to met4 are filled in the block with the platform's fill rules (572,994 shapes on run 052),
+met1 to met4 are filled in the block with the platform's fill rules (571,428 shapes on run 059),
 streamed to the kit's fill layer of each metal in the block's top cell. No fill lies within 70 um
 of the die edge. met5 is not filled, because its straps are the block's supply pins. Chip assembly
 fills met5 together with the top's own straps. The kit's density deck has only upper bounds, over
-the whole die, and the block's filled GDS passed sign-off's DRC with it (run 052).
+the whole die, and the block's filled GDS passed sign-off's DRC with it (run 059).
 
 Spare cells
 -----------
@@ -842,8 +841,8 @@ square grid of 240 um pitch centred on the core. Rows and columns count from the
 grid point of group (row, column) lies at x = 229.97 + 240 × column um and y = 149.76 + 240 × row
 um. Grid points in the channels, the SRAM halos and the channel mouths take no group. 42 groups
 stand in the west part (rows 0 to 6, columns 0 to 5) and 6 in the map's south strip (row 0,
-columns 6 to 11). Each group is placed in one cell row around its grid point, and on run 052 the
-farthest cell lies 11.8 um from its point (make check-floorplan).
+columns 6 to 11). Each group is placed in one cell row around its grid point, and on run 059 the
+farthest cell lies 14.8 um from its point (make check-floorplan).
 
 .. list-table:: Cells of a group
    :header-rows: 1
@@ -872,7 +871,7 @@ Every gate input is tied low on the group's net ``spare_<row>_<column>_tie_lo``,
 is left open. The cells and the tie nets are dont_touch.
 
 Two more groups, ``spare_tracker`` and ``spare_report``, stand at the centre of the registers of the
-tracker's slot queue and of the report unit (within 28.1 and 29.2 um on run 052), where release 1.2's
+tracker's slot queue and of the report unit (within 26.6 and 20.8 um on run 059), where release 1.2's
 eco found no spare within 100 um. Each holds the cells above and two flip-flops
 ``spare_<unit>_flop_<n>`` (``sky130_fd_sc_hd__dfxtp_2``), data on the group's tie net, clocked by a
 leaf of the local hclk tree, outside the scan chains, and not dont_touch.
@@ -925,9 +924,10 @@ with the routed DEF. Each Liberty model is read in a top that holds the block as
 slacks must lie within 20 ps of the flat timing of the routed block on the same parasitics, and its
 slow-corner clock insertion within 20 ps of the late arrival that ``make clock-check`` measures at
 the sink nearest the mean. The SPEF of each corner is extracted by OpenROAD from the routed DEF, as
-sign-off extracts it. On run 052 the LEF and the pin order match the routed DEF, the port slacks of
-every model lie within 7.2 ps of the flat block's (``rpt_data[30]`` setup in mode W at ss_100C_1v60 is
-the largest difference), and every insertion lies within 2 ps. The LEF's pin shapes, layers and
+sign-off extracts it. On run 059 the LEF and the pin order match the routed DEF and every insertion
+lies within 3 ps, but the port slacks of the slow-corner functional models lie up to 28.3 ps below
+the flat block's on the AHB read data outputs (``ahb_hrdata[25]`` setup in mode N at ss_100C_1v60),
+11.3 ps at the fast corner, so the check fails (7.2 ps on run 052; see Open items). The LEF's pin shapes, layers and
 order equal release 1.2's; only the antenna figures of the pins differ, since they follow the new
 routing behind each pin.
 
@@ -935,7 +935,7 @@ The timing models leave out the constraints' 5% derates on the arcs from a clock
 so a top must apply the design-wide derates to the block's cell as it does to its own cells. Port
 budgets that the constraints give as a maximum delay regardless of clock latency cannot be
 expressed relative to a clock in the models and are not compared by the check (33 port checks in
-each functional model and 378 in each shift model, on run 052).
+each functional model and 378 in each shift model, on run 059).
 
 At release 1.2's commit (41fdcca), its views are built the same way from its layout by ``make
 eco-handoff`` into ``build/handoff_release_1_2/`` and committed under ``views/release_1_2/``. Its LEF and pin table
@@ -947,8 +947,7 @@ Every input port is buffered by a cell placed beside its pin. The 272 buffers ar
 global placement, so the pin capacitance in the models is one cell input and a short wire. The
 repairs after placement may remove such a buffer, so on the routed database every input port whose
 nearest cell stands more than 50 um from its pin, or that meets logic with no buffer, inverter or
-delay cell between, gets a dont_touch ``buf_4`` beside it (37 ports on run 052, fifteen of the
-sixteen scan inputs and ``fe_rst_n`` among them). Without it a model of run 034 stood 22 ps off flat
+delay cell between, gets a dont_touch ``buf_4`` beside it (31 ports on run 059). Without it a model of run 034 stood 22 ps off flat
 timing on ``scan_in[3]``.
 
 Estimates and open items
@@ -963,9 +962,9 @@ power view. These figures rest on them and are estimates:
 * the IR drop computed from that power
 
 The SRAM address and mask pins are held to the design's transition limit of 1.0 ns in place of
-their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, sign-off on run 052).
+their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, sign-off on run 059).
 
-.. list-table:: Open items (run 052)
+.. list-table:: Open items (run 059)
    :header-rows: 1
    :widths: 30 70
 
@@ -979,14 +978,12 @@ their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, si
      - IR drop taken with ideal supplies at every met5 strap end, because no bump or pad plan was
        given.
    * - Clock insertion
-     - Shift insertion is 4.129 ns against the specification's 4.0 ns. hclk ends at 3.975 ns in
-       modes W and N, within the limit. Listed in ``signoff/pending``.
-   * - Starting utilization
-     - 57.6% against the specification's 56% within one point. The die is at its locked area, so
-       the outline cannot grow. Listed in ``signoff/pending``.
-   * - Scan chain balance
-     - The longest chain (1,208 registers, ingress root) is 12.2% over the even split of 1,076.2
-       registers, against at most 5%. Listed in ``signoff/pending``.
+     - Shift insertion is 4.292 ns against the specification's 4.0 ns, at the ingress FIFO's
+       registers. hclk ends at 3.816 ns and the ingress root at 3.421 ns in modes W and N, within
+       the limit. Listed in ``signoff/pending``.
+   * - Hand-off timing models
+     - Port slacks of the slow-corner functional models lie up to 28.3 ps below flat timing on the
+       AHB read data outputs, against 20 ps; the cause was not found.
    * - Scan capture
      - Not timed and not simulated.
    * - Timing models
@@ -997,20 +994,19 @@ their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, si
        rules. The clock checks, the eco and the hand-off SPEF use OpenROAD's extractor, as sign-off
        does; the flow's own final reports still use the router's.
    * - Spare cells
-     - No ECO has been tried on the layout of run 052.
+     - No ECO has been tried on the layout of run 059.
    * - SRAM clock gating
      - Not proved by the equivalence checker, which compares the macros as black boxes at their
        pins; simulated in every testbench run, with a park edge after each access asserted.
    * - Closed tracker slots
      - Two are queued; a third closing meanwhile is lost and counted once a cycle.
-   * - One-beat symbols
-     - The estimator takes a group every three cycles, so one-group symbols of one beat sent back to
-       back fill the FIFO and lose beats from the 27th on (make short-groups-probe).
-   * - SERVING writes under traffic
-     - A SERVING write holds the estimator for up to 11 cycles. With two-beat symbols sent back to
-       back, two writes 20 cycles apart lose 5 beats (make short-groups-probe).
+   * - Aligned one-beat groups in mode W
+     - Sent back to back they need 1.23 map writes a cycle against the port's one, so the FIFO
+       overflows and the beats lost are counted and reported (make short-groups-full, the bursts).
+       Unaligned one-beat groups, and aligned ones in mode N, are taken at the ingress rate.
    * - Verification
-     - Five mutants survive sign-off's draw on the current RTL. Mutant 1 (the dividers' run left
+     - Four mutants survive sign-off's whole draw on the current RTL, and four its control draw.
+       Mutant 1 (the dividers' run left
        out of the estimator's wait for a new serving signature) is caught by the directed runs of
        short groups (make short-groups, make short-groups-mutant). For mutant 9 (the tracker
        queue's frame field without reset) the equivalence checker proved the tracker's ports equal
@@ -1019,7 +1015,10 @@ their own 0.04 ns, which no sky130hd cell meets at the slow corner (236 pins, si
        it (make mutant-proof-9_framed). Mutant 11 (the map bank
        select without reset) adds only reads in reset, whose data no output uses; it is proved
        equal on the map with its read data shown only with ``rd_done`` and a two-word memory
-       model in place of each SRAM (make mutant-proof-11). Mutant 29 (the power path's word
+       model in place of each SRAM (make mutant-proof-11). Mutant 28 (the power path's word
        address loaded outside a close) is caught by the directed run of short last groups (make
-       group-latency-mutant). Mutant 106 (a new slot's classes taken from the old slot) is proved
+       group-latency-mutant). Mutants 102, 103 and 104 of the control draw (a cached signature of a
+       reformed index kept, a removal queue entry written at other pushes, a reloaded signature never
+       copied) are caught by the directed runs at the full ingress rate (make
+       short-groups-full-mutants). Mutant 108 (a new slot's classes taken from the old slot) is proved
        equal at the slot queue's ports with the classes masked by presence.

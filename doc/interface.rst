@@ -428,8 +428,9 @@ Requests that meet
      - The read waits one cycle for each write offered to that bank.
    * - AHB read of a map word between a group's power write and its interference write
      - The read returns the new power byte and the interference byte of the frame before. The
-       interference byte follows about 7 cycles after the group's close, and up to 22 cycles later
-       while the estimator waits for a signature (see SERVING below).
+       interference write follows the power write by 1 cycle while the estimator is free, by up to 4
+       while groups come back to back, and by up to 12 while the estimator waits for a new signature
+       of the serving index in force.
    * - AHB write to a table entry while the tracker evaluates a step
      - The write takes effect at once. The step uses the old or the new entry, depending on whether
        it has evaluated that hypothesis yet: the order is free. STATUS tracker busy shows a step.
@@ -443,13 +444,14 @@ Requests that meet
      - As the SSB link section: at least 9 cycles before the first beat at the pins applies to that
        symbol, after its first beat was read to the next, in between either.
    * - Write to GROUPS, THRESH, SSB_*, SERVING or TRACK while traffic flows
-     - GROUPS and the SSB registers are taken at each symbol start, THRESH at each symbol's class,
-       SERVING at each group's removal, TRACK at the start of each step. A write within a few
-       cycles of that moment is taken at it or at the next one: the order is free. A SERVING write
-       that selects an index with a valid signature holds the estimator for up to 11 cycles while its
-       signature loads, so it should be written between bursts: with groups of under three beats
-       sent back to back, a write within a wait for a new signature, or two writes within about 150
-       cycles, can lose beats to overflow, which are counted.
+     - GROUPS and the SSB registers are taken at each symbol start, THRESH as each SYMBOL record is
+       offered to the report queue, SERVING at each group's removal, TRACK at the start of each
+       step. A write within a few cycles of that moment is taken at it or at the next one: the order
+       is free. A SERVING write that selects an index with no valid signature is in force at once. One
+       that selects an index with a valid signature is in force once that signature has been read
+       into the estimator's cache, about 14 cycles after the write, and later while a new signature
+       is formed or written; the groups removed meanwhile use the signature in force before. No group
+       waits for it.
    * - GROUPS write in the cycle a switch completes
      - The write takes precedence over the mode's defaults.
    * - Record offered while the report queue is full

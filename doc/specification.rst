@@ -95,7 +95,7 @@ the first beat of a new stream is valid: after a reset, a window close or a loss
 A symbol start at the pins reaches the output register 4 to 8 hclk cycles after the ingress edge
 that captured it (4 to 7 in mode W, 5 to 8 in mode N, derived from the capture edge, the write, two
 synchronizer stages and the read). The covariance array adds the cycles in which it withholds
-``beat_ready_next``, up to 13 at a time (see Ingress FIFO depth).
+``beat_ready_next``, up to 12 at a time (see Ingress FIFO depth).
 
 Mode switch
 ~~~~~~~~~~~
@@ -218,34 +218,43 @@ after a stream gap, beats are ignored until the next symbol start and are not co
 EXTRA_BEATS. Both counters saturate at
 0xFFFF.
 
-Each product is formed in two registered stages: two half products against the low and high six
-bits of one operand, then their sum. The next stage adds the two bins and the terms of each value
-(25 bits for a power, 26 bits signed for a cross value). The accumulator adds each beat value to a
-32-bit bank, and the first beat of a group loads it. The closing beat writes its sum into the
-accumulating bank, where the power path reads it, and straight into the hold bank with the group
-index, the last-group flag and the symbol context, and ``grp_valid`` rises three edges after that
-beat is accepted. The context is captured in the cycle after the symbol's start beat is accepted and
+The first stage forms the products of each bin and adds the two terms of each value, registering
+two bin sums of 25 bits a value. The next stage adds the two bins (25 bits for a power, 26 bits
+signed for a cross value). The accumulator adds each beat value to a 32-bit bank, and the first beat
+of a group loads it. The closing beat writes its sum into the accumulating bank, where the power
+path reads it, and straight into the hold bank with the group index, the last-group flag and the
+symbol context, and ``grp_valid`` rises two edges after that beat is accepted. The context is captured in the cycle after the symbol's start beat is accepted and
 moves with that beat through the stages, so a symbol's last group closes with its own context when
-the next symbol starts in the following cycle. The estimator reads the hold bank three words (six values) a
+the next symbol starts in the following cycle. The estimator reads the hold bank four words (eight values) a
 cycle, and between these passes it turns the bank (``grp_rotate``). At each turn value register v
-takes value (v + 6) mod (4 + 2 ``PAIRS``), so the ring holds only the values that ``PAIRS`` builds,
-and in pass p the first three words of the bank present words 3p to 3p + 2. The estimator reads the
+takes value (v + 8) mod (4 + 2 ``PAIRS``), so the ring holds only the values that ``PAIRS`` builds,
+and in pass p the first four words of the bank present words 4p to 4p + 3. The estimator reads the
 removal operands and the sums from those words, with no selection across the bank. A position past
-the last word (3p + l of 2 + ``PAIRS`` or more) is multiplied by zero and adds to no sum. The value
+the last word (4p + l of 2 + ``PAIRS`` or more) is multiplied by zero and adds to no sum. The value
 registers take their own gated clock, enabled by a transfer or a turn. The group index, the flag
 and the context do not turn.
 
 If the hold bank is still full when a group closes, the group waits in the accumulating bank and
 moves to the hold bank at the release. A beat that reached the accumulating bank while it holds a
 waiting group would overwrite it, so a beat is taken only if none can. A beat taken at the next
-edge reaches the bank three edges later, and by then the groups in the two banks and the closes in
-the three stages ahead of the bank must leave the accumulating bank free. ``beat_ready_next`` is
+edge reaches the bank two edges later, and by then the groups in the two banks and the closes in
+the two stages ahead of the bank must leave the accumulating bank free. ``beat_ready_next`` is
 asserted when the groups that the two banks will hold in the next cycle, plus the closes in flight,
 are at most one, or at most two if the estimator promises (``release_soon``) to release the group
-in the hold bank within three cycles. The estimator asserts ``release_soon`` while a group is in its
+in the hold bank within two cycles. The estimator asserts ``release_soon`` while a group is in its
 passes and not in its last cycle, and when no wait will hold in the next cycle, and the array counts
 it only when the hold bank holds a group in the next cycle: that group is then in its passes or
-starts them in that cycle, and is released within three. A waiting group's power byte does not wait.
+starts them in that cycle, and is released within two. A waiting group's power byte does not wait.
+
+A group of passes takes two cycles at every ``PAIRS`` (one pass below ``PAIRS`` = 3, since each
+group needs two map writes). An unaligned group needs no removal and writes no map word. When
+another group closes behind it (a close in the value stage or at the accumulating bank, or a group
+waiting there) and no group of passes is in the removal pipeline, the estimator takes it and releases
+the hold bank in the same cycle, and its entry, which only a symbol's last group needs, goes to the
+removal queue at once. Otherwise it takes the passes like an aligned group, so that the entries stay
+in group order and a symbol's record keeps the latency of an aligned symbol's when groups are far
+apart. One-beat unaligned groups sent back to back are therefore taken as fast as the FIFO delivers
+them.
 
 Log scale
 ~~~~~~~~~
@@ -282,13 +291,22 @@ An occurrence is opened only at sub-symbol 0 and abandoned by any other learning
 place, so at most one occurrence is open, and its sums are one bank of registers, set by the
 opening group. The signature memory holds the signature of index i in words 32i + 16 on, two values
 a word (value 2w in bits 15:0 and value 2w + 1 in bits 31:16), and its other words are not used.
-The validity flags are registers, and the serving index's signature is held in a register cache,
-from which the removal reads it.
+The validity flags are registers, and the signature in force is held in a register cache, from which
+the removal reads it. The quotients of a formation go to a write buffer, which writes them to the
+memory one word a cycle, and to the cache when they belong to the index written to SERVING or the
+one in force; a cached copy of any other index is dropped. After a SERVING write that selects an
+index with a valid signature, the signature is read from the memory into the write buffer while the
+buffer is free, and copied to the cache in a cycle in which no group is between its passes. From the
+next group on that index is in force. A formation takes the buffer first and the read starts again
+after it. The groups never wait for a SERVING write, and they wait for a formation only when it
+forms the index written or the one in force, from the cycle after its last group until its
+quotients reach the cache.
 
 Interference
 ~~~~~~~~~~~~
 
-The serving index j is a register. If s_j is valid, the serving power in a group is
+The serving index j is the one in force (see Serving-cell signature). If s_j is valid, the serving
+power in a group is
 
   alpha = ( sum over a of P_a s_j[a] + 2 sum over pairs k of (CR_k s_j[4+2k] + CI_k s_j[5+2k]) ) >> 14
 
@@ -320,35 +338,39 @@ later and offers the power write at the third edge. A power write takes the map 
 interference write, which waits for the next cycle without one.
 
 The estimator takes a group from the hold bank in the cycle in which ``grp_valid`` rises, unless a
-wait holds, and reads it in one pass of three words a cycle: three passes at ``PAIRS`` = 5 and 6,
-two at 2 to 4 and one at 1. It releases the bank in the third cycle of the group, or in the second
-at ``PAIRS`` = 1 to 4, since each group takes two map writes. Six two-part 33 by 16 multipliers
-take the six values of a pass against the cached signature, the twelve parts of a pass are added,
-and a 54-bit accumulator adds the passes. The open occurrence's sums take each value in its pass.
-T is latched in the first cycle and the symbol level is updated in the second. The interference
-byte is formed three edges after the last pass and waits in a two-entry queue for a cycle without
-a power write, so the interference write leaves about seven edges after ``grp_valid``.
+wait holds. A group of passes (every aligned group, and an unaligned one as Groups gives) is read in
+passes of four words a cycle, two at ``PAIRS`` = 3 to 6 and one at 1 and 2, and releases the bank in
+its second cycle, since each group takes two map writes. Eight two-part 33 by 16 multipliers take the
+eight values of a pass against the cached signature, and a 54-bit accumulator adds the sixteen parts
+of each pass to those before. The open occurrence's sums take each value in its pass. T and the
+symbol level are formed when the group is taken. The interference byte is formed two edges after the
+last pass and goes to a three-entry removal queue, in which a group of passes reserves its entry when
+it starts. An entry waits there for a cycle without a power write, and a symbol's last entry for the
+record path as well; an entry pushed into the empty queue may leave in the same cycle. The
+interference write leaves one cycle after the power write while the estimator is free. An unaligned
+group taken in one cycle pushes an entry only if it is its symbol's last.
 
-A group waits in the hold bank while the serving signature is not in force in the cache. The
-estimator takes SERVING one cycle after the register changes, so that its promise for the next cycle
-knows the index, and a group samples the index, its validity flag and the cache once, when it starts.
-With L the cycle of the last pass of an occurrence's last group, the dividers take the sums at L + 1
-and the quotients are ready at L + 10. If the index is the serving one, the next group starts at
-L + 11; with a zero trace the flag is cleared at L + 1 and the next group starts at L + 2. After a
-SERVING write that selects an index with a valid signature, the cache loads once no group is in its
-passes: the cached index is set when the load starts, and the load takes the quotients if that index
-is being formed, else the write buffer's words in one cycle if the buffer holds it, else 2 + ``PAIRS``
-reads of port 1 of the signature memory, and the next group starts 11 cycles after the load starts. A
-later SERVING write starts the load again. A division's result goes to the cache only for the cached
-index, so a load of another index is never mixed with it.
+A group of passes waits in the hold bank while a formation of the index written to SERVING or of the
+one in force is under way, while the dividers still hold another formation's quotients, and while its
+removal entry finds no room. The estimator takes SERVING one cycle after the register changes, so
+that its promise for the next cycle knows the index, and a group samples the index in force, its
+validity flag and the cache once, when it starts. With L the cycle of the last pass of an
+occurrence's last group, the dividers take the sums at L + 1 and the quotients are ready at L + 10.
+If the index is the one written or in force, the next group starts at L + 11; with a zero trace the
+flag is cleared at L + 1 and the next group starts at L + 2. After a SERVING write that selects an
+index with a valid signature, its 2 + ``PAIRS`` words are read from port 1 of the signature memory
+into the write buffer while the buffer is free, or taken from the buffer while it writes that
+index's new quotients, and copied to the cache in a cycle in which no group is between its passes.
+From the next group on that index is in force. A formation's quotients take the buffer first, and
+the read starts again after them.
 
 At the last group of an occurrence, the dividers, one for each value, take the trace and the sums
 in the cycle after the group's last pass, while the next group may already change the sums. Each
 forms two quotient bits a cycle, so the quotients are ready 8 cycles later. They go to a write
 buffer, which writes the 2 + ``PAIRS`` words of the signature through port 0 in as many cycles, to
-the cache when the index is the serving one or the cached one, and the validity flag is set. An
-occurrence takes four groups, at least 8 cycles, so a second formation never finds the dividers
-busy at ``PAIRS`` = 5 and 6 and waits at most one cycle below.
+the cache when the index is the one written or in force, and the validity flag is set. An
+occurrence takes four groups, at least 8 cycles, so a second formation finds the dividers busy for
+at most two cycles, in which every group of passes waits (see Ingress FIFO depth).
 
 After the interference of a symbol's last group, the estimator sends the SYMBOL record and hands the
 level to the tracker. Every complete symbol gives a record, aligned or not. The groups field of the
@@ -588,29 +610,34 @@ direction, because the writer cannot be throttled.
 
 * The writer stores at most one beat per ``clk_w`` cycle (16.276 ns), the faster ingress clock.
 * The reader pops one beat per hclk cycle and stalls while both group banks are full and the
-  estimator cannot promise a release. That happens while a group waits for a new serving signature
-  (10 cycles after the last group of the serving index's occurrence) or for the signature cache to
-  load after a SERVING write (11 cycles at ``PAIRS`` = 6), from the cycle in which the two banks
-  are full, and, without a wait, for two cycles in three while one-beat groups follow one another.
-  A single wait stalls the reader for at most 13 cycles (measured), and 130 ns of stall admit 8
-  beats. A SERVING write within a wait, or within about 10 cycles after the formation of the serving
-  index, adds a load to it, up to 11 more cycles, and such a stall of up to 22 cycles admits 14 beats.
+  estimator cannot promise a release. With no wait the estimator starts a group of passes every
+  second cycle and takes an unaligned group in the cycle it closes, so the reader stalls only for
+  single cycles, while aligned one-beat groups follow one another. The estimator waits only for a
+  formation. A formation of the index written to SERVING or the one in force holds the groups from
+  the cycle after its occurrence's last group until its quotients reach the cache: one cycle for
+  the request, eight for the dividers and one for the hand-over, 10 cycles. If the dividers are still
+  busy with the formation of another index, the groups also wait for them. An occurrence has at
+  least four groups, which take at least 8 cycles after the previous one's last group, so that
+  formation hands over at most 2 cycles after the next request, and the longest wait is 12 cycles.
+  The removal queue holds a group's entry from its start and delays a start only while the map port
+  takes power writes, one a group, or the report queue takes another source's record. SERVING writes
+  hold no group. The reader therefore stalls for at most 12 cycles, and 120 ns of stall admit 8
+  beats.
 * The write pointer reaches the reader after one ``clk_w`` launch and two hclk stages, about 36 ns
   or 3 beats.
 * The read pointer reaches the writer after one hclk launch and two ``clk_w`` stages, about 43 ns
   or 4 beats with sampling.
 
-The worst occupancy after one single wait from an empty FIFO is 15 beats, so the FIFO has 16 entries
-and 5-bit Gray pointers; a stall that a SERVING write lengthens can overflow it while groups of under
-three beats come back to back. After a stall the reader drains at the rate at which the estimator takes the
-backlog's groups, one every three cycles: a backlog of groups of 3 beats or more clears at up to
-0.39 beats a cycle (1 - 10 / 16.276), one of 2-beat groups at 0.05, so an 8-beat backlog of 2-beat
-groups takes about 150 cycles to clear and a second stall within that time adds to it. The directed runs of short groups measure at most 13
-beats and 12 cycles (``make short-groups``), the probe 13 cycles. The estimator cannot keep up with one-group symbols of
-one beat sent back to back, which arrive every 1.63 cycles in mode W and 2.17 in mode N: the FIFO
-fills and beats are lost from the 27th such symbol on, and two SERVING writes 20 cycles apart while
-2-beat symbols are sent back to back lose 5 beats (``make short-groups-probe``). Losses are counted
-and reported as any overflow.
+The worst occupancy after one stall from an empty FIFO is 15 beats, so the FIFO has 16 entries and
+5-bit Gray pointers. After a stall the estimator takes the backlog's groups faster than they come as
+long as the groups need no more than the map port's one write a cycle: aligned groups of two beats or
+more clear at up to 0.39 beats a cycle, aligned one-beat groups in mode N (one every 2.17 cycles)
+at 0.04, and unaligned groups at the reader's rate. Formations of the serving index come at most
+once a half frame, 140 symbols apart. Aligned one-beat groups sent back to back in mode W close every
+1.63 cycles and need a power and an interference write each, 1.23 writes a cycle against the port's
+one, so the array cannot take them at the ingress rate: the FIFO fills and the beats lost are counted
+and reported as any overflow. Without losses the directed runs measure at most 6 cycles of stall and
+11 beats captured at the pins and not yet taken (``make short-groups``, ``make short-groups-full``).
 
 Group latency
 ~~~~~~~~~~~~~
@@ -625,35 +652,35 @@ A group's power is written to the map at most 10 hclk cycles after its last beat
      - Stage
    * - 1
      - FIFO read into the ingress output register
-   * - 2, 3
-     - products, two stages
+   * - 2
+     - products and the sums of their terms, for each bin
+   * - 3
+     - bin sums
    * - 4
-     - bin and antenna sums
-   * - 5
      - group accumulation, hold bank loaded
-   * - 6, 7
+   * - 5, 6
      - total power and log8
-   * - 8
+   * - 7
      - transport to the map
-   * - 9
+   * - 8
      - map write request register
-   * - 10
-     - SRAM write edge, at the latest
+   * - 9
+     - SRAM write edge
 
 The power path forms every group's byte from its close, and the reader reads a beat only when the
-array takes it at the next edge, so every group's power reaches the bank pins 9 cycles after its
-last beat's FIFO read and the macro writes it at the end of the tenth. An assertion in the RTL checks
-the bound for every aligned group in every simulation of the RTL, counting any cycle that a last beat
-waits in the output register; it fails with one register added before the map.
+array takes it at the next edge, so every group's power reaches the bank pins 8 cycles after its
+last beat's FIFO read and the macro writes it at the end of the ninth, one cycle inside the bound.
+An assertion in the RTL checks the bound for every aligned group in every simulation of the RTL,
+counting any cycle that a last beat waits in the output register.
 
 Estimator rate
 ~~~~~~~~~~~~~~
 
-The estimator takes a group every three cycles at ``PAIRS`` = 5 and 6 and every two below, with
-the waits given in Map words. At one beat per ``clk_w`` cycle a group of L beats closes every 1.63 L
-hclk cycles in mode W, so groups of two beats or more are taken as fast as they come, and the two
-banks take a single one-beat group between longer ones. Only one-group symbols of one beat sent back
-to back outrun it (see Ingress FIFO depth).
+The estimator starts an aligned group every two cycles at every ``PAIRS``, and takes an unaligned
+group in one cycle while groups close back to back. At one beat per ingress clock cycle a group of L
+beats closes every 1.63 L hclk cycles in mode W and 2.17 L in mode N, so every group is taken as fast
+as it comes except aligned one-beat groups sent back to back in mode W, which need more map writes
+than the port takes (see Ingress FIFO depth).
 
 Throughput
 ~~~~~~~~~~
@@ -843,17 +870,18 @@ The doubled output nand takes 0.25 ns where one took 0.36 ns with 39 chains, the
 registers now sit behind the gate and one clone, with trees of four and three levels, and hclk's
 sinks span 0.40 ns, against 0.56 ns on run 027. The hclk root still ends 0.25 ns later in shift than in mode W.
 
-Run 052, the layout of the estimator's rework (RTL of commit 4517707), ends hclk at 3.511 to 3.975
-ns (skew 0.464), the ingress root with its raw-root registers at 2.895 to 3.212 ns in mode W (skew
-0.317) and 2.885 to 3.274 ns in mode N (skew 0.388), and shift at 3.666 to 4.129 ns (skew 0.462), on
-the flow's extraction as sign-off extracts. Shift misses the 4.0 ns limit by 0.129 ns and is listed
-in ``signoff/pending``. hclk ends 75 ps over the 3.90 ns aim, and the hclk and shift skews stand 14
-and 12 ps over the 0.45 ns aim. Run 047, the layout before the rework, had ended shift at 3.908 ns.
-The rework added about 19,000 cells to the frozen outline and moved the placement. The latest sinks
-are registers behind the covariance array's word gates at the west edge, 1,200 to 1,600 um from the
-centre mux, and ``scan_clk`` reaches the centre mux 0.15 ns later than hclk. Run 052's placement
-gave 27 gate clones, 14 region taps and 73 chains. The run records of runs 030 to 039, of runs 040
-to 046 and of runs 048 to 054 give the builds that missed on the way.
+Run 052, the layout of the estimator's first rework (RTL of commit 4517707), ended hclk at 3.511 to
+3.975 ns and shift at 3.666 to 4.129 ns, behind the covariance array's word gates at the west edge.
+Run 059, the layout of the full-rate rework (RTL of commit 2d5abfb), ends hclk at 3.431 to 3.816 ns
+(skew 0.385), the ingress root with its raw-root registers at 3.143 to 3.421 ns in mode W (skew 0.277)
+and 3.164 to 3.442 ns in mode N (skew 0.277), and shift at 3.702 to 4.292 ns (skew 0.589), on the
+flow's extraction as sign-off extracts. Shift misses the 4.0 ns limit by 0.292 ns and is listed in
+``signoff/pending``, and its skew stands 0.139 ns over the 0.45 ns aim. The latest sinks in every
+ingress mode and in shift are registers of the ingress FIFO. The array's smaller placement lets the
+FIFO's entries spread over 407 um in x (10 to 90% of them) against 222 um on run 052, the entry gates'
+trees grow with them, and behind the 1.33 ns ``scan_clk`` trunk west the ingress root sets shift.
+Run 059's placement gave 26 gate clones, 13 region taps and 62 chains. The run records of runs 030 to
+039, 040 to 046, 048 to 054 and 055 to 059 give the builds that missed on the way.
 
 The flow's own extraction read 5 to 9% more capacitance than sign-off's with the same rules, so it put
 shift at 4.053 ns on run 027 against sign-off's 4.001 ns. The router's extractor counts the cells' own
@@ -902,13 +930,15 @@ constraints, registers kept) gave:
 
 ``PAIRS`` = 6 stays below the planned size, so ``PAIRS`` is 6 and the planned size is corrected to
 about 76,000 cells. The size check's ceiling of 172,000 cells is twice the first plan, because
-synthesis settings alone move the count by half, and the check allows 1.5 times the ceiling. The estimator is larger than its first estimate (about 19,600 cells against
-9,000) because it takes a group every three cycles: six two-part 33 by 16 multipliers, 4 + 2
-``PAIRS`` dividers of two bits a cycle, and registers for the open occurrence's sums, the serving
-signature's cache and the write buffer. The tracker (about 9,800 against 7,000) is larger because its
-tables take 2,112 registers, and the covariance array takes about 35,000 cells. The RTL of the
-estimator's rework synthesizes to 93,737 cells with 17,233 registers (74,562 and 15,864 before it;
-runs, synthesis table).
+synthesis settings alone move the count by half, and the check allows 1.5 times the ceiling. The
+estimator is larger than its first estimate (about 9,000 cells) because it starts a group every two
+cycles: eight two-part 33 by 16 multipliers, 4 + 2 ``PAIRS`` dividers of two bits a cycle, and
+registers for the open occurrence's sums, the serving signature's cache and the write buffer. The
+tracker (about 9,800 against 7,000) is larger because its tables take 2,112 registers. The RTL of
+commit 2d5abfb synthesizes to 95,423 cells with 14,316 registers (93,737 and 17,233 at commit
+4517707, 74,562 and 15,864 before the estimator's first rework); the covariance array's first stage
+registers two bin sums a value (800 registers) where the first rework registered four half products and
+four products (3,840).
 
 Floorplan
 ---------
@@ -972,8 +1002,9 @@ covariance array's product stages take a gate for each word, because the clock c
 layout with the turning bank measured 4.248 ns of shift insertion behind the single gate of the half
 products. Release 1.2 added the count of lost tracker slots, the work towards release 1.3 gated the
 SRAM ports and the report store for the power goal, commit ff1d8a3 mended the FIFO's write-side
-reset and the short last groups' power after failing reset and latency runs, and commit 4517707
-reworked the estimator after the failing directed runs of short groups. At the floorplan of runs 014 to 017, with the scan flops
+reset and the short last groups' power after failing reset and latency runs, commit 4517707
+reworked the estimator after the failing directed runs of short groups, and commits 8785713 and
+2d5abfb reworked it and the array again after the failing directed runs at the full ingress rate. At the floorplan of runs 014 to 017, with the scan flops
 swapped in, the standard cells take
 903,420 um² (75,820 cells, taps not counted) and the SRAMs 2,848,445 um². At 56% starting
 utilization the core is (903,420 + 2,848,445) / 0.56 = 6,699,759 um², and at 1.4 to 1 it is
@@ -987,11 +1018,11 @@ holds 896,624 um² of standard cells, 55.3% (893,992 um² and 55.3% on run 025),
 of run 026 is at 59.4% with taps, repair and clock buffers, fillers left out
 (``make check-utilization``).
 
-The estimator's rework (RTL of commit 4517707) brings the floorplan's standard cells to 1,053,415
-um², 57.6% starting utilization, 0.6 points over the tolerance of one point about 56%. The die stays
-at the locked 6,882,000 um², so the outline cannot grow, and the miss is listed in
-``signoff/pending``. The routed design of run 052 is at 62.4% with taps, repair and clock buffers,
-fillers left out.
+The estimator's first rework (RTL of commit 4517707) brought the floorplan's standard cells to
+1,053,415 um², 57.6% starting utilization, 0.6 points over the tolerance of one point about 56%.
+The RTL of commit 2d5abfb, with the array's shorter pipeline, brings them to 977,634 um², 56.5%
+(runs 057 and 058), and the routed design is at 61.7% with taps, repair and clock buffers, fillers
+left out (``make check-utilization``).
 
 Pins
 ~~~~
@@ -1256,10 +1287,10 @@ Clock tree as built
 The hclk pin drives the centre scan mux through one ``buf_16``. The mux's two input nands are
 ``nand2_8`` in the layout, and its output nand (``nand2_8``) has three copies on the same inputs.
 Together the four outputs drive one chain to each region tap and each hclk clock gate, each output
-the chains of one quarter of the endpoints in order of x. On run 052 three outputs drive 19 chains
-each and the fourth 16, 73 in all. Two outputs of 36 chains each took 0.31 to 0.36 ns (run 048), and
-four in place of two cut every hclk path by about 0.09 ns (runs 050 and 052). The regions are found
-by clustering the ungated hclk registers (14 taps on run 052). A gate chain is one head at the
+the chains of one quarter of the endpoints in order of x, 62 chains in all on run 059 (73 on run
+052). Two outputs of 36 chains each took 0.31 to 0.36 ns (run 048), and four in place of two cut
+every hclk path by about 0.09 ns (runs 050 and 052). The regions are found by clustering the ungated
+hclk registers (13 taps on run 059). A gate chain is one head at the
 centre. A tap chain adds a repeater halfway out, and the tap itself, both ``buf_16``, which drives
 0.1 to 0.35 pF about 0.06 ns sooner than a ``clkbuf_16`` at the slow corner. A head is a
 ``clkbuf_16``, whose input loads the mux about half as much as a ``buf_16``'s, unless the balance
@@ -1275,8 +1306,11 @@ clones in all, for 35 gates and 48 chains. At 500 um the placement of the estima
 two covariance word gates in two clones each, within 480 um of their registers, and their trees of
 four levels set the hclk target (runs 048 and 049). At 400 um run 052 has 27 clones: the covariance
 array's value, turn and accumulator gates, the product and half gates of words 1, 3, 6 and 7, the
-estimator's divider gate and its three sum gates, and the ingress reader's output gate. A radius of
-300 um gave 98 chains and a later shift (run 053). The tree builder makes the local trees below the
+estimator's divider gate and its three sum gates, and the ingress reader's output gate. Run 059 has
+26: the value, turn and accumulator gates, the bin gates of words 0, 1, 3 and 7, the estimator's
+multiplier, divider and two sum gates, the tracker's hypothesis table gate and the ingress reader's
+output gate (six clusters within 485 um, the most the clustering takes). A radius of 300 um gave 98
+chains and a later shift (run 053). The tree builder makes the local trees below the
 taps and gates.
 
 The clock input of every SRAM clock gate has a driver of its own, fed from one to four stages above
@@ -1343,8 +1377,12 @@ than the tolerance (0.04 ns) past the latest sink of the chains without them get
 to three a chain. The balance then brings chains up towards the latest window centre that the routed
 chains give before it adds a cell, and keeps that target through its rounds, never past the latest
 sink. A delay cell on routed wires takes more than its guess, so a target taken again in each round
-rose with every overshoot (run 048: 4.08 to 4.47 ns in ten rounds). On run 052 the balances leave 68
-of the 73 heads as ``clkbuf_8`` and five as ``buf_16``. The shift trim and balance follow. The
+rose with every overshoot (run 048: 4.08 to 4.47 ns in ten rounds). On run 052 the balances left 68
+of the 73 heads as ``clkbuf_8`` and five as ``buf_16``. The shift trim and balance follow. The shift
+balance keeps the latest root's arrival after the trim as its target through its rounds and raises
+the other roots to 0.10 ns short of it (``SHIFT_ECO_RESERVE``): a delay cell ahead of a scan mux input
+took up to twice its guess on routed wires, and with a new target in each round the roots raised one
+another from 4.23 to 4.59 ns (run 057). On run 059 only the raw roots take delay there. The
 ingress balance is not repeated: there the delay of the cells it adds cannot be measured, and its
 rounds moved the root's latest centre 0.09 to 0.2 ns later (run 024). The design and timing repair
 that follows is timed on the same extraction.
@@ -1407,25 +1445,24 @@ Scan chains
 ~~~~~~~~~~~
 
 Sixteen scan chains are stitched by location after global placement, each within one clock root,
-and each root takes chains in proportion to its registers. On run 052 three chains in the ingress
-root hold 1,208 registers each and thirteen in the hclk root 1,045 or 1,046. Each chain is a band of
+and each root takes chains in proportion to its registers. On run 059 four chains in the ingress
+root hold 906 registers each and twelve in the hclk root 889 or 890. Each chain is a band of
 registers taken in a loop that starts and ends on the east side. The fourteen raw-root registers are
 in no chain, no chain ends on a synchronizer stage, and ``scan_en`` is distributed by a buffer tree
-(1,475 nets on run 052, at most 31 loads on each).
+(1,229 nets on run 059, at most 31 loads on each).
 
 Shift time is set by the longest chain. Within a root the chain lengths differ by at most one
 register, and the longest chain is at most 5% longer than an even split of all chained registers
 over the sixteen chains. Run 026's chains met both rules: the even split of 15,771 registers was
 986, and the longest chain of 1,013 was 2.8% over it. Chains that cross roots behind lockup latches
 would then have saved under 3% of shift time and are not built. ``make check-scan`` holds both
-rules. Run 052's chains miss the second. The estimator's rework brought the hclk root to 13,595
-chained registers against the ingress root's 3,624, so the even split of 17,219 is 1,076.2 and the
-longest chain, 1,208 registers in the ingress root, is 12.2% over it. No split of sixteen
-single-root chains comes within 5% (four ingress and twelve hclk chains would give 1,133 registers,
-5.3% over), and the miss is listed in ``signoff/pending``.
+rules. Run 052's chains missed the second: the estimator's first rework brought the hclk root to
+13,595 chained registers against the ingress root's 3,624, and no split of sixteen single-root chains
+came within 5%. The full-rate rework leaves 10,678 in the hclk root, so the even split of 14,302 is
+893.9 and the longest chain, 906 registers in the ingress root, is 1.4% over it (run 059).
 
 The scan shift simulation (``make scan-shift``) shifts a marker and a 1,024-bit pattern through
-every chain of the routed netlist and passes on run 052. ``make check-scan`` traces the chains from
+every chain of the routed netlist and passes on run 059. ``make check-scan`` traces the chains from
 the routed DEF on its own: sixteen chains, each in one root, every scan flop in one chain, no chain
 ending on a synchronizer stage, ``scan_en`` through a buffer tree of at most 64 loads a net, and the
 flow's chain listing matches. On the first routed netlists it failed the
@@ -1508,10 +1545,21 @@ symbols on consecutive ``clk_w`` edges, one-beat symbols every 16 edges through 
 formation, 40 symbols back to back with SSB marks on every index (G 1 with L 2 to 27, G 2 and G 3 with
 L 1 to 10, and G 1 with L 2 to 12 at ``PAIRS`` = 1), and two SERVING writes during two-beat symbols. Each
 setting checks that no beat is lost or waits in the ingress output register, that every aligned
-group's power is at the bank pins 8 cycles after the array takes its last beat, and every map byte
-and SYMBOL record against the model; it fails on the RTL before the estimator's rework in every setting
-(52 of them with beats lost), and with one register added before the map. ``make short-groups-probe`` reports longer runs
-outside CI. The mode-switch
+group's power is at the bank pins at most 8 cycles after the array takes its last beat (7 on the
+RTL of commit 2d5abfb), and every map byte and SYMBOL record against the model; it fails on the RTL
+before the estimator's first rework in every setting (52 of them with beats lost), and with two
+registers added before the map. ``make short-groups-probe`` reports longer runs outside CI.
+``make short-groups-full`` runs 28 settings at the full ingress rate in phases (transfers, waits for
+SIG_VALID, register writes, an ``fe_rst_n`` pulse and SERVING writes): one-beat unaligned symbols, 30,
+60 and 120 back to back in modes W and N at ``PAIRS`` = 6 and 1; aligned one-beat bursts of 80, 200
+and 479 symbols at ``PAIRS`` = 1, each after its own transfer, whose losses are counted and whose
+records and map writes are checked against the symbols kept; SERVING written 1 to 4 times, 20 to 100
+cycles apart, during 200 two-beat symbols, aligned and after an ``fe_rst_n`` pulse; aligned one-beat
+symbols back to back in mode N; and a cached signature dropped when its index forms again. Every
+setting but the bursts must lose no beat. Every run of the bench checks that each group's
+interference byte is written once. On the RTL of commit 4517707, 17 of the first 27 settings fail.
+``make short-groups-full-mutants`` runs it on three survivors of sign-off's draw, each of which must
+fail. The mode-switch
 simulation runs W to N, N to W to N with the second MODE write four cycles after the first, and N to
 W with a late CONFIRM, in four-state simulation. It measures every phase of the muxed ingress clock
 against 8.1 ns and follows each beat by a serial number in its data. The same bench runs on the

@@ -45,8 +45,15 @@ Standard cells exclude the 11 SRAMs; the last columns leave out buffers and tie 
      - 17,233
      - 92,776
      - 937,792
+   * - 6 (full-rate rework, 2d5abfb)
+     - 95,423
+     - 95,412
+     - 897,648
+     - 14,316
+     - 94,070
+     - 881,057
 
-At ``PAIRS`` = 6 the block stayed below the first plan of 86,000 cells (about 76,000 after the first synthesis), and ``PAIRS`` = 1 is 39% smaller. The estimator's rework, which takes a group every three cycles, brings ``PAIRS`` = 6 to 93,737 cells.
+At ``PAIRS`` = 6 the block stayed below the first plan of 86,000 cells (about 76,000 after the first synthesis), and ``PAIRS`` = 1 is 39% smaller. The estimator's first rework, which took a group every three cycles, brought ``PAIRS`` = 6 to 93,737 cells; the full-rate rework, with eight multipliers and the array's shorter pipeline, gives 95,423 cells with 3,000 registers fewer.
 
 Layout
 ------
@@ -359,10 +366,34 @@ Area is the placed area of cells, taps and SRAMs, and utilization is that area o
      - 0
      - 0
      - not counted
+   * - `055 to 057 <055_full_rate.rst>`_
+     - GDS, the full-rate RTL (055 and 056 on intermediate RTL); shift insertion missed (4.559 ns on 057)
+     - +0.005 (055), +0.028 (057), in the eco
+     - not recorded
+     - 0.221 (057, in the eco)
+     - 0
+     - 0
+     - not counted
+   * - `058 <055_full_rate.rst>`_
+     - clock tree, a tap for each cluster of ungated ingress registers (stopped in global routing)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not counted
+   * - `059 <055_full_rate.rst>`_
+     - GDS, the routed shift balance's target kept; shift insertion missed (4.292 ns)
+     - 0.030 (extracted)
+     - 0
+     - 0.206 (extracted)
+     - 0
+     - 0
+     - 4,178,360 (62%)
 
 Runs 010 and 011 were timed without wire delay, as the record of runs 012 to 016 explains; from run 012 on the
 routed figures carry the extracted wires.
 From run 008 on, timing is the worst over the three modes (``func_w``, ``func_n``, ``scan_shift``), each read from its own constraints.
 Overflow counts tracks over the capacity left by the layer adjustments of the global router; every such edge still had free tracks. From run 026 on it is that of the final global route, by OpenROAD's global router, whose guides detailed routing follows.
 
-``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote its ``wimble_cli`` rows on run 052 (commit f003d9c, layout of 4154cbd), and sign-off's record check compares each later whole run's main figures with them; the ``wimble_cli_eco`` rows are release 1.2's (run 029).
+``signoff.csv`` is generated: ``signoff run signoff/wimble_cli.toml --record`` wrote its ``wimble_cli`` rows on run 059 (commit ea59566, layout of a13b753), and sign-off's record check compares each later whole run's main figures with them; the ``wimble_cli_eco`` rows are release 1.2's (run 029).

@@ -1,18 +1,18 @@
 name,figure,value
-wimble_cli,bench_symbol_cycles,2683
-wimble_cli,cell_area_um2,1.31215e+06
+wimble_cli,bench_symbol_cycles,2678
+wimble_cli,cell_area_um2,1.26695e+06
 wimble_cli,core_area_um2,6.76844e+06
 wimble_cli,die_area_um2,6.882e+06
 wimble_cli,excepted_endpoints,3644
 wimble_cli,exceptions,26
-wimble_cli,hold_slack_ns,0.193099
+wimble_cli,hold_slack_ns,0.205994
 wimble_cli,max_delays_ns,71.276
 wimble_cli,period_ns,10
-wimble_cli,power_mw,126.778
-wimble_cli,setup_slack_ns,0.042638
-wimble_cli,synth_cells,93726
-wimble_cli,timed_endpoints,121278
-wimble_cli,wire_length_um,5.66465e+06
+wimble_cli,power_mw,114.55
+wimble_cli,setup_slack_ns,0.029683
+wimble_cli,synth_cells,95412
+wimble_cli,timed_endpoints,103689
+wimble_cli,wire_length_um,5.81115e+06
 wimble_cli_eco,bench_symbol_cycles,2694
 wimble_cli_eco,cell_area_um2,1.09779e+06
 wimble_cli_eco,core_area_um2,6.76844e+06

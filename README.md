@@ -9,52 +9,53 @@ It is one flat block, `wimble_cli`, on sky130hd with eleven SRAM macros, at 100 
 
 ![routed layout](doc/layout.png)
 
-The sources hold release 1.2's function (the lost-slot count, ID 0x5743_0102) with three repairs, and
+The sources hold release 1.2's function (the lost-slot count, ID 0x5743_0102) with four repairs, and
 the testbench and its cases are locked with the limits. The FIFO's write side takes the hclk reset as
-well as `fe_rst_n`; a power path forms every group's power byte from its close; and the estimator takes
-a group every three cycles, so that a short group no longer stalls the ingress. For the last, the
-estimator reads the hold bank three words a cycle against a register cache of the serving signature,
-keeps the open occurrence's sums in registers and forms signatures two quotient bits a cycle, and the
-reader moves a beat out of the FIFO only when the covariance array will take it at the next edge. The
-reworked RTL (commit 4517707) synthesizes to 93,737 cells (74,562 before) and is laid out as run 052
-(the layout of commit 4154cbd, rebuilt byte for byte by `make final` and by a fresh clone's CI), on release 1.2's outline, pins
-and pin order. A whole `signoff run signoff/wimble_cli.toml --record` on run 052 ended SIGNOFF PASS with 30 checks passed (frozen, levels, faults and record not applicable) and
-wrote the `wimble_cli` rows of `runs/signoff.csv`. Three targets of the project's own stay missed and
-are listed in `signoff/pending`: shift insertion (4.129 ns against 4.0 ns), the starting utilization
-(57.6% against 56% within one point) and the scan chain balance (the longest chain 12.2% over the even
-split against 5%); the added cells on the frozen outline are the cause of all three. Release 1.3
-itself (the release run, its tag and the fresh-clone runs) is not made yet, so the last release is 1.2
+well as `fe_rst_n`; a power path forms every group's power byte from its close; the estimator starts
+an aligned group every two cycles and takes an unaligned one in one cycle, so that groups are taken at
+the ingress rate; and a SERVING write holds no group. For the last two, the estimator reads the hold
+bank four words a cycle against a register cache of the serving signature, stages a newly selected
+signature in its write buffer and copies it to the cache between groups, and reserves each group's
+removal entry when the group starts, and the covariance array forms its products and their term sums
+in one stage. The RTL of commit 2d5abfb synthesizes to 95,423 cells with 14,316 registers and is laid
+out as run 059 (the layout of commit a13b753), on release 1.2's outline, pins and pin order. A whole
+`signoff run signoff/wimble_cli.toml --record` on run 059 (at commit ea59566) ended SIGNOFF PASS with
+30 checks passed (frozen, levels, faults and record not applicable) and wrote the `wimble_cli` rows of
+`runs/signoff.csv`.
+Shift insertion stays missed and listed in `signoff/pending` (4.292 ns against 4.0 ns), and the
+hand-off models miss their 20 ps match on the AHB read data outputs (28.3 ps). Release 1.3 itself
+(the release run, its tag and the fresh-clone runs) is not made yet, so the last release is 1.2
 (commit 41fdcca, tag `v1.2`). The releases, and how each rebuilds from its commit, are in
-`doc/releases.rst`. Runs 039 and 047 rebuild from commits 30b95a2 and f1a7b2a; the rework needs every
-stage from synthesis on, so no eco script or patch was set aside.
+`doc/releases.rst`. Runs 039, 047 and 052 rebuild from commits 30b95a2, f1a7b2a and 4154cbd; the
+rework needs every stage from synthesis on, so no eco script or patch was set aside.
 
 ## Targets and results
 
-Layout figures are those of run 052, the layout of commit 4154cbd, with the RTL of commit 4517707
-(record in `runs/048_estimator_rate.rst`; run 047's in `runs/047_rtl_repairs.rst`). Records of the
+Layout figures are those of run 059, the layout of commit a13b753, with the RTL of commit 2d5abfb
+(record in `runs/055_full_rate.rst`; run 052's in `runs/048_estimator_rate.rst`). Records of the
 runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power, workload in `func_w` at the typical corner | at most 160.5 mW, aimed at 151.6 mW (10% and 15% below release 1.2's 178.41 mW) | 126.78 mW (125.13 mW on run 047, 178.41 mW on release 1.2's run 029), of which 44 mW is the SRAMs' fixed allowance; an estimate, since the SRAMs have only a typical view and the Liberty charges a deselected clock edge as a selected one (specification, Power) | sign-off `power` and `goals`, run 052 |
-| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0, setup aimed at +0.05 ns | setup +0.042 ns, 8 ps short of the aim, hold +0.193 ns (66 of 66 items); paths through SRAM pins are estimates, since the SRAMs have a typical view only, derated by 10% | sign-off `slack`, run 052 |
-| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,683 | sign-off `bench`, run 052 |
-| Group power written after its last beat leaves the FIFO | 10 hclk cycles | 9 cycles from the FIFO read to the map's bank pins, the macro writing at the tenth edge, for every aligned group of the testbench runs (RTL assertion), of the short last groups after 72-beat groups and of the 62 settings of short groups sent quickly; no beat waits in the ingress output register | testbench, `make group-latency`, `make short-groups`, RTL of 4517707 |
-| Beats lost to overflow with short groups sent back to back | none | none in 62 settings (one-beat bursts, one-beat symbols every 16 edges through an SSB formation, 40 symbols back to back with SSB marks on every index at G 1 with L 2 to 27 and G 2 and 3 with L 1 to 10, and at `PAIRS` = 1); FIFO backlog at most 13 beats; one-group symbols of one beat sent back to back lose beats from the 27th (weaknesses) | `make short-groups`, `make short-groups-probe`, RTL of 4517707 |
-| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows, also with either reset in each step of a switch | `make mode-switch`, `make resets`, `make mode-switch-netlist`, run 052 |
-| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 052 |
-| Insertion delay, slow corner with the derates | 4.0 ns, aimed at 3.90 ns | hclk 3.975 ns, ingress 3.274 ns, shift 4.129 ns, over the limit and listed in `signoff/pending` | `make clock-check`, run 052 |
-| Skew per domain, slow corner | 0.6 ns, aimed at 0.45 ns | hclk 0.464 ns, clk_w 0.317 ns, clk_n 0.388 ns, shift 0.462 ns | `make clock-check`, run 052 |
-| Synthesized cells, `PAIRS` = 6 | about 76,000 planned; the size check's ceiling is 172,000 | 93,726 (92,765 without buffers and ties) | sign-off `size`, run 052 |
-| Die | 1.4:1, at most 6,882,000 um² (a goal of the limits) | 3,100 x 2,220 um, 6.882 mm², the outline of release 1.2 | sign-off `goals`, run 052 |
-| Pins and pin order | those of release 1.2 | equal; the LEF differs from release 1.2's only in the pins' antenna figures | `make handoff`, run 052 |
-| Starting and final utilization, fillers left out | 56% within one point; final at most 70% | 57.6% starting, listed in `signoff/pending`; 62.4% final | `make check-utilization`, run 052 |
-| Spare cells for ECOs | about 0.5% of the cells on a regular grid, and within reach of the tracker's and the report unit's control logic | 48 grid groups, 384 cells, the farthest 11.8 um from its point; two more groups of ten cells, within 28.1 um of the centre of the tracker's slot-queue registers and 29.2 um of the report unit's | `make check-floorplan`, run 052 |
-| Global routing overflow, router DRC, antennas | none | 0, 0, 0 | run 052; sign-off `routing`, `antenna` |
-| DRC and LVS (sign-off's decks) | clean | clean: DRC 3 of 3 items with the kit's 236 rules and its density rules, 572,994 fill shapes on met1 to met4, LVS 11 of 11 items; the SRAMs are the kit's black boxes | sign-off, run 052 |
-| Static IR drop | 3% per rail | 0.024% (0.44 mV, the larger rail) (ideal supplies at every met5 strap end, since no bump plan is given) | sign-off `ir`, run 052 |
-| Scan chains | 16, each in one root; within a root at most one register apart; the longest at most 5% over the even split | 16; 3 x 1,208 and 13 x 1,045 or 1,046; the longest 12.2% over the split, listed in `signoff/pending` | `make check-scan`, run 052 |
-| Hand-off views against the layout | LEF and pins as placed; models within 20 ps of flat timing and of the clock check | LEF and pin order match the routed DEF; port slacks within 7.2 ps, insertion within 2 ps | `make handoff-check`, run 052 |
+| Power, workload in `func_w` at the typical corner | at most 160.5 mW, aimed at 151.6 mW (10% and 15% below release 1.2's 178.41 mW) | 114.55 mW (126.78 mW on run 052, 178.41 mW on release 1.2's run 029), of which 44 mW is the SRAMs' fixed allowance; an estimate, since the SRAMs have only a typical view and the Liberty charges a deselected clock edge as a selected one (specification, Power) | sign-off `power` and `goals`, run 059 |
+| Setup and hold, every mode and corner, extracted wires, 5% derates | >= 0, setup aimed at +0.05 ns | setup +0.030 ns, 20 ps short of the aim, hold +0.206 ns (66 of 66 items); paths through SRAM pins are estimates, since the SRAMs have a typical view only, derated by 10% | sign-off `slack`, run 059 |
+| Throughput: `symbol_cycles` (mode W, real clock rates) | 1,638 to 3,571 | 2,678 | sign-off `bench`, run 059 |
+| Group power written after its last beat leaves the FIFO | 10 hclk cycles | 8 cycles from the FIFO read to the map's bank pins, the macro writing at the ninth edge, for every aligned group of the testbench runs (RTL assertion), of the short last groups after 72-beat groups and of the 90 settings of short groups; no beat waits in the ingress output register | testbench, `make group-latency`, `make short-groups`, `make short-groups-full`, RTL of 2d5abfb |
+| Beats lost to overflow with groups at the full ingress rate | none | none in 62 settings of short groups and 26 of 28 at the full rate (one-beat unaligned symbols back to back in modes W and N, aligned ones in mode N, SERVING written 1 to 4 times under two-beat symbols); aligned one-beat symbols back to back in mode W need 1.23 map writes a cycle and lose beats, counted (the two burst settings, open items) | `make short-groups`, `make short-groups-full`, RTL of 2d5abfb |
+| Mode switch: shortest pulse on the muxed ingress clock | 8.1 ns | 8.138 ns on the RTL and on the routed netlist, no beat lost or duplicated outside the windows, also with either reset in each step of a switch | `make mode-switch`, `make resets`, `make mode-switch-netlist`, run 059 |
+| Scan shift through every chain of the routed netlist | every bit at the listed length | 16 of 16 chains pass | `make scan-shift`, run 059 |
+| Insertion delay, slow corner with the derates | 4.0 ns, aimed at 3.90 ns | hclk 3.816 ns, ingress 3.442 ns, shift 4.292 ns, over the limit and listed in `signoff/pending` | `make clock-check`, run 059 |
+| Skew per domain, slow corner | 0.6 ns, aimed at 0.45 ns | hclk 0.385 ns, clk_w 0.277 ns, clk_n 0.277 ns, shift 0.589 ns | `make clock-check`, run 059 |
+| Synthesized cells, `PAIRS` = 6 | about 76,000 planned; the size check's ceiling is 172,000 | 95,423 (94,070 without buffers and ties) | sign-off `size`, run 059 |
+| Die | 1.4:1, at most 6,882,000 um² (a goal of the limits) | 3,100 x 2,220 um, 6.882 mm², the outline of release 1.2 | sign-off `goals`, run 059 |
+| Pins and pin order | those of release 1.2 | equal; the LEF differs from release 1.2's only in the pins' antenna figures | `make handoff`, run 059 |
+| Starting and final utilization, fillers left out | 56% within one point; final at most 70% | 56.5% starting, 61.7% final | `make check-utilization`, run 059 |
+| Spare cells for ECOs | about 0.5% of the cells on a regular grid, and within reach of the tracker's and the report unit's control logic | 48 grid groups, 384 cells, the farthest 14.8 um from its point; two more groups of ten cells, within 26.6 um of the centre of the tracker's slot-queue registers and 20.8 um of the report unit's | `make check-floorplan`, run 059 |
+| Global routing overflow, router DRC, antennas | none | 0, 0, 0 | run 059; sign-off `routing`, `antenna` |
+| DRC and LVS (sign-off's decks) | clean | clean: DRC 3 of 3 items with the kit's 236 rules and its density rules, 571,428 fill shapes on met1 to met4, LVS 11 of 11 items; the SRAMs are the kit's black boxes | sign-off, run 059 |
+| Static IR drop | 3% per rail | 0.033% (0.59 mV, the larger rail) (ideal supplies at every met5 strap end, since no bump plan is given) | sign-off `ir`, run 059 |
+| Scan chains | 16, each in one root; within a root at most one register apart; the longest at most 5% over the even split | 16; 4 x 906 and 12 x 889 or 890; the longest 1.4% over the split | `make check-scan`, run 059 |
+| Hand-off views against the layout | LEF and pins as placed; models within 20 ps of flat timing and of the clock check | LEF and pin order match the routed DEF; insertion within 3 ps; port slacks up to 28.3 ps below flat timing on `ahb_hrdata` at the slow corner, over the limit (open items) | `make handoff-check`, run 059 |
 
 ## Status
 
@@ -65,13 +66,21 @@ Closed:
   reset simulation applies that reset alone first, and failed before the repair at seeds 66 and
   118); a short last group's power is written within the bound (`make group-latency`, short last
   groups of 1 to 10 beats after 72-beat groups, which failed before the repair in all 40 symbols);
-  and the estimator takes a group every three cycles, so that no group waits in the ingress output
-  register and short groups sent back to back lose no beat (`make short-groups`, 62 settings, all of
-  which fail before the rework, 52 of them with beats lost). The RTL's latency assertion is
-  armed for every aligned group and now fails with one register added before the map (it had
-  allowed two cycles more than the bound).
-- The revised plan of the estimator reviewed against the requirements (ER-1 to ER-10 in the design
-  review); its three serious cases were already ruled out by the RTL and are now stated in the plan.
+  the estimator's first rework, so that no group waits in the ingress output register and short
+  groups sent back to back lose no beat (`make short-groups`, 62 settings, all of which fail before
+  it, 52 of them with beats lost); and the full-rate rework (commits 8785713 and 2d5abfb): one-beat
+  unaligned symbols back to back lose no beat in modes W and N at `PAIRS` = 6 and 1, aligned one-beat
+  symbols back to back lose none in mode N, SERVING written 1 to 4 times under two-beat symbols loses
+  none, and bursts of one-beat symbols after SSB transfers at `PAIRS` = 1 keep every SYMBOL record once
+  and in order with no RTL assertion (`make short-groups-full`, 28 settings, of which 17 fail on the
+  RTL of 4517707; the 28th was not run on it). The RTL's latency assertion is armed for every aligned
+  group; the power reaches the bank pins 8 cycles after the FIFO read, one inside the bound, and the
+  assertion fails with two registers added before the map.
+- The first revised plan of the estimator reviewed against the requirements (ER-1 to ER-10 in the
+  design review); its three serious cases were already ruled out by the RTL and are now stated in the
+  plan. The full-rate revision has had no such review.
+- Starting utilization 56.5% (977,634 um² of cells with the scan flops) and the scan chain balance
+  (4 ingress chains of 906 and 12 hclk chains of 889 or 890, 1.4% over the even split), run 059.
 - The power breakdown of release 1.2 (`make power-breakdown`, whose total equals sign-off's) and the
   datapath toggles by beat (`make power-toggles`), from which the changes were chosen.
 - The clock gates of release 1.3, reviewed against the requirements before the RTL change (PG-1 to
@@ -89,15 +98,20 @@ Closed:
   scan shift on the netlist, the hand-off views, the power breakdown.
 
 Open:
-- Shift insertion: 4.129 ns against the 4.0 ns limit on run 052 (hclk 3.975 ns, 75 ps over the 3.90
-  ns aim), listed in `signoff/pending`. The estimator's rework added 19,000 cells to the frozen outline
-  and moved the placement; seven builds (runs 048 to 054) brought shift from 5.021 ns down to 4.129 ns
-  (record of runs 048 to 054). The latest sinks are registers behind the covariance array's word
-  gates at the west edge, and `scan_clk` reaches the centre mux 0.15 ns after hclk.
-- Starting utilization 57.6% against 56% within one point, and the scan chain balance (the longest
-  chain 12.2% over the even split against 5%): both follow from the same added cells, since the die
-  stands at the locked limit and the ingress root keeps its 3,624 registers; listed in
-  `signoff/pending`, and the utilization and scan checks pass only while they are listed.
+- Shift insertion: 4.292 ns against the 4.0 ns limit on run 059 (hclk 3.816 ns and the ingress root
+  3.421 ns in modes W and N), listed in `signoff/pending`. The latest sinks are ingress FIFO
+  registers: the array's smaller placement lets the FIFO spread over 407 um against 222 um on run 052,
+  and the ingress root comes 0.21 ns later than there, behind 1.33 ns of `scan_clk` trunk in shift. A
+  tap for each cluster of the ungated ingress registers made the FIFO gates 0.6 ns later (run 058,
+  stopped), and the routed shift balance, which had raised the roots to 4.559 ns (run 057), now keeps
+  its first target (record of runs 055 to 059).
+- The hand-off timing models lie up to 28.3 ps below flat timing at the slow corner on the AHB read
+  data outputs against 20 ps (`make handoff-check` fails on run 059; 7.2 ps on run 052). Insertion
+  matches within 3 ps. The cause was not found, so `make signoff` fails on that check.
+- Aligned one-beat groups sent back to back in mode W close every 1.63 cycles and need a power and
+  an interference write each, 1.23 map writes a cycle against the port's one: the array throttles,
+  the FIFO overflows and the beats lost are counted and reported (`make short-groups-full`,
+  settings `burst_w1` and `burst_w1_ssb`, which check the records and writes of the symbols kept).
 - Release 1.3: `signoff run --release`, the tag, a fresh clone's `.ci/run` and `make signoff`, and a
   fresh clone of release 1.2's commit rebuilding run 029 byte for byte. Fresh clones of commits
   c2b894c and 52cfd87 ran `.ci/run` with an empty HOME and CI=true (environment cleared but PATH,
@@ -106,27 +120,30 @@ Open:
   `make signoff` was not run.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
   boxes at their pins, and the gates change exactly what their clock pins see.
-- Sign-off draws its mutants from the RTL, so the rework brought a new draw, at the bar of 26 of 30.
-  Its survivors are 1 (the dividers' run left out of the estimator's wait for a new serving
+- Sign-off draws its mutants from the RTL, so the full-rate rework brought a new draw, at the bar of
+  26 of 30 in the whole draw. Its survivors there are 1 (the dividers' run left out of the estimator's wait for a new serving
   signature: the locked testbench has no group within nine cycles of a formation, and
   `make short-groups` fails on it, `make short-groups-mutant`), 9
   (the tracker queue's frame without reset: proved equal on release 1.1's tracker in 729 s, run 028;
   on the current tracker, which holds release 1.2's lost-slot count, `make mutant-proof-9` ended
   with no answer after 2,911 s on three threads and 2,932 s on four; proved equivalent in 2 s on the
   slot queue with the head's frame shown only while the head is valid, since the tracker reads it
-  only between taking a valid head and releasing it, `make mutant-proof-9_framed`), 29
+  only between taking a valid head and releasing it, `make mutant-proof-9_framed`), 28
   (the power path's word address loaded in every cycle but that of a close: the locked testbench has
   no one-beat group after a group of another word, and `make group-latency` fails on it,
-  `make group-latency-mutant`), 106 (a slot opened by another slot's symbol takes the old classes but
-  not their presence bits: proved equivalent on the slot queue with its classes masked by presence,
-  `make mutant-proof-106`) and 11 (the map bank select without reset): its write enable is still
+  `make group-latency-mutant`) and 11 (the map bank select without reset): its write enable is still
   reset, so the accesses that a stale select adds in and just after a reset are reads whose data no
   output uses. It is proved equivalent on the map with its read data shown only with `rd_done`, as
   the register unit takes them, and a two-word memory model in place of each SRAM wrapper
   (`make mutant-proof-11`, 31 s, and the select with no reset at all, `make mutant-proof-11_loaded`;
   both fail at the map's own ports or with the write enable's reset removed too). The model leaves
   out the clock gates and holds two of a bank's 512 words, and the checker cannot see the macros'
-  select pins, which the mutant does change in reset.
+  select pins, which the mutant does change in reset. The survivors of the control draw are 102 (a
+  cached signature of a reformed index kept), 103 (removal queue entry 1 written at pushes to other
+  entries) and 104 (a reloaded signature never copied to the cache), on which `make short-groups-full`
+  fails (`make short-groups-full-mutants`, in CI), and 108 (a slot opened by another slot's symbol
+  takes the old classes but not their presence bits: proved equivalent on the slot queue with its
+  classes masked by presence, `make mutant-proof-108`).
 - met5 is not filled: its straps are the block's supply pins, and chip assembly fills met5 with the
   top's own straps. The kit's density deck has no minimum and no windows.
 - The IR drop is computed with ideal supplies on every met5 strap end; no bump or pad plan is given.
@@ -149,7 +166,9 @@ Weaknesses found and not mended:
   the median and up to 0.39 ns later. The routed stage lowers its latest chains and keeps its first
   target, but cannot take a delay cell out (removing the fastest ones on re-extracted wires gained
   nothing, run 051), and trim and balance steps are coarse (0.02 to 0.32 ns) against a 0.04 ns
-  tolerance.
+  tolerance. The full-rate rework's smaller array let the ingress FIFO spread and moved the latest
+  sinks to the ingress root (runs 055 to 059); a delay cell ahead of a scan mux input takes up to
+  twice its guess on routed wires, so the routed shift balance keeps its first target and a reserve.
 - Twice the width and spacing on the clock trunks was judged on the router's extraction only. The
   centre `scan_clk` trunk runs on met4 alone, against met4's direction; with met3 as well it put
   shift 0.03 ns later (run 054).
@@ -188,18 +207,18 @@ Weaknesses found and not mended:
   silicon the clear acts on the level. The writer's reset register has no reset and its clock stops
   in reset, so at the first ingress edge after a release the writer acts once on its old state before
   the reset takes hold; the handshake then clears the pointer, and no run showed a fault.
-- The estimator takes a group every three cycles, so one-group symbols of one beat sent back to back
-  (one every 1.63 cycles in mode W, 2.17 in mode N) fill the FIFO, and beats are lost from the 27th
-  such symbol on, counted and reported (`make short-groups-probe`). Every symbol of two beats or
-  more is taken as fast as it comes.
-- A SERVING write that selects an index with a valid signature holds the estimator up to 11 cycles
-  while the cache loads. With symbols of two beats sent back to back, a write within a wait for a new
-  serving signature, or two writes within about 150 cycles, can lose beats: two writes 20 cycles apart
-  lost 5 (`make short-groups-probe`, ER-4). The interface asks for SERVING to be written between
-  bursts; a shadow cache would remove the wait. The budget's worst single stall (13 cycles) is the
-  directed runs' measurement, not a bound derived from the RTL.
+- The reader's worst stall (12 cycles, a formation of the serving index waiting for the dividers of
+  another) is derived from the RTL in the specification's Ingress FIFO depth; the directed runs reach
+  6 cycles without losses (`aligned_n6_ssb`, with occurrences of every index one after another), and
+  none was built to reach the derived case. Repeated formations of
+  the serving index come a half frame apart at the least, and the drain of aligned one-beat groups in
+  mode N (0.04 beats a cycle) is the slowest.
+- A SERVING write is in force about 14 cycles after the register changes, later while a new
+  signature is formed or written; groups removed meanwhile use the signature in force before. The
+  short-groups benches leave the interference bytes within 30 cycles of a write out of their map
+  check.
 - Sign-off's mutant check stands at its bar (26 of 30 caught in the whole draw): one more survivor
-  in a later draw fails it.
+  in a later draw fails it. Its draws follow the RTL; the last two RTL changes each drew anew.
 - The SRAM clock feeds are chosen on placement estimates with a delay model fitted on two points
   (runs 042 and 044); the routed balance can raise an early SRAM pin but not lower a late one.
 - The netlist mode-switch run observes the array's ready register, but no delay;
@@ -213,7 +232,8 @@ The test command is `make ci`. It runs the model's checks and the tests of the p
 scripts, `signoff run` for lock, design, bench, coverage and mutants, the mode-switch, reset and
 four-state simulations, the directed run of short last groups and its mutant (`make group-latency`,
 `make group-latency-mutant`), the directed runs of short groups sent quickly and their mutant
-(`make short-groups`, `make short-groups-mutant`), the testbench at `PAIRS` = 1 to 5, the group slot check on every testbench
+(`make short-groups`, `make short-groups-mutant`), the directed runs at the full ingress rate and
+their mutants (`make short-groups-full`, `make short-groups-full-mutants`), the testbench at `PAIRS` = 1 to 5, the group slot check on every testbench
 run (`make group-slot-check`), the proofs of the gated units (`make gating-proofs`), the flow at full size through detailed routing, the eco stage, fill
 and GDS, the floorplan check, `signoff run --early` on the placed design, equivalence of the placed
 and final netlists, and on the routed layout sign-off's placement, macros, grid, routing, antenna,
@@ -231,7 +251,7 @@ path-classes` and `make clock-check-signoff` read a whole sign-off run's output 
 default `build/signoff/wimble_cli`). Other targets: `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco`, `make final`, `make image`, `make check-floorplan`, `make
 clock-check`, `make check-utilization`, `make check-scan`, `make function`, `make mode-switch`,
-`make xcheck`, `make resets`, `make group-latency`, `make group-latency-burst`, `make short-groups`, `make short-groups-probe`, `make pairs`, `make scan-shift`, `make mode-switch-netlist`, `make
+`make xcheck`, `make resets`, `make group-latency`, `make group-latency-burst`, `make short-groups`, `make short-groups-probe`, `make short-groups-full`, `make pairs`, `make scan-shift`, `make mode-switch-netlist`, `make
 early`, `make equiv`, `make mutant-proofs`, `make gating-proofs`, `make power-breakdown` and `make
 power-toggles`. `build/` holds every result and can be emptied.
 
