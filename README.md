@@ -116,8 +116,9 @@ Open:
   fresh clone of release 1.2's commit rebuilding run 029 byte for byte. Fresh clones of commits
   c2b894c and 52cfd87 ran `.ci/run` with an empty HOME and CI=true (environment cleared but PATH,
   PDK_ROOT and FLOW_HOME) to the end with no failure, in 46 and 50 minutes on eight threads (16 and
-  20 over the 30-minute aim), and rebuilt run 052 byte for byte (`6_final.def` md5 27fddaf2); their
-  `make signoff` was not run.
+  20 over the 30-minute aim), and rebuilt run 052 byte for byte (`6_final.def` md5 27fddaf2); a
+  fresh clone of commit 92ce056 did the same in 54 minutes and rebuilt run 059 byte for byte
+  (`6_final.def` md5 640c5f01). Their `make signoff` was not run.
 - The SRAM clock gating is not proved by the equivalence checker: it compares the macros as black
   boxes at their pins, and the gates change exactly what their clock pins see.
 - Sign-off draws its mutants from the RTL, so the full-rate rework brought a new draw, at the bar of
